@@ -15,6 +15,9 @@ DESIGN_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open
 LAYOUT = laypnr -no_init -no_splash -threads $(THREADS) -exit
 TIMER = laypnr -no_init -no_splash -exit
 
+# the router's own commands, which flow/common.tcl sources when this is set
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # simulation: $(SIMULATE) -f FILES --top TOP --seed N [+PLUSARGS]
 SIMULATE = poppy sim
 VERILATE = poppy verilate
