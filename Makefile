@@ -82,7 +82,7 @@ $(REPORTS_DIR)/constraints_%.rpt: $(call sums,flow/check_mode.tcl $(FLOW_COMMON)
 
 # final database, DEF, netlists and parasitics of both corners
 FINAL := $(LAYOUT_DIR)/final
-FINAL_VIEWS := $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL)_supplies.v $(FINAL)_slow.spef $(FINAL)_fast.spef
+FINAL_VIEWS := $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL)_slow.spef $(FINAL)_fast.spef
 
 $(FINAL_VIEWS) &: $(call sums,flow/final.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/eco.odb)
 	$(LAYOUT) flow/final.tcl > $(LOG_DIR)/final.log 2>&1 || { tail -40 $(LOG_DIR)/final.log; exit 1; }
@@ -202,10 +202,10 @@ trunk-report: $(FINAL).def
 
 test-trunk-report: $(FINAL).def
 	@mkdir -p $(BUILD)/tests
-	tclsh tests/cases/lower_trunk_segment.tcl $(FINAL).def $(BUILD)/tests/lowered_trunk.def
+	tclsh tests/cases/lower_trunk_segment.tcl $(FINAL).def $(BUILD)/tests/lowered_trunk.def > $(BUILD)/tests/lowered_trunk.net
 	if $(call trunk_report,$(BUILD)/tests/lowered_trunk.def,$(BUILD)/tests/trunk_nets.rpt,$(LOG_DIR)/test_trunk_report.log); then \
 		echo "the trunk report passed a trunk segment on met2"; exit 1; fi
-	grep -q '^FAIL clk_.* on met2' $(LOG_DIR)/test_trunk_report.log
+	net=`cat $(BUILD)/tests/lowered_trunk.net`; grep -F "fault $$net: " $(BUILD)/tests/trunk_nets.rpt | grep -q ' on met2, '
 
 # routed picture
 ROUTED_PICTURE := doc/images/srp_routed.png

@@ -42,11 +42,13 @@ foreach root $roots {
 set_dont_touch $roots
 
 # trees
-# the root buffer must stay single and beside its pin, so no gate of the clock network is copied
+# the tree builder prices the trunk layers as the wide rule's wires, and no gate of the clock network is copied, so
+# that each root buffer stays single and beside its pin
 set_wire_values $trunk_rc
 configure_cts_characterization -max_slew $clock_wire_slew
 clock_tree_synthesis -buf_list $clock_buffers -apply_ndr none -max_skew $clock_max_skew -max_slew $clock_max_slew \
   -no_gate_clones
+set_wire_values
 report_cts -out_file $reports_dir/cts.rpt
 
 # trunk rule
@@ -68,8 +70,6 @@ foreach clock $clock_ports {
 }
 close $trunk_report
 keep_trunk_layers
-
-set_wire_values
 
 # timing against the built tree
 # the port budgets count from the mean clock arrival at the registers, so the constraints are read again

@@ -5,7 +5,6 @@ save_stage final
 write_def $results_dir/final.def
 set physical_cells [get_lib_cells [lmap master $physical_masters { string cat */ $master }]]
 write_verilog -remove_cells $physical_cells $results_dir/final.v
-write_verilog -include_pwr_gnd -remove_cells $physical_cells $results_dir/final_supplies.v
 
 extract_corners final
 set ::clock_tree_built 1

@@ -63,7 +63,8 @@ set signal_layers met1-met4
 set clock_layers [lindex $trunk_layers 0]-[lindex $trunk_layers end]
 
 # placement
-set place_density 0.55
+# the matcher's logic packed at 0.55 left the clock trunk no room for its wide spacing there
+set place_density 0.45
 set place_seed 1
 
 # timing corners
@@ -103,21 +104,15 @@ set setup_margin 0.0
 set hold_margin 0.1
 
 # global route
-set route_adjustments {met1 0.2 met2 0.2 met3 0.2 met4 0.2}
+# met3 keeps no reserve, because the via stacks of the met4 straps take its tracks at every rail of a strap column,
+# and the read data leaves the pulse list's middle channel on it
+set route_adjustments {met1 0.05 met2 0.2 met3 0 met4 0.1}
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 
 # detailed route
 set route_seed 1
 set antenna_rounds 3
-
-# eco
-# margins for the repair on extracted wires, where the estimate's error is gone
-set eco_rounds 3
-set eco_setup_margin 0.05
-set eco_hold_margin 0.05
-set eco_slew_margin 3
-set eco_clock_slew_margin 0.02
 
 # fill
 set fill_masters {
@@ -126,6 +121,14 @@ set fill_masters {
 }
 # cells without function, left out of the netlists
 set physical_masters {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__tapvpwrvgnd_*}
+
+# eco
+# margins for the repair on extracted wires, where the estimate's error is gone
+set eco_rounds 3
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+set eco_slew_margin 3
+set eco_clock_slew_margin 0.02
 
 # scan
 set chain_clocks {clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_adc clk_apb}

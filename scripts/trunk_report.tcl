@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 
-# a lower or narrower wire this close to a pin of the net is the pin's access, where the router must leave the rule
-set access_reach 1.5
+# a lower or narrower wire that stays this close to a pin of the net is the pin's access, where the router must leave
+# the rule
+set access_reach 2.0
 
 read_views
 read_def $::env(TRUNK_DEF)
@@ -13,10 +14,15 @@ set failures 0
 proc verdict {item faults detail} {
   if {[llength $faults] == 0} {
     puts "PASS $item: $detail"
+    puts $::report "PASS $item: $detail"
     return
   }
   incr ::failures
   puts "FAIL $item: [llength $faults] faults: [join [lrange $faults 0 5] {; }][expr {[llength $faults] > 6 ? { ...} : {}}]"
+  puts $::report "FAIL $item: [llength $faults] faults"
+  foreach fault $faults {
+    puts $::report "fault $fault"
+  }
 }
 
 proc accumulate {dictionary_name key value} {
@@ -24,9 +30,10 @@ proc accumulate {dictionary_name key value} {
   dict set dictionary $key [expr {([dict exists $dictionary $key] ? [dict get $dictionary $key] : 0.0) + $value}]
 }
 
-proc box_gap {box x0 y0 x1 y1} {
+# how far a shape reaches out of a pin's box
+proc overhang {box x0 y0 x1 y1} {
   lassign $box bx0 by0 bx1 by1
-  return [expr {max($bx0 - $x1, $x0 - $bx1, $by0 - $y1, $y0 - $by1, 0)}]
+  return [expr {max($bx0 - $x0, $x1 - $bx1, $by0 - $y0, $y1 - $by1, 0)}]
 }
 
 # rule
@@ -94,10 +101,10 @@ foreach clock $clock_ports {
           accumulate lengths $layer_name $length
           continue
         }
-        set gap [tcl::mathfunc::min {*}[lmap pin $pins {
-          box_gap $pin [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+        set reach [tcl::mathfunc::min {*}[lmap pin $pins {
+          overhang $pin [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
         }]]
-        if {[microns $gap] <= $access_reach} {
+        if {[microns $reach] <= $access_reach} {
           accumulate lengths access $length
           continue
         }
