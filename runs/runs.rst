@@ -49,3 +49,15 @@ Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 (deck), 0 (router)
      - 0.581 (45.3%)
      - :doc:`first_signoff`
+   * - 4
+     - af5d5ef
+     - routed, GDS, whole sign-off in both modes
+     - +1.40 (ss), +4.41 (ff)
+     - 0
+     - +0.38 (ss), +0.12 (ff)
+     - 0
+     - 0 (deck), 0 (router)
+     - 0.579 (45.3%)
+     - :doc:`routing_congestion`
+
+The layout flow's wire estimates are fitted to the sign-off extraction and held against it in :doc:`wire_estimates`.
