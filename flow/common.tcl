@@ -258,16 +258,159 @@ proc clock_trunk_nets {clock_port} {
 }
 
 # detailed routing, then rounds of antenna repair, each routed again because the routed wires break rules that the
-# global routes did not
+# global routes did not, then rounds of trunk repair
 proc route_detailed {drc_report} {
   lassign [split $::signal_layers -] bottom top
-  set route_options [list -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top \
-    -or_seed $::route_seed -verbose 1]
-  detailed_route {*}$route_options
+  set route_options [list -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1]
+  detailed_route {*}$route_options -or_seed $::route_seed
   for {set round 1} {$round <= $::antenna_rounds && [check_antennas] > 0} {incr round} {
     repair_antennas $::diode_cell -ratio_margin $::antenna_margin
-    detailed_route {*}$route_options
+    detailed_route {*}$route_options -or_seed $::route_seed
   }
+  repair_trunk_routes $route_options
+}
+
+# pieces of trunk wire below the trunk layers or narrower than the rule, further from every pin of their net than the
+# access reach, as a list of {net pieces pins}, with each piece as {layer x0 y0 x1 y1} and each pin as its box
+proc trunk_route_faults {} {
+  set widths [dict create]
+  foreach {layer_name width} $::trunk_ndr_width {
+    dict set widths $layer_name [dbu $width]
+  }
+  set reach [dbu $::trunk_access_reach]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set faults {}
+  foreach name [trunk_net_names] {
+    set net [[ord::get_db_block] findNet $name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set pins [lmap iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    set pieces {}
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          continue
+        }
+        set layer_name [[$shape getTechLayer] getName]
+        if {[dict exists $widths $layer_name] && min([$shape getDX], [$shape getDY]) >= [dict get $widths $layer_name]} {
+          continue
+        }
+        set piece [list $layer_name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        set overhang [tcl::mathfunc::min {*}[lmap pin $pins {
+          lassign $pin x0 y0 x1 y1
+          expr {max($x0 - [$shape xMin], [$shape xMax] - $x1, $y0 - [$shape yMin], [$shape yMax] - $y1, 0)}
+        }]]
+        if {$overhang > $reach} {
+          lappend pieces $piece
+        }
+      }
+    }
+    if {[llength $pieces]} {
+      lappend faults [list $net $pieces $pins]
+    }
+  }
+  return $faults
+}
+
+# the parts of a piece of wire that lie beyond the access reach of every pin
+proc beyond_pins {piece pins} {
+  lassign $piece layer_name x0 y0 x1 y1
+  set reach [dbu $::trunk_access_reach]
+  set parts [list [list $x0 $y0 $x1 $y1]]
+  foreach pin $pins {
+    lassign $pin px0 py0 px1 py1
+    set px0 [expr {$px0 - $reach}]
+    set py0 [expr {$py0 - $reach}]
+    set px1 [expr {$px1 + $reach}]
+    set py1 [expr {$py1 + $reach}]
+    set remaining {}
+    foreach part $parts {
+      lassign $part a0 b0 a1 b1
+      if {$a1 <= $px0 || $a0 >= $px1 || $b1 <= $py0 || $b0 >= $py1} {
+        lappend remaining $part
+        continue
+      }
+      if {$a1 - $a0 >= $b1 - $b0} {
+        if {$a0 < $px0} {
+          lappend remaining [list $a0 $b0 $px0 $b1]
+        }
+        if {$a1 > $px1} {
+          lappend remaining [list $px1 $b0 $a1 $b1]
+        }
+      } else {
+        if {$b0 < $py0} {
+          lappend remaining [list $a0 $b0 $a1 $py0]
+        }
+        if {$b1 > $py1} {
+          lappend remaining [list $a0 $py1 $a1 $b1]
+        }
+      }
+    }
+    set parts $remaining
+  }
+  return $parts
+}
+
+# the pin box that a piece of wire reaches out of least
+proc nearest_pin {piece pins} {
+  lassign $piece layer_name x0 y0 x1 y1
+  set nearest ""
+  foreach pin $pins {
+    lassign $pin px0 py0 px1 py1
+    set overhang [expr {max($px0 - $x0, $x1 - $px1, $py0 - $y0, $y1 - $py1, 0)}]
+    if {$nearest eq "" || $overhang < $least} {
+      set nearest $pin
+      set least $overhang
+    }
+  }
+  return $nearest
+}
+
+# rounds of trunk repair
+# A net that leaves the trunk rule is routed again with a new seed while its failing pieces are blocked on their own
+# layer, so that the router has to take another way there. The blockages are removed before the stage saves its layout.
+proc repair_trunk_routes {route_options} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set blockages {}
+  set faults [trunk_route_faults]
+  for {set round 1} {$round <= $::trunk_repair_rounds && [llength $faults] > 0} {incr round} {
+    puts "trunk repair round $round: [llength $faults] trunk nets leave the rule: [lmap fault $faults {[lindex $fault 0] getName}]"
+    foreach fault $faults {
+      lassign $fault net pieces pins
+      foreach piece $pieces {
+        set layer [$tech findLayer [lindex $piece 0]]
+        set parts [beyond_pins $piece $pins]
+        # a jumper between two pins lies within reach of one or the other along its whole length
+        if {[llength $parts] == 0} {
+          set parts [beyond_pins $piece [list [nearest_pin $piece $pins]]]
+        }
+        foreach part $parts {
+          lappend blockages [odb::dbObstruction_create $block $layer {*}$part]
+        }
+      }
+      odb::dbWire_destroy [$net getWire]
+    }
+    detailed_route {*}$route_options -or_seed [expr {$::route_seed + $round}]
+    if {[check_antennas] > 0} {
+      repair_antennas $::diode_cell -ratio_margin $::antenna_margin
+      detailed_route {*}$route_options -or_seed [expr {$::route_seed + $round}]
+    }
+    set faults [trunk_route_faults]
+  }
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+  puts "trunk repair: [llength $faults] trunk nets leave the rule"
 }
 
 proc electrical_violations {} {

@@ -99,6 +99,15 @@ set clock_max_slew 0.27
 # the tree's own wires are sized for this slew, so that the trunk keeps the 0.35 ns limit once it takes the wide rule
 set clock_wire_slew 0.22
 
+# trunk cells
+# a wide met4 wire keeps its spacing and half its width (0.9 um) from a strap, and the pin must lie within 2 um of
+# where it comes down, so cells on trunk nets stay 2 um clear of every strap
+set trunk_strap_clearance 2.0
+# four sites on each side keep the wide wires of neighbouring tree cells and clock gates apart where they reach the pins
+set trunk_cell_padding 4
+# farthest search for free sites beside a strap, in sites
+set trunk_cell_search 120
+
 # timing repair
 set setup_margin 0.0
 set hold_margin 0.1
@@ -113,6 +122,10 @@ set antenna_margin 30
 # detailed route
 set route_seed 1
 set antenna_rounds 3
+# a lower or narrower trunk wire counts as the way into a pin only within this distance of the pin, as in the trunk
+# report
+set trunk_access_reach 2.0
+set trunk_repair_rounds 8
 
 # fill
 set fill_masters {
