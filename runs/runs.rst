@@ -59,5 +59,15 @@ Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 (deck), 0 (router)
      - 0.579 (45.3%)
      - :doc:`routing_congestion`
+   * - 5
+     - c7b14c0
+     - routed, sign-off slack, electrical, clocks and routing only
+     - +1.42 (ss)
+     - 0
+     - +0.115 (ff)
+     - 0
+     - 0 (router), deck not run
+     - 0.580 (45.3%)
+     - :doc:`clock_trunk`
 
 The layout flow's wire estimates are fitted to the sign-off extraction and held against it in :doc:`wire_estimates`.
