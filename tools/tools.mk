@@ -76,3 +76,9 @@ reset_simulation = mkdir -p $(2) && \
 	{ timeout $(SIMULATION_SECONDS) $(SIMULATE) --threads 1 --seed 1 $(KIT_MODELS) \
 		$(1) tb/srp_reset_tb.sv --top srp_reset_tb > $(2)/reset_sim.log 2>&1; \
 	python3 scripts/check_sim_log.py $(2)/reset_sim.log $$? 'RESET SIM' 'reset all' 'reset core' 'reset adc' 'reset apb'; }
+
+# one run of the RTL bench outside sign-off: $(call bench_simulation,SOURCES,PLUSARGS,LOG,SECONDS)
+BENCH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+
+bench_simulation = timeout $(4) $(SIMULATE) --threads 1 --seed 1 $(KIT_MODELS) -I tb --timescale 1ns/1ps \
+	$(1) $(BENCH_SOURCES) --top srp_tb $(2) > $(3) 2>&1
