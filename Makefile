@@ -181,6 +181,39 @@ check-grade: $(SYNTH_NETLIST)
 test-check-grade: $(SYNTH_NETLIST)
 	tclsh scripts/test_check_grade.tcl -timer "$(TIMER)" -netlist $(SYNTH_NETLIST)
 
+# setup and hold on every SRAM read bypass in func, as sign-off reads the mode
+BYPASS_NETLIST ?= $(SYNTH_NETLIST)
+
+check_bypass = BYPASS_NETLIST=$(1) BYPASS_SDC=$(2) $(TIMER) scripts/check_bypass_timing.tcl > $(3) 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|BYPASS TIMING|Error)' $(3); test $$status -eq 0 && grep -q '^BYPASS TIMING PASS' $(3)
+
+check-bypass: $(BYPASS_NETLIST)
+	@mkdir -p $(LOG_DIR)
+	$(call check_bypass,$(BYPASS_NETLIST),constraints/srp_func.sdc,$(LOG_DIR)/check_bypass.log)
+
+test-check-bypass: $(BYPASS_NETLIST)
+	@mkdir -p $(LOG_DIR)
+	if $(call check_bypass,$(BYPASS_NETLIST),tests/cases/bypass_test_mode_held.sdc,$(LOG_DIR)/test_check_bypass.log); then \
+		echo "the bypass check passed with test_mode held low"; exit 1; fi
+	grep -q '^BYPASS TIMING FAIL: 8 of 8 SRAM wrappers' $(LOG_DIR)/test_check_bypass.log
+
+# asynchronous clears and presets reached only from the reset of their own domain
+RESET_DOMAINS_NETLIST ?= $(SYNTH_NETLIST)
+
+check_reset_domains = RESET_DOMAINS_NETLIST=$(1) $(TIMER) scripts/check_reset_domains.tcl > $(2) 2>&1; \
+	status=$$?; grep -E '^(FAIL|RESET DOMAINS|Error)' $(2); test $$status -eq 0 && grep -q '^RESET DOMAINS PASS' $(2)
+
+check-reset-domains: $(RESET_DOMAINS_NETLIST)
+	@mkdir -p $(LOG_DIR)
+	$(call check_reset_domains,$(RESET_DOMAINS_NETLIST),$(LOG_DIR)/check_reset_domains.log)
+
+test-check-reset-domains: $(GRADE_DIR)/summary.txt
+	@mkdir -p $(LOG_DIR)
+	if $(call check_reset_domains,tests/cases/core_register_cleared_from_apb_reset.v,$(LOG_DIR)/test_check_reset_domains.log); then \
+		echo "the reset domain check passed a clk_core register cleared from rst_apb_n"; exit 1; fi
+	grep -q '^FAIL acknowledge_reg  *clk_core  *RESET_B  *rst_apb_n$$' $(LOG_DIR)/test_check_reset_domains.log
+	grep -q '^RESET DOMAINS FAIL: 1 faults on 1 of 6 registers' $(LOG_DIR)/test_check_reset_domains.log
+
 # pictures
 PICTURE := doc/images/srp_placed.png
 
@@ -222,10 +255,11 @@ routed-picture: $(ROUTED_PICTURE)
 # whole sign-off of the routed block with the hand-off views, then the project's own checks
 # Every part runs even where another has failed, and the target fails if any part did.
 signoff:
-	$(MAKE) -k signoff-run check-floorplan trunk-report test-trunk-report check-grade signoff-scan-sim reset-sim
+	$(MAKE) -k signoff-run check-floorplan trunk-report test-trunk-report check-grade signoff-scan-sim reset-sim \
+		check-bypass check-reset-domains long-stall BYPASS_NETLIST=$(FINAL).v RESET_DOMAINS_NETLIST=$(FINAL).v
 
 signoff-run: $(HANDOFF) $(FINAL).gds
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff_full
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff_full $(SIGNOFF_ARGS)
 
 signoff-scan-sim: $(FINAL).v
 	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL).v
@@ -247,13 +281,14 @@ signoff-bench:
 
 # what every landing must pass
 ci: signoff-bench place check-floorplan test-check-floorplan check-grade test-check-grade scan-sim test-scan-sim \
-	reset-sim test-reset-sim equiv early
+	reset-sim test-reset-sim check-bypass test-check-bypass check-reset-domains test-check-reset-domains equiv early
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR) $(REPORTS_DIR) $(LOG_DIR) $(SUMS_DIR) $(HANDOFF_DIR)
 
 .PHONY: grade synth floorplan pdn scan_swap global_place scan_stitch repair_design place ir power-sources \
-	check-floorplan test-check-floorplan check-grade test-check-grade picture early grid-check \
+	check-floorplan test-check-floorplan check-grade test-check-grade check-bypass test-check-bypass \
+	check-reset-domains test-check-reset-domains picture early grid-check \
 	signoff-bench ci clean-layout cts global_route detail_route fill eco final gds handoff trunk-report \
 	test-trunk-report routed-picture signoff signoff-run signoff-scan-sim signoff-timing
 
@@ -290,3 +325,19 @@ test-reset-sim:
 	grep -q '^reset all: rpt_valid' $(BUILD)/tests/reset_sim/reset_sim.log
 
 .PHONY: scan-sim test-scan-sim reset-sim test-reset-sim
+
+# the matcher's stall restart, a bench run of 16 million core cycles, on the RTL or on LONG_STALL_SOURCES
+LONG_STALL_SOURCES ?= $(DESIGN_SOURCES)
+LONG_STALL_DIR ?= $(BUILD)/long_stall
+LONG_STALL_SECONDS ?= 3600
+
+# passes on a clean exit whose last BENCH line is BENCH PASS, with no BENCH FAIL before it
+long-stall:
+	@mkdir -p $(LONG_STALL_DIR)
+	$(call bench_simulation,$(LONG_STALL_SOURCES),+test=long_stall +period_ns=13.333,$(LONG_STALL_DIR)/long_stall.log,$(LONG_STALL_SECONDS)); \
+		status=$$?; log=$(LONG_STALL_DIR)/long_stall.log; \
+		grep -E '^(BENCH|stall restart|the window kept|reports:)' $$log | tail -20; \
+		test $$status -eq 0 && ! grep -q '^BENCH FAIL' $$log && test "`grep '^BENCH' $$log | tail -1`" = "BENCH PASS" \
+			|| { echo "long stall run failed (exit $$status, log $$log)"; exit 1; }
+
+.PHONY: long-stall

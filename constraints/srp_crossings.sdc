@@ -2,9 +2,10 @@
 # The only paths between the three asynchronous clocks are the ADC sample FIFO
 # (Gray pointers and drop count through two-flop synchronizers, words held in
 # clk_adc flops), the APB four-phase handshake with its held address, control
-# and data, and each domain's in-reset level. Each is bounded to one period of
-# the fastest clock so that its data settles before the synchronized
-# qualifier, and its hold check is removed because the clocks have no phase.
+# and data, and the reset levels between the domains with their acknowledges.
+# Each is bounded to one period of the fastest clock so that its data settles
+# before the synchronized qualifier, and its hold check is removed because the
+# clocks have no phase.
 foreach capture {clk_core clk_adc clk_apb} {
     set launch [get_clocks [lsearch -all -inline -not {clk_core clk_adc clk_apb} $capture]]
     set_max_delay -ignore_clock_latency 13.333 -from $launch -to [get_clocks $capture]
@@ -13,9 +14,12 @@ foreach capture {clk_core clk_adc clk_apb} {
 
 # asynchronous resets
 # Each reset is asserted asynchronously and released through the two-flop
-# reset synchronizer of its domain, or straight from the tester in test mode.
-# Its release is bounded like a crossing, in place of the input delay, and
-# its removal check is dropped.
+# reset synchronizer of its domain, and rst_core_n also enters a two-flop
+# synchronizer on the ADC side. In test mode the bypass takes it straight
+# to the clear pins, load enables and clock-gate enables of its domain, and
+# the tester changes it only while the clocks are stopped. Every path from a
+# reset port is therefore bounded like a crossing, in place of the input
+# delay, and its hold and removal checks are dropped.
 set resets [get_ports {rst_core_n rst_adc_n rst_apb_n}]
 set_max_delay -ignore_clock_latency 13.333 -from $resets
 set_false_path -hold -from $resets

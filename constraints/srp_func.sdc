@@ -11,9 +11,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # test controls
 # The layout flow sets srp_scan_free to 1 (or SRP_SCAN_FREE in the
-# environment) to leave scan_en and test_mode free, so that shift paths are
-# timed and hold-repaired together with the functional ones. Sign-off, which
-# names its mode, always holds them.
+# environment) to leave scan_en free, so that shift paths are timed and
+# hold-repaired together with the functional ones. Sign-off, which names its
+# mode, always holds it.
 if {![info exists ::srp_scan_free]} {
     set ::srp_scan_free [expr {[info exists ::env(SRP_SCAN_FREE)] && $::env(SRP_SCAN_FREE)}]
 }
@@ -21,9 +21,15 @@ if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} { set ::s
 if {!$::srp_scan_free} {
     # functional operation and scan capture run with the scan enable low
     set_case_analysis 0 [get_ports scan_en]
-    # functional operation keeps the reset synchronizers and macro read data
-    set_case_analysis 0 [get_ports test_mode]
 }
+
+# test_mode is left free, so that this mode also times scan capture through
+# the SRAM read bypass and the reset synchronizer bypass. The tester sets it
+# while the clocks are stopped and holds it for the whole test, so it is
+# bounded to one core period like the resets and its hold and removal checks
+# are removed.
+set_max_delay -ignore_clock_latency 13.333 -from [get_ports test_mode]
+set_false_path -hold -from [get_ports test_mode]
 
 source [file join $srp_constraints srp_grade.sdc]
 source [file join $srp_constraints srp_ports.sdc]

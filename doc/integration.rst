@@ -63,21 +63,30 @@ Clocks, resets and test
    * - Port
      - Functional operation
      - Scan shift
+     - Scan capture
    * - ``clk_core``, ``clk_adc``, ``clk_apb``
      - at the frequencies of :doc:`interface` (Clocks and resets), mutually asynchronous
      - every clock at 20 MHz from the tester
+     - from the tester, each at most at its functional frequency
    * - ``rst_core_n``, ``rst_adc_n``, ``rst_apb_n``
-     - active low, asserted and released at any time and in any order, each alone if needed
+     - active low, asserted and released at any time and in any order, each alone if needed, with every clock running during and for a few cycles after each reset, because the other domains clear their side of a crossing synchronously
+     - driven by the tester, the synchronizers being bypassed
      - driven by the tester, the synchronizers being bypassed
    * - ``scan_en``
      - held at 0
      - held at 1
+     - held at 0
    * - ``test_mode``
      - held at 0
+     - held at 1
      - held at 1
    * - ``scan_in[9:0]``, ``scan_out[9:0]``
      - unused, inputs tied to either level
      - chains 0 to 7 on ``clk_core``, 8 on ``clk_adc`` and 9 on ``clk_apb``
+     - unused
+
+In test mode the tester changes ``test_mode`` and the three resets only while every clock is stopped.
+The block's timing bounds their paths to the registers but checks no hold or removal on them (:doc:`implementation`, Constraints).
 
 ``clk_adc`` is the ADC's sample clock, so the chip must deliver it to the ADC and to the block from one source.
 Each clock's root buffer sits beside its pin, and the block's timing views give the latency to its registers.

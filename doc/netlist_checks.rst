@@ -112,3 +112,106 @@ The run takes under 1 s.
 RTL simulation is optimistic about unknowns, since an ``if`` or ``case`` on an unknown condition takes one branch.
 The same testbench therefore also runs on a netlist (``RESET_SOURCES=build/srp/layout/srp_placed.v``), where the kit's gate models carry unknowns pessimistically, and it passed on the placed netlist in about 3 s.
 The run does not check function after reset, which the bench's reset runs cover, nor reset glitches, power-up with stopped clocks or test mode.
+
+SRAM read bypass timing
+-----------------------
+
+The bypass check (``scripts/check_bypass_timing.tcl``, ``make check-bypass``) runs in the timer on the synthesized netlist, or on the netlist that ``BYPASS_NETLIST`` names.
+It finds the bypass of every SRAM wrapper from the netlist's structure before any constraint is read, so that no case analysis can hide it.
+The write-data registers are those that drive the macro's ``din`` pins, and the read capture registers those whose data pins the macro's ``dout`` pins reach.
+For each capture register, the bypass runs from the write-data register in its fan-in through the multiplexer input that lies on that path and whose cell ``test_mode`` also reaches.
+
+The functional SDC is then read as sign-off reads it (``SIGNOFF_MODE`` set to ``func``), and ``report_checks -from -through -to`` must give one setup and one hold check on every bypass.
+A report whose start point, end point, path type or slack cannot be read counts as a missing check, as does a capture register without a bypass and a wrapper without capture registers.
+Slack is printed but not judged, since sign-off judges it.
+
+.. list-table:: Bypass check on the synthesized netlist
+   :header-rows: 1
+
+   * - SDC
+     - Wrappers with both checks on every bypass
+     - Result
+   * - ``constraints/srp_func.sdc``
+     - 8 of 8 (208 capture registers)
+     - PASS
+   * - the same with ``test_mode`` held at 0 (``tests/cases/bypass_test_mode_held.sdc``)
+     - 0 of 8, no path through any bypass
+     - FAIL, as ``make test-check-bypass`` expects
+
+The check also passed on the routed netlist (``BYPASS_NETLIST=build/srp/layout/final.v``).
+Timed on the routed database with extracted parasitics and propagated clocks, the same 208 paths had a worst slack of 8.81 ns for setup at the slow corner and 0.23 ns for hold at the fast corner, and sign-off's slack check passed in both modes with ``test_mode`` free in ``func``.
+Each run of the check takes about 2 s.
+
+Reset domains
+-------------
+
+The reset domain check (``scripts/check_reset_domains.tcl``, ``make check-reset-domains``) runs in the timer on the synthesized netlist, or on the netlist that ``RESET_DOMAINS_NETLIST`` names.
+An asynchronous clear or preset that crosses domains is not seen by zero-delay simulation or by setup and hold analysis, so the check looks at the structure alone.
+It creates the three clocks on their ports and reads no other constraint.
+
+Every register pin that the Liberty view gives a clear or preset arc is traced back to its start points.
+The register's clock is taken from its clock pin, and a register with no clock or with more than one fails.
+A start point fails the register if it is a reset port other than the one of the register's own domain, any other port except ``test_mode``, ``scan_en`` and ``scan_in``, or a register of another clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Own reset
+   * - ``clk_core``
+     - ``rst_core_n``
+   * - ``clk_adc``
+     - ``rst_adc_n``
+   * - ``clk_apb``
+     - ``rst_apb_n``
+
+Each fault is listed with the register, its clock, the pin and the foreign source, and the faults are counted.
+
+.. list-table:: Reset domain check
+   :header-rows: 1
+
+   * - Netlist
+     - Registers with a clear or preset
+     - Faults
+     - Result
+   * - synthesized, before the reset crossings were changed (design review R25)
+     - 1,086
+     - 55
+     - FAIL
+   * - synthesized, with the reset crossings of :doc:`specification` (Resets and restarts)
+     - 1,085
+     - 0
+     - PASS
+   * - ``tests/cases/core_register_cleared_from_apb_reset.v``
+     - 6
+     - 1 (``acknowledge_reg``, ``clk_core``, ``rst_apb_n``)
+     - FAIL, as ``make test-check-reset-domains`` expects
+
+Before the change, the faults on the synthesized netlist were the sample FIFO and the register handshake, which were then cleared from both resets of their crossing.
+
+.. list-table:: Faults on the synthesized netlist before the change
+   :header-rows: 1
+
+   * - Clock
+     - Foreign reset
+     - Registers
+     - Count
+   * - ``clk_core``
+     - ``rst_adc_n``
+     - FIFO read pointer, drop count seen, write-pointer and drop-count synchronizers, synchronizer of the FIFO clear
+     - 23
+   * - ``clk_core``
+     - ``rst_apb_n``
+     - acknowledge, execute, read wait, request synchronizer, synchronizer of the handshake clear
+     - 9
+   * - ``clk_adc``
+     - ``rst_core_n``
+     - FIFO write pointer, drop count, read-pointer synchronizers, synchronizer of the FIFO clear
+     - 17
+   * - ``clk_apb``
+     - ``rst_core_n``
+     - request, releasing, acknowledge synchronizer, synchronizer of the handshake clear
+     - 6
+
+The check fails until each side of these crossings is cleared asynchronously only from its own reset.
+It takes about 2 s.

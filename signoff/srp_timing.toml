@@ -19,18 +19,30 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched into ten chains after global placement, and scan_out is tied low in the RTL until then"
 
-# resets
+# resets and test mode
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_adc_n", "rst_apb_n"]
 modes = ["shift"]
-reason = "in test mode the reset synchronizers are bypassed and the tester drives each reset straight to the flops of its domain"
+reason = "in test mode the reset synchronizers are bypassed and the tester drives each reset straight to the flops of its domain and into the reset levels that the other domains synchronize"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_adc_n", "rst_apb_n"]
+to = ["u_core_reset.*", "u_apb_reset.*", "u_adc_if.u_adc_reset.*", "u_adc_if.u_core_reset_sync.*"]
 modes = ["func"]
-reason = "each asynchronous reset is released through two-flop reset synchronizers in every domain that it clears"
+reason = "each asynchronous reset is released through the two-flop reset synchronizer of its own domain, and rst_core_n also enters a two-flop synchronizer on the ADC side that holds the FIFO writes"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_adc_n", "rst_apb_n"]
+modes = ["func"]
+reason = "func also times scan capture, so test_mode is free there, and its bypass of the reset synchronizers takes each reset straight to the clear pins, load enables and clock-gate enables of its domain; the tester changes a reset only while the clocks are stopped, and the SDC bounds these paths like the release"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "the tester sets test_mode while the clocks are stopped and holds it for the whole test, and it is 0 in functional operation"
 
 # clock domain crossings
 [[crossing]]
@@ -45,8 +57,13 @@ reason = "four-phase request and acknowledge levels of the register handshake, e
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset.stage2"]
-reason = "the core's in-reset level, synchronized into clk_apb so that accesses during a core reset are answered at once with an error"
+from = ["u_core_reset.stage2", "u_regs.u_core_stretch.stretch", "u_adc_if.u_core_stretch.stretch", "u_apb_reset.stage2", "u_apb.u_apb_stretch.stretch", "u_adc_if.u_adc_reset.stage2", "u_adc_if.u_adc_stretch.stretch"]
+reason = "each domain's reset level, its synchronized reset or the stretch that holds it until the other side has cleared, through a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.core_reset_seen", "u_adc_if.core_reset_seen", "u_regs.apb_reset_seen", "u_adc_if.adc_reset_seen"]
+reason = "acknowledges of the reset levels, sent back through a two-flop synchronizer in the domain that was reset"
 
 [[crossing]]
 scheme = "qualified"
