@@ -3,6 +3,7 @@
   "files": [
     "rtl/srp_sync.sv",
     "rtl/srp_reset_sync.sv",
+    "rtl/srp_reset_stretch.sv",
     "rtl/srp_clock_gate.sv",
     "rtl/srp_sram_256x32.sv",
     "rtl/srp_sram_512x32.sv",

@@ -6,6 +6,7 @@ Concrete cases were worked through it in three passes: ordinary operation, then 
 Every finding below is shown by its failing case.
 The fix is part of the plan, and :doc:`specification`, :doc:`interface` and :doc:`implementation` state the result.
 The last column names the testbench run (``+test=NAME``) or the layout run that covers the finding.
+Findings R25 to R29 came from a second reading of the plan after the first routed layout. Each was run on the design as it then stood, and each held.
 
 .. list-table::
    :header-rows: 1
@@ -136,3 +137,28 @@ The last column names the testbench run (``+test=NAME``) or the layout run that 
      - minor
      - The lower row is N and the upper row FS, so the read ports face the middle channel, and the pulse list sits 100 um below the top edge.
      - floorplan check in CI
+   * - R25
+     - An APB write reached the core and its synchronized request was loading a threshold register when ``rst_apb_n`` fell alone just before a ``clk_core`` edge. The handshake was cleared in both domains at once, so the load enable fell inside the setup window and some bits could load while others kept their old value. Sample FIFO pointers and the restart signal behaved alike on ``rst_adc_n``. Zero-delay simulation and ordinary setup and hold analysis do not show it.
+     - serious
+     - Each flop is cleared asynchronously only by its own domain's reset. Another domain's reset arrives as a level through a synchronizer, is held until seen and clears synchronously. A write is done whole or not at all.
+     - reset domain check in CI (55 cross-domain clears before the fix), ``+test=reset_apb`` and ``+test=reset_core`` sweeps
+   * - R26
+     - ``rpt_ready`` held low for 0.6 s (12 million samples) stalled the matcher. Old windows stayed in the table, compared the wrong way round past 2^23 samples, blocked ``sched_ready`` and matched new replies after the time counter wrapped.
+     - serious
+     - After 2^22 samples of waiting behind its progress the matcher restarts. Pending brackets, undelivered descriptors and windows closed long before are discarded and counted.
+     - ``make long-stall``
+   * - R27
+     - Reports of two or four words had no boundary mark, so a receiver that had taken part of a report before a core reset stayed out of step with every later report.
+     - serious
+     - Bit 63 of every word marks a report's first word. A Mode S report is four words, and a receiver drops a partial report at the next mark.
+     - every bench run, ``+test=reset_core`` with a report cut by the reset
+   * - R28
+     - A window handed over while the ADC was in reset completed its handshake and was then discarded, although no port may accept a transfer while the logic behind it is in reset.
+     - serious
+     - ``sched_ready`` is low from the core's first sight of the ADC reset until the restart has ended. A window presented meanwhile waits, and its start counts from its acceptance.
+     - ``+test=reset_adc``, windows during and in the first cycle after the reset
+   * - R29
+     - The SRAM read bypass used in scan capture was timed in neither mode, because the functional mode held ``test_mode`` at 0 and the shift mode held ``scan_en`` at 1.
+     - serious
+     - The functional mode holds only ``scan_en``, and ``test_mode`` is bounded as a static input with a written reason, so both multiplexer inputs are timed for setup and hold.
+     - bypass timing check in CI, sign-off slack and crossings in ``func``

@@ -34,7 +34,7 @@ Setup uncertainty is 3% of each period and hold uncertainty is 50 ps, at both co
      - APB slave with its address, control, write data and read data registers
 
 Each domain has its own active-low reset.
-It is asserted asynchronously and released through a two-flop reset synchronizer (``srp_reset_sync``) clocked in its own domain.
+It is asserted asynchronously and released through a two-flop reset synchronizer (``srp_reset_sync``) clocked in its own domain, and it clears asynchronously only the flops of that domain.
 With ``test_mode`` at 1 the synchronizers are bypassed and the tester drives the resets directly.
 Test mode is left only through a reset of all three domains, so that no domain keeps a state from the scan load.
 
@@ -50,10 +50,32 @@ Signals cross between the domains in three ways only, each through ``srp_sync`` 
    * - APB to core and back
      - four-phase request and acknowledge on levels, with address, control, write data and read data held in registers until the acknowledge falls
    * - Reset state
-     - each domain's in-reset level, synchronized into the domains that react to it
+     - each domain's reset level and the acknowledge of the receiving side, between the core and the ADC and between the core and the APB
 
-The FIFO pointers, the handshake levels and their synchronizers are cleared when either domain of the crossing is reset.
+A reset reaches another domain as the level ``~rst_n | stretch`` of the domain that was reset.
+The receiving domain synchronizes it, clears its side of the crossing synchronously while it sees it, and sends back a registered acknowledge, which the first domain synchronizes in turn.
+The stretch (``srp_reset_stretch``) is set at every edge while the domain's own synchronized reset is low, unless the acknowledge is already seen, and is cleared by the acknowledge.
+It has no reset, so an acknowledge that comes back during a long reset ends it before the release, and the level then falls with the release.
+The acknowledge flops and the synchronizers of the levels and acknowledges have no reset either, because each must act while its own domain is in reset.
+They settle within a few cycles of any reset.
+The side that was reset keeps its part of the crossing idle until the acknowledge has risen and fallen again.
+
+The ADC side is the exception.
+An ADC reset only stops the writes and leaves the pointers as they are, so the core never sees a pointer jump while it reads.
+The core discards the samples left in the FIFO, by reading them while it sees the ADC reset, and acknowledges once the FIFO is empty, so the ADC writes again at its release without waiting for the acknowledge to fall.
+The FIFO write pointer and the dropped-sample count therefore have no asynchronous reset, and only a core reset clears them.
+The core stops discarding when it sees the ADC level fall, one ``clk_adc`` cycle before the first new sample is written, so that sample is kept because ``clk_core`` is faster than ``clk_adc``.
+
+The ADC side synchronizes the raw ``rst_core_n`` as well as the core's stretch.
+The raw level only stops the writes, so that writing resumes at the third ``clk_adc`` edge after ``rst_core_n`` rises.
+The pointers are cleared by the stretch, whose acknowledge the core waits for, and by the raw level only while the ADC side is in reset as well, which sets them up after power-up.
+The acknowledge stays up while the raw level holds the writes after a clear, so the core's stretch ends during a long reset and does not delay the release.
+An acknowledge left over from an earlier core reset can still be high when a new one begins shortly after the release.
+The core then raises no new stretch, and the ADC side may keep the sample that it wrote in that interval, which gives the exception stated in :doc:`specification` (Sample intake).
+The raw level never clears the pointers under a running core, so the FIFO stays consistent in that case too.
+
 Every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` at one period of the fastest clock (13.333 ns), with its hold check removed, so that the data settles before the synchronized qualifier that samples it.
+The reset levels, the acknowledges and the raw ``rst_core_n`` into the ADC side's synchronizer fall under the same bound.
 
 There are two timing modes.
 
@@ -68,7 +90,7 @@ There are two timing modes.
    * - ``func``
      - each at its own frequency
      - 0
-     - 0
+     - free
      - functional operation and scan capture
    * - ``shift``
      - every clock port at 20 MHz (50 ns) from the tester
@@ -78,6 +100,66 @@ There are two timing modes.
 
 Clock gates are instantiated through ``srp_clock_gate``, an integrated clock gate (``sky130_fd_sc_hd__sdlclkp``) whose test enable is ``scan_en``.
 Every register bank of eight flops or more that shares a load enable is gated, and every gate is open during shift.
+
+Constraints
+~~~~~~~~~~~
+
+Each mode has its own SDC file, ``constraints/srp_func.sdc`` and ``constraints/srp_shift.sdc``.
+It creates the clocks, sets the test controls and then reads the files that both modes share: the grade (``srp_grade.sdc``), the port budgets (``srp_ports.sdc``) and the crossings and resets (``srp_crossings.sdc``).
+Synthesis and sign-off read ``func`` with ``scan_en`` at 0.
+The layout flow leaves ``scan_en`` free as well, so that shift paths are timed and repaired together with the functional ones.
+
+``test_mode`` has no case analysis in ``func``, because that mode also times scan capture.
+Both inputs of the multiplexer in front of each SRAM read capture register are therefore timed for setup and hold: the macro's read data and the registered write data that test mode selects.
+Leaving ``test_mode`` free opens further paths in ``func``, and each is constrained as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Endpoints
+     - Constraint
+   * - Write-data register through the read bypass to the read capture register, in every SRAM wrapper
+     - 208 capture registers
+     - ``clk_core`` setup and hold, like any register path
+   * - ``test_mode`` to the bypass selects, the clock-gate enables of the capture registers, and through the reset synchronizer bypass to clear and preset pins, load enables and clock-gate enables
+     - about 1,600
+     - at most 13.333 ns (``-ignore_clock_latency``), no hold or removal check
+   * - ``rst_core_n``, ``rst_adc_n`` and ``rst_apb_n`` through the reset synchronizer bypass to the clear and preset pins, load enables and clock-gate enables of their domains
+     - about 1,800
+     - at most 13.333 ns (``-ignore_clock_latency``), no hold or removal check
+
+The reset ports keep their input delay of 0 ns against their own clock, but the maximum delay replaces it for setup and recovery.
+Hold and removal from the resets and from ``test_mode`` are not checked, because the tester changes them only while the clocks are stopped (:doc:`integration`, Clocks, resets and test).
+In functional operation a reset port reaches only the clear pins of the reset synchronizers, and its release there is asynchronous by design.
+
+Every exception in the SDC carries its reason beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Mode
+     - Reason
+   * - ``set_case_analysis 0`` on ``scan_en``
+     - ``func``
+     - functional operation and scan capture run with the scan enable low
+   * - ``set_case_analysis 1`` on ``scan_en`` and ``test_mode``
+     - ``shift``
+     - shift runs in test mode with the scan enable high
+   * - ``set_max_delay -ignore_clock_latency 13.333`` and ``set_false_path -hold`` between the three clocks
+     - both
+     - asynchronous crossings, whose data must settle before the synchronized qualifier that samples it
+   * - the same from ``rst_core_n``, ``rst_adc_n`` and ``rst_apb_n``
+     - both
+     - asynchronous assertion, release through a synchronizer or from the tester with the clocks stopped
+   * - the same from ``test_mode``
+     - ``func``
+     - static during a test and 0 in functional operation
+
+Sign-off's crossing check lists the reset synchronizers under the ``reset`` scheme in ``func``.
+The bypass paths from the reset ports in ``func`` and all reset paths in ``shift`` are listed under ``other``, and ``test_mode`` under ``static``, each with the reason above.
+``make check-bypass`` shows that every bypass path has its setup and hold check in ``func`` (:doc:`netlist_checks`).
 
 Memories
 --------
@@ -105,6 +187,8 @@ Memories
      - 256 x 64, a low and a high macro
      - written by the report formatter
      - read towards the report port
+
+The report queue takes 128 Mode A/C reports of two words or 64 Mode S reports of four words.
 
 Each macro sits behind a wrapper (``srp_sram_512x32``, ``srp_sram_1024x8``, ``srp_sram_256x32``).
 Address, data and control come from flops placed beside the macro.

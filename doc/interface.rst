@@ -126,10 +126,42 @@ Listening window
      - 0 Mode A, 1 Mode C, 2 Mode S, 3 rejected and counted
    * - 45:24
      - start
-     - delay from the first cycle in which the window is presented to its opening, in samples
+     - delay from the start reference ``T0`` (below) to the window's opening, in samples
    * - 23:0
      - address
      - expected Mode S address, unused for modes 0 and 1
+
+Scheduler port
+--------------
+
+A window is accepted in a cycle in which ``sched_valid`` and ``sched_ready`` are both high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - ``sched_ready``
+   * - window table full
+     - low until an entry is free
+   * - ``rst_core_n`` low
+     - low until the third ``clk_core`` edge after release
+   * - restart of the signal path after ``rst_adc_n`` falls
+     - low in every core cycle of the restart, from its first
+
+The restart lasts from the first core cycle in which the core sees ``rst_adc_n`` low until the core side of the sample FIFO has been cleared after its release (see :doc:`specification`, Resets and restarts).
+The window table is empty when it ends, so a window that waits is accepted in the first cycle after it.
+
+``T0`` is the sample counter (``CNT_SAMPLES`` modulo 2^24) in the cycle that the table gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - ``T0`` taken in
+   * - presented in any cycle of a restart
+     - the cycle in which it is accepted, the first in which ``sched_ready`` is high while it is presented
+   * - every other window
+     - the first cycle in which it is presented after the core left reset, so that a window held by a full table does not open late
 
 APB
 ---
@@ -217,7 +249,7 @@ All registers lie in the core domain and are 32 bits wide, with unused bits read
      - ``CNT_DESC_DROPPED``
      - RO
      - 0
-     - descriptors dropped at the full pulse list
+     - descriptors dropped at the full pulse list, or discarded at a stall restart
    * - 0x004C
      - ``CNT_PUSHED``
      - RO
@@ -232,7 +264,7 @@ All registers lie in the core domain and are 32 bits wide, with unused bits read
      - ``CNT_WIN_DISCARDED``
      - RO
      - 0
-     - windows accepted while the ADC was in reset
+     - closed windows discarded at a stall restart
    * - 0x0058
      - ``CNT_REPORTS``
      - RO
@@ -247,7 +279,7 @@ All registers lie in the core domain and are 32 bits wide, with unused bits read
      - ``CNT_BRK_DROPPED``
      - RO
      - 0
-     - brackets dropped with 8 pending
+     - brackets dropped with 8 pending, or pending at a stall restart
    * - 0x0064
      - ``CNT_SUPERSEDED``
      - RO
@@ -265,6 +297,7 @@ All registers lie in the core domain and are 32 bits wide, with unused bits read
      - bits 15:0, signed angle of ratio bin ``(offset - 0x1000) / 4``
 
 Every counter is 32 bits, wraps, and is cleared only by a core reset.
+A stall restart ends a wait of the matcher on the full report queue once it has fallen 2^22 samples behind, and :doc:`specification` (Mode A/C matcher) states what it discards and counts.
 ``CNT_SAMPLES`` modulo 2^24 is the time that the next sample will get.
 The angle table is not initialized by any reset, and a bin must be written before a lookup of it gives a defined angle.
 
@@ -299,8 +332,9 @@ It is not visible at the ports, but its fields reach the reports.
 Reports
 -------
 
-A report is two or three 64-bit words, sent in order on the report port.
-Bits 63:60 of the first word give its type, and bits 63:60 of every further word are part of its data.
+A report is two or four 64-bit words, sent in order on the report port.
+Bit 63 of every word is the first-word mark, 1 in the first word of a report and 0 in every further word.
+Bits 62:60 of the first word give the type, which sets the number of words.
 
 Mode A/C report, two words.
 
@@ -311,7 +345,10 @@ Mode A/C report, two words.
      - Bits
      - Field
    * - 0
-     - 63:60
+     - 63
+     - first-word mark, 1
+   * - 0
+     - 62:60
      - type, 1 Mode A, 2 Mode C
    * - 0
      - 59:36
@@ -329,19 +366,22 @@ Mode A/C report, two words.
      - 3:0
      - 0
    * - 1
-     - 63:50
-     - code bits, position 1 (C1) in bit 63 to position 13 (D4) in bit 51, SPI in bit 50
+     - 63
+     - first-word mark, 0
    * - 1
-     - 49:36
+     - 62:49
+     - code bits, position 1 (C1) in bit 62 to position 13 (D4) in bit 50, SPI in bit 49
+   * - 1
+     - 48:35
      - high confidence, in the same order
    * - 1
-     - 35:22
+     - 34:21
      - garbled, in the same order
    * - 1
-     - 21:0
+     - 20:0
      - 0
 
-Mode S report, three words.
+Mode S report, four words.
 
 .. list-table::
    :header-rows: 1
@@ -350,7 +390,10 @@ Mode S report, three words.
      - Bits
      - Field
    * - 0
-     - 63:60
+     - 63
+     - first-word mark, 1
+   * - 0
+     - 62:60
      - type, 3 for 56 bits, 4 for 112 bits
    * - 0
      - 59:36
@@ -374,14 +417,34 @@ Mode S report, three words.
      - 4:0
      - number of low-confidence bits, held at 31
    * - 1
-     - 63:0
-     - message bits 0 to 63, bit 0 in bit 63, zeros past the end of a 56-bit message
+     - 63
+     - first-word mark, 0
+   * - 1
+     - 62:0
+     - message bits 0 to 62, bit 0 in bit 62, zeros past the end of a 56-bit message
    * - 2
-     - 63:16
-     - message bits 64 to 111, zeros for a 56-bit message
+     - 63
+     - first-word mark, 0
    * - 2
+     - 62:14
+     - message bits 63 to 111, bit 63 in bit 62, zeros for a 56-bit message
+   * - 2
+     - 13:0
+     - 0
+   * - 3
+     - 63
+     - first-word mark, 0
+   * - 3
+     - 62:16
+     - 0
+   * - 3
      - 15:0
      - angle
+
+The receiver assembles reports by the mark.
+A word with the mark starts a new report, and where it arrives in place of a further word of the current report, the incomplete report is dropped.
+The block does not split or interleave reports, so this happens only when a core reset cuts a report on the port.
+After any core reset the first word sent is a first word.
 
 Shared resources
 ----------------
@@ -397,10 +460,10 @@ Shared resources
      - the lookup returns the old or the new angle, and the order is free
    * - pulse list full
      - the new descriptor is dropped and counted, the list keeps its contents
-   * - report queue full, Mode A/C report ready
-     - the matcher waits, the pulse list absorbs the wait
-   * - report queue full, Mode S report ready
-     - the report is dropped and counted
+   * - fewer than two words free in the report queue, Mode A/C report ready
+     - the matcher waits, the pulse list absorbs the wait, and a wait that leaves the matcher 2^22 samples behind ends in a stall restart
+   * - fewer than four words free in the report queue, Mode S report ready
+     - the report is dropped whole and counted
    * - Mode A/C and Mode S reports ready together
      - both are written when they fit, in a free order, never interleaved
    * - two F1 candidates for one F2
@@ -424,13 +487,41 @@ Resets
      - Effect
      - First cycles after release
    * - ``rst_core_n``
-     - every core register, counter, table and queue is cleared, the sample FIFO is cleared, the angle table keeps its contents, APB accesses end at once with ``apb_pslverr``, ``sched_ready`` and ``rpt_valid`` are low
-     - ``sched_ready`` rises at the third ``clk_core`` edge after release, from a flop, a window presented earlier waits and is then accepted, the first sample is the one at the third ``clk_adc`` edge after release
+     - every core register, counter, table and queue is cleared, the ADC side stops writing and clears the FIFO pointers, the angle table keeps its contents, APB accesses end at once with ``apb_pslverr``, ``sched_ready`` and ``rpt_valid`` are low
+     - ``sched_ready`` rises at the third ``clk_core`` edge after release, from a flop, a window presented earlier waits and is then accepted, the first sample is the one at the third ``clk_adc`` edge after release, an APB access may still end with ``apb_pslverr`` until the APB side has seen the release
    * - ``rst_adc_n``
-     - the sample FIFO and the ADC side's drop count are cleared, the signal path and the window table are held cleared, windows are accepted and discarded, registers, counters, sample time and queued reports are kept
-     - the first sample is the one at the third ``clk_adc`` edge after release, and the signal path starts afresh with it
+     - the ADC side stops writing and keeps its pointers, the core discards the samples left in the FIFO and holds the signal path and the window table cleared, ``sched_ready`` is low from the first core cycle of the restart, registers, counters, sample time and queued reports are kept
+     - ``sched_ready`` stays low until the restart has ended, a window presented meanwhile is then accepted with ``T0`` from that cycle, the first sample is the one at the third ``clk_adc`` edge after release, and the signal path starts afresh with it
    * - ``rst_apb_n``
-     - the APB slave and its side of the handshake return to idle, an access cut by the reset may or may not have taken effect
+     - the APB slave and its side of the handshake return to idle, the core side clears its part, an access cut by the reset may or may not have taken effect
      - an access started in the first cycle waits with ``apb_pready`` low and then completes normally
+
+Each reset reaches the other domains as a level through a two-flop synchronizer of the receiving clock.
+The receiving side clears its part of the crossing while it sees the level and acknowledges it by a level sent back the same way.
+The side that was reset holds its level after the release until it sees the acknowledge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Receiving side, and what it clears while it sees the level
+     - The side that was reset waits for
+   * - ``rst_core_n``
+     - ADC side: no writes, FIFO pointers and dropped-sample count cleared at the core's request. APB side: accesses end with ``apb_pslverr``, request cleared.
+     - each acknowledge to rise and fall before it reads the FIFO or takes an APB request
+   * - ``rst_adc_n``
+     - core: the samples left in the FIFO are discarded and the signal path is held cleared
+     - the core's acknowledge, given once the FIFO is empty, before it writes again
+   * - ``rst_apb_n``
+     - core: pending execution, read wait and acknowledge cleared, no request taken
+     - the core's acknowledge to rise and fall before it starts an access
+
+The ADC side also synchronizes ``rst_core_n`` itself, so that it writes again from the third ``clk_adc`` edge after the rise.
+The figures in the first table hold for a reset as long as :doc:`specification` (Sample intake) requires, during which every acknowledge comes back, and after a shorter pulse the handshake delays them.
+
+The core's restart after an ADC reset (``adc_restart`` of the ADC interface) is a ``clk_core`` level.
+It rises at the second or third ``clk_core`` edge after ``rst_adc_n`` falls, when the core's synchronizer first shows the ADC level.
+The ADC side drops that level at its release, two ``clk_adc`` edges after ``rst_adc_n`` rises, if it has already seen the core's acknowledge, and otherwise when it sees it.
+The core gives the acknowledge one cycle after the FIFO is empty, and the restart falls at the second or third ``clk_core`` edge after the level falls.
 
 No port accepts a transfer while the logic behind it is in reset.

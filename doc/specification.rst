@@ -31,7 +31,10 @@ The ADC interface writes each sample into an 8-word sample FIFO.
 A sample that finds the FIFO full is dropped and counted (``CNT_DROPPED``).
 
 The first sample captured after ``rst_adc_n`` rises is the one presented at the third rising edge of ``clk_adc`` after that rise.
-The same holds after ``rst_core_n`` rises, counted in ``clk_adc`` edges, because a core reset also clears the FIFO.
+The same holds after ``rst_core_n`` rises, counted in ``clk_adc`` edges, because the ADC side writes nothing while it sees the core in reset.
+Both hold for a reset that is low for at least five ``clk_adc`` cycles (250 ns).
+After a shorter pulse the edge of the first sample is not fixed, but no sample captured before the reset is taken after it.
+The one exception is a core reset that follows the release of an earlier one within 250 ns, after which the first sample can be one captured up to one ``clk_adc`` cycle before it.
 
 The front end takes at most one sample every three ``clk_core`` cycles, so at 75 MHz it can take 25 million samples a second and keeps up with the ADC at 20 MSPS with no drop.
 
@@ -161,10 +164,26 @@ Otherwise no report is sent and the bracket is counted (``CNT_UNSOLICITED``).
 While ``CTRL.AC_EN`` is 0 the matcher discards every descriptor and holds its window and ring empty.
 
 The matcher waits while the report queue cannot take its report, and the pulse list absorbs the wait.
+With the report port held low from an empty block, the matcher hands over 131 Mode A/C reports before it waits: 129 fill the report queue and the output buffer, one waits in the formatter's input register and one in the matcher's output register.
+
+Stall restart.
+A wait must end well before 2^23 samples, because older entries, brackets and listening windows would then appear younger than new descriptors and would match again 2^24 samples later.
+The matcher's progress is the arrival time of the last descriptor that it took into its window (step 4).
+When the matcher is waiting for the report queue and the pulse detector's time has moved 2^22 samples (0.21 s) or more past its progress, the matcher restarts.
+The pulse detector's time is that of the next sample to be taken, held at the arrival time of a pulse in progress, so the restart can come up to 300 samples after the current sample has reached progress + 2^22.
+At the restart:
+
+* The report that waits is not sent. Its bracket and every other pending bracket are dropped and counted (``CNT_BRK_DROPPED``), and the window and the bracket ring are cleared.
+* Every descriptor written to the pulse list before the restart, and not yet taken into the window, is discarded and counted (``CNT_DESC_DROPPED``). Each descriptor that the pulse detector delivers between the last one taken and the restart is therefore counted once, either here or as dropped at the full list.
+* Every listening window in the table that closed 4,096 or more samples before the restart is discarded and counted (``CNT_WIN_DISCARDED``), unless the decoder is still working on a message whose preamble lies in it. A window accepted in the last three cycles before the restart, or later, is not yet in the table and retires as usual.
+* A report that has reached the matcher's output register is sent.
+
+The matcher then reads the descriptors written from the restart on, with its progress at the current time, so the other listening windows retire as usual.
+The counts reach their counters one a cycle and are complete within 1,100 cycles of the restart.
 
 ``TOL_T``, ``TOL_A`` and the window lengths are captured at several stages of the matcher and the window intake, so a change while replies are in flight takes effect over a few descriptors.
 They are changed with ``CTRL.AC_EN`` at 0 or while no replies arrive.
-Because times are compared modulo 2^24, an entry more than 2^23 samples (0.42 s) old appears younger than new descriptors and can then leave the window only by being pushed out.
+Because times are compared modulo 2^24, an entry that has seen no new descriptor for more than 2^23 samples (0.42 s) appears younger than new ones and can then leave the window only by being pushed out.
 
 Mode S decoder
 --------------
@@ -240,28 +259,36 @@ A descriptor whose pulse ended 12 or more samples before the acceptance is among
 For a pulse that ends in between, whether it is among them is free, because the ratio and the angle lookup take a number of cycles rather than samples.
 Its angle and ratio-valid flag go into the report, and with no such descriptor the angle is 0 and not valid.
 
-A Mode S report that the report queue cannot take when it is ready is dropped and counted (``CNT_RPT_DROPPED``), because the decoder cannot wait.
+A Mode S report that the report queue cannot take when it is ready is dropped and counted (see `Report formatter`_), because the decoder cannot wait.
 
 Window intake
 -------------
 
 Listening windows arrive on the scheduler port, each accepted into an 8-entry table.
-A window of mode 3 is rejected and counted (``CNT_WIN_REJECTED``), also while the ADC is in reset.
-A window of another mode accepted while the ADC is in reset is discarded and counted (``CNT_WIN_DISCARDED``).
+A window of mode 3 is accepted without entering the table and is counted (``CNT_WIN_REJECTED``).
 
 A window opens at ``T0 + start`` and closes at ``open + length``, where ``length`` is ``WIN_LEN_AC`` for modes 0 and 1 and ``WIN_LEN_S`` for mode 2.
-``T0`` is the sample counter (the time that the next sample will get) in the first cycle in which the window was presented with ``sched_valid`` high after the core left reset, so a window held by ``sched_ready`` low does not open late.
+``T0`` is the sample counter (the time that the next sample will get) in the first cycle in which the window is presented with ``sched_valid`` high after the core left reset, so a window held by a full table does not open late.
+A window that is presented in any cycle of a restart of the signal path (see `Resets and restarts`_) is an exception.
+It takes ``T0`` in the cycle in which it is accepted, which is the first cycle after the restart, because the samples counted before the restart no longer belong to the stream.
 A window is open at time ``t`` when ``t - open >= 0`` and ``close - t > 0``.
 Several windows can be open at once.
 
 Each entry is kept after its window closes until no reply can still be judged against it: at least 4,096 samples, until the matcher has passed every descriptor up to 1,024 samples after the close, and until the decoder has finished every message whose preamble lay in it.
-``sched_ready`` is low while the table is full.
+``sched_ready`` is low while the table is full and in every cycle of a restart.
+Windows that the matcher can no longer serve are also discarded at its stall restart (see `Mode A/C matcher`_).
 
 Report formatter
 ----------------
 
-The formatter takes reports from the matcher and the decoder, packs each into 64-bit words (two for Mode A/C, three for Mode S, formats in :doc:`interface`) and writes them to the report queue of 256 words.
-A report is written only when all its words fit.
+The formatter takes reports from the matcher and the decoder, packs each into 64-bit words (two for Mode A/C, four for Mode S, formats in :doc:`interface`) and writes them to the report queue of 256 words.
+The first word of each report carries a mark, so that the target processor can find the start of a report after a core reset.
+Words pass from the queue to the report port through a two-word output buffer that is not part of the queue, so with ``rpt_ready`` held low the block holds at most 258 words.
+
+A report is written only when all its words fit in the queue.
+The formatter decides this when it takes up the report, after any report that it is writing.
+A Mode A/C report needs two free words and waits for them.
+A Mode S report needs four, and without them it is dropped and counted (``CNT_RPT_DROPPED``) before any of its words is written.
 The words of one report leave the report port in order and are never interleaved with another report's words, although ``rpt_valid`` may be low for a few cycles between them.
 The order between Mode A/C and Mode S reports is free.
 ``CNT_REPORTS`` counts reports written to the queue.
@@ -272,29 +299,44 @@ Resets and restarts
 Each clock domain has its own reset, asserted asynchronously and released through a two-flop synchronizer in its own domain.
 With ``test_mode`` at 1 the synchronizers are bypassed.
 
+A reset clears asynchronously only the flops of its own domain.
+Every other domain that shares a crossing with it receives the reset as a level through a two-flop synchronizer of its own clock, and clears its side of the crossing synchronously while it sees that level.
+The domain that was reset holds the level high after its release until its own synchronizer shows that the other side has seen the level, so a reset pulse of any width reaches every domain that it concerns.
+It then resumes its side of the crossing once the acknowledge has fallen again, except the ADC side, which clears nothing that the core reads.
+The address, control and data that a crossing holds have no reset.
+A register write or an angle-table write from APB takes effect completely or not at all, whichever reset cuts it.
+The stages of this handshake are given in :doc:`interface` (Resets).
+Its clears and acknowledges are synchronous, so both clocks of a crossing must run during and after a reset until the acknowledge has fallen.
+
 Core reset (``rst_core_n``) alone.
 Every register of the core domain returns to its reset value: registers, counters, the sample counter, the window table, the pulse list, the matcher, the decoder and the report queue.
 The angle table keeps its contents.
-The sample FIFO is cleared on both sides.
-APB accesses complete at once with ``apb_pslverr`` and no effect while the core is in reset.
-Because the core's in-reset level reaches the APB side through a two-flop synchronizer, an access that starts within two ``clk_apb`` cycles after the core leaves reset may still end with ``apb_pslverr``.
+The ADC side stops writing while it sees the core reset, and the FIFO pointers and the dropped-sample count are cleared on both sides before the core reads the FIFO again.
+APB accesses complete at once with ``apb_pslverr`` and no effect while the APB side sees the core in reset.
+Because that level reaches the APB side through a two-flop synchronizer, an access that starts within two ``clk_apb`` cycles after the core leaves reset may still end with ``apb_pslverr``.
+After a pulse too short for the APB side to see before the release, this lasts until the APB side has seen it.
 An access cut by a core reset ends with ``apb_pslverr``, and an angle-table write that it carried may already have taken effect.
+The core acts only on an access that the APB side starts after it has seen the end of the core reset.
 ``sched_ready`` and ``rpt_valid`` are low.
 
 ADC reset (``rst_adc_n``) alone.
-The sample FIFO is cleared on both sides, so the core sees it empty, and the dropped-sample count of the ADC side restarts.
-While the ADC is in reset, as the core sees it, the signal path is held cleared: the front end, the pulse list, the matcher, the decoder and the window table.
-Windows presented meanwhile are accepted and discarded.
+The ADC side stops writing and keeps its pointers, so the core never sees a pointer jump.
+While the core sees the ADC in reset, it discards the samples left in the FIFO and holds the signal path cleared: the front end, the pulse list, the matcher, the decoder and the window table.
+Samples that the front end took before it saw the reset count as samples.
+This restart lasts from the first core cycle in which the core sees the reset until the core has seen its release, as :doc:`interface` (Resets) gives in cycles.
+``sched_ready`` is low in every cycle of the restart, so a window presented meanwhile waits and is accepted in the first cycle after it, with ``T0`` taken in that cycle.
+A window accepted before the restart is cleared with the table and is not counted.
 When samples resume the signal path starts afresh, because the sample stream is no longer continuous.
 Registers, counters, the sample counter and the report queue keep their values, and reports already queued are sent.
 
 APB reset (``rst_apb_n``) alone.
-The APB slave and its side of the request and acknowledge return to idle.
+The APB slave and its side of the request and acknowledge return to idle, and the core side clears its part of the handshake while it sees the APB reset.
 An access cut by the reset may or may not have taken effect in the core, and that order is free.
 Core registers keep their values.
 
 The first cycle after a reset.
 The logic behind a port accepts nothing until its synchronizer releases it, two rising edges of its clock after the reset input rises.
 A window presented in the first cycle after ``rst_core_n`` rises waits with ``sched_ready`` low, which rises from its flop at the third ``clk_core`` edge, and is then accepted, with ``T0`` taken once the core is out of reset.
-An APB access started in the first cycle after ``rst_apb_n`` rises waits with ``apb_pready`` low and then completes normally, because the slave acts in the access phase.
+A window presented in the first cycle after ``rst_adc_n`` rises waits until the restart has ended and is then accepted, with ``T0`` taken in the cycle of its acceptance.
+An APB access started in the first cycle after ``rst_apb_n`` rises waits with ``apb_pready`` low until the core side has acknowledged the APB reset and the acknowledge has fallen, and then completes normally.
 The first sample after ``rst_adc_n`` rises is stated in `Sample intake`_.

@@ -15,7 +15,7 @@ Testbench
    * - File
      - Contents
    * - ``model/srp_model_pkg.sv``
-     - front end, pulse detector, Mode A/C matcher, Mode S decoder with parity and repair, window table, angle table with the history of its writes, expected reports and counters
+     - front end, pulse detector, Mode A/C matcher with its wait on a held report port and its stall restart, Mode S decoder with parity and repair, window table, angle table with the history of its writes, expected reports and counters
    * - ``tb/srp_bench_pkg.sv``
      - stimulus generator, Mode A code positions, Mode S messages with their parity, reply waveforms, planned traffic, scoreboard
    * - ``tb/srp_adc_driver.sv``
@@ -23,9 +23,9 @@ Testbench
    * - ``tb/srp_apb_driver.sv``
      - APB accesses, including one whose setup phase is driven before the next edge
    * - ``tb/srp_sched_driver.sv``
-     - listening windows on the valid/ready port, with the time of their first presentation
+     - listening windows on the valid/ready port, with the time of their first presentation and of their acceptance
    * - ``tb/srp_report_monitor.sv``
-     - ``rpt_ready`` policy (always, random at 70%, or held low), valid/ready checks and report assembly
+     - ``rpt_ready`` policy (always, random at 70%, held low, or held low partway through a Mode S report), valid/ready checks and report assembly by the first-word mark
    * - ``tb/srp_tb.sv``, ``tb/srp_tb_tests.svh``
      - clocks, resets, register access, counter checks and the runs
 
@@ -41,7 +41,8 @@ The bench numbers these samples from 0 after a core reset and hands each one to 
 After an ADC reset the bench reads ``CNT_SAMPLES`` while the ADC is still in reset and continues from that value.
 
 The window start ``T0`` is the sample counter in the first cycle in which a window is presented.
-The bench estimates it as the number of samples presented so far less those presented within the last 60 ns, which the front end may not yet have taken.
+A window that waits with ``sched_ready`` low for an ADC reset counts its start from the cycle in which it is accepted instead.
+The bench estimates either time as the number of samples presented so far less those presented within the last 60 ns, which the front end may not yet have taken.
 Against the RTL this estimate lies 0 or 1 sample below the design's ``T0``.
 The model treats any window decision within 3 samples of an estimated window edge as a stimulus hazard, and a hazard fails the run, so that no result rests on this estimate.
 A decision against a window that is not yet accepted is a hazard as well.
@@ -49,6 +50,8 @@ A decision against a window that is not yet accepted is a hazard as well.
 Checking
 --------
 
+The bench finds the boundaries of reports by the first-word mark (bit 63) alone.
+Its word count is not cleared by a core reset, so a report cut by the reset is dropped only when the next marked word arrives, as a receiver at the target processor would do.
 Each report is compared word by word with the model's.
 Order is checked within Mode A/C reports and within Mode S reports, and the order between the two types is free.
 The angle field is compared with the set of values that the angle table can give at the lookup.
@@ -66,17 +69,26 @@ A bin that was never written gives an angle that is not compared.
      - failure
    * - report that a reset can race (outstanding when a core or ADC reset is asserted)
      - present or absent
+   * - report that starts with a word without the first-word mark, or a marked word where a further word is due with no core reset since the report began
+     - failure
+   * - report cut by a core reset
+     - dropped at the next marked word
+   * - report still incomplete at the end of a run, with no core reset since it began
+     - failure
    * - Mode S report while ``rpt_ready`` is held low in the backpressure run
      - present or absent, and the number absent equals ``CNT_RPT_DROPPED``
    * - ``rpt_valid`` withdrawn or ``rpt_data`` changed before the word is taken
      - failure
    * - ``rpt_valid`` or ``sched_ready`` high during a core reset
      - failure
+   * - ``sched_ready`` high from the fifth ``clk_core`` cycle after ``rst_adc_n`` falls to the third after it rises
+     - failure
    * - ``apb_pready`` high outside an access phase, an access not completed in 200 cycles
      - failure
 
 At the end of every run except ``overload`` the bench reads all eleven counters and compares each change since the start of the run with the model's.
 ``CNT_SAMPLES`` must lie between the samples presented before the read less 4 and the samples presented after it.
+``CNT_DESC_DROPPED`` and ``CNT_WIN_DISCARDED`` change only in the long report stall run (below), so no window is counted for an ADC reset.
 Every run also tests the arithmetic of the model at time 0.
 
 * The reciprocal of every ``S`` from 1 to 4095 stays within 16 bits, and the ratio within one step of exact division.
@@ -122,26 +134,26 @@ Each run stops with ``BENCH FAIL`` at a watchdog of 4 ms of simulated time.
      - R3, R4
    * - ``+test=backpressure``
      - 723 us
-     - ``rpt_ready`` low while 132 Mode A replies fill the queue, two Mode S replies dropped, an F1 and F2 behind the backlog, then random and full ``rpt_ready``
+     - ``rpt_ready`` low while 132 Mode A replies fill the queue, two Mode S replies dropped, an F1 and F2 behind the backlog, then, with no Mode A/C report waiting, single words taken until a Mode S reply is dropped with three queue words free and taken with four, then random and full ``rpt_ready``
      - R10, R18
    * - ``+test=apb``
      - 863 us
      - reset values with the ADC held in reset, every field written and read back, writes to read-only registers, eight unmapped addresses, byte offsets, all 1,024 angle bins written and every seventh read, one bin rewritten once for each of 80 replies with the write swept across the lookup of its F1, and F1 sums of 4 to 15 with ``EDGE_THRESH`` at 4
      - R17
    * - ``+test=reset_core``
-     - 346 us
-     - ``rst_core_n`` alone in mid-traffic while an angle write is in its access phase (refused and without effect, or completed with effect), an access during the reset, then a window, an APB access and samples in the first cycle after it, register reset values, angles kept
+     - 404 us
+     - writes to ``EDGE_THRESH`` and to an angle bin, each cut by ``rst_core_n`` before every core edge of the access and three more (the register reads its reset value after the release, the bin the old or the new value whole, and a write during the reset ends at once with ``apb_pslverr`` and no effect), then ``rst_core_n`` alone in mid-traffic with ``rpt_ready`` held low after two words of a Mode S report and an angle write in its access phase, an access during the reset, then a window, an APB access and samples in the first cycle after it, the cut report dropped at the next first-word mark, register reset values, angles kept
      - R8, R9
    * - ``+test=reset_adc``
-     - 305 us
-     - ``rst_adc_n`` alone in mid-traffic, sample time held, a window during it and one in the first cycle after it (both discarded), an APB access in that cycle, traffic after the restart
+     - 573 us
+     - ``rst_adc_n`` alone in mid-traffic twice, sample time held, a window presented during the first reset and one in the first cycle after the second, each accepted only after the restart and answered by a reply, an APB access in the first cycle after the release, traffic after each restart
      - R8, R15
    * - ``+test=reset_apb``
-     - 247 us
-     - ``rst_apb_n`` alone during a write in its access phase, then an access whose setup phase is in the first cycle after it, with every report checked throughout
+     - 298 us
+     - ``rst_apb_n`` alone during a write in its access phase, then an access whose setup phase is in the first cycle after it, with every report checked throughout, then writes to ``EDGE_THRESH`` and to an angle bin, each cut by ``rst_apb_n`` before every core edge of the access and three more and read in the first cycle after the release (the old or the new value whole, the new one if the write completed)
      - R9, R16
 
-The ten runs take about 13 s together on the RTL under sign-off, the longest about 2 s.
+The ten runs take about 20 s together on the RTL under sign-off, the longest about 3 s.
 
 In the APB run, the sweep brings one F1 lookup into the cycle of a write to its bin and several within two cycles on either side, as counted on the RTL.
 The bench accepts the old or the new angle for all of them, because it cannot tell from the ports in which cycle a lookup falls.
@@ -187,6 +199,50 @@ The bench is run through sign-off, which builds it with the kit's SRAM models an
 
 A single run can be repeated with the command line that sign-off leaves beside the run's log.
 
+Long report stall
+-----------------
+
+The run ``+test=long_stall`` covers the matcher's stall restart (:doc:`specification`, Mode A/C matcher).
+It holds ``rpt_ready`` low until the matcher is 2^22 samples behind, so it simulates 0.21 s, about 15.9 million ``clk_core`` cycles.
+That is far beyond the time budget of the bench, so the run is not listed in ``design.json`` and sign-off does not run it.
+``make long-stall`` runs it in the simulator on the RTL, and ``make signoff`` includes it, but CI does not.
+It takes 6 to 8 minutes with the simulator on one thread, build included.
+
+With the port held from an empty block, the matcher hands over 131 Mode A/C reports before it waits, as :doc:`specification` states: 129 fill the queue and the output buffer (258 words), one waits in the formatter's input register and one in the matcher's output register.
+The model follows the wait only in this case, with Mode A/C reports alone.
+It applies the restart when the pulse detector's time reaches progress + 2^22, and treats as a stimulus hazard a window that closes within 300 samples of the 4,096-sample age or a pulse within 300 samples after the restart, because the restart may come up to 300 samples late.
+
+The stimulus runs in this order:
+
+1. With ``rpt_ready`` low from reset, 140 Mode A replies 54 samples apart in one window of 9,000 samples fill the queue, and the matcher waits with seven brackets pending behind the one that it decodes.
+2. During the wait, 1,100 single pulses overfill the pulse list, and eight windows are posted. Four close long before the restart (one of them Mode S), one closes 4,700 samples before progress + 2^22, one 3,500 samples before, one is open across the restart and the last waits at the full table.
+3. No pulse arrives within 1,000 samples of the restart.
+4. After the restart the port is released, a Mode C reply falls in the window open across the restart and a Mode A reply in the window that waited, and six more windows are posted.
+5. With ``WIN_LEN_AC`` at 800 and every earlier window retired, 6,000 samples of mixed traffic follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - ``sched_ready``
+     - low while the table is full, rising no earlier than the pulse detector's time reaches progress + 2^22 and no later than 1,100 cycles after progress + 2^22 + 300 samples
+   * - ``CNT_BRK_DROPPED``, ``CNT_DESC_DROPPED``, ``CNT_WIN_DISCARDED``, read from 1,100 cycles after ``sched_ready`` rises
+     - the model's counts, exactly: 8 brackets, the descriptors dropped at the full list and the 1,024 discarded at the restart, and 6 windows
+   * - reports once ``rpt_ready`` rises
+     - the 131 reports handed over before the wait, in order, and none from the waiting bracket, the pending brackets or the discarded descriptors
+   * - the window that closed 3,500 samples before the restart
+     - kept, so that the sixth window posted after the restart is accepted no earlier than 4,096 samples after its close
+   * - later reports
+     - compared with the model, the reply in the window open across the restart as Mode C and the one in the window that waited as Mode A
+   * - windows of the traffic
+     - accepted within 20 samples of their first presentation
+   * - all counters at the end
+     - the model's values
+
+On the RTL of this commit the run passes (``make long-stall``, 8 minutes 37 seconds): the table frees 2 samples after progress + 2^22, and the window kept at the restart leaves it 4,097 samples after its close.
+A copy of the RTL whose restart threshold is 2^23 samples fails 20 checks of the run, among them ``sched_ready`` still low at the bound, the three restart counts unchanged and the ten replies behind the backlog reported.
+
 Not checked
 -----------
 
@@ -196,16 +252,25 @@ Not checked
 * Which of the old and the new angle a lookup returns near an APB write to its bin, the same-cycle case included.
 * Angles of bins that were never written, which the stimulus reaches only where pulses overlap.
 * Reports in the overload run, where the samples that are dropped cannot be known from the ports. That run carries noise only.
-* A full pulse list (``CNT_DESC_DROPPED`` is checked as 0), a full bracket ring at a different moment than nine replies 40 samples apart, counter wrap and sample-time wrap at 2^24.
+* A full pulse list outside the long report stall run, a full bracket ring at a different moment than nine replies 40 samples apart, counter wrap and sample-time wrap at 2^24.
+* At the stall restart, a Mode S message in progress in a closed window, a pulse in progress, Mode S reports during the wait, and a reply 2^24 samples after a discarded window opened. The exact cycle of the restart is not seen at the ports either.
 * Register changes while pulses or windows that depend on them are in flight. Registers change only while the traffic that uses them is quiet.
-* Which windows are kept how long. The windows run checks only that a window waits behind a full table and opens from its first presentation.
+* Which windows are kept how long, beyond the 4,096 samples that the long report stall run checks for one window. The windows run checks only that a window waits behind a full table and opens from its first presentation.
 * Scan shift and test mode, which are held at 0 here and covered by the scan shift simulation.
-* Whether an APB write cut by ``rst_apb_n`` takes effect. Either outcome is accepted and the model follows the value read back.
+* Whether an APB write cut by ``rst_apb_n`` or ``rst_core_n`` takes effect. Either outcome is accepted and the model follows the value read back.
+* A register or angle bin that a metastable reset leaves partly loaded. Zero-delay simulation cannot produce it, so the reset sweeps check only that every outcome at the ports is the old or the new value whole.
 
 Checks beyond the testbench
 ---------------------------
 
 Sign-off runs the testbench on the RTL and on the netlists, and measures coverage and mutants.
-The project's own scripts cover what it does not measure: the scan shift through every chain and the four-state reset run (:doc:`netlist_checks`), the floorplan and scan targets (``make check-floorplan``), the grade's derate and transition limits as the timer reads them (``make check-grade``) and the clock trunk report (``make trunk-report``).
+The project's own scripts cover what it does not measure:
+
+* the scan shift through every chain and the four-state reset run (:doc:`netlist_checks`),
+* the setup and hold checks on every SRAM read bypass in ``func`` (``make check-bypass``) and the reset domain of every asynchronous clear and preset (``make check-reset-domains``), also in :doc:`netlist_checks`,
+* the floorplan and scan targets (``make check-floorplan``),
+* the grade's derate and transition limits as the timer reads them (``make check-grade``),
+* the clock trunk report (``make trunk-report``).
+
 Each of them is run once on a deliberately bad input by a ``test-`` target of the same name, which must see it fail.
 The block is flat, one level with no hardened partition, so flat timing across a hierarchy does not apply.

@@ -9,9 +9,19 @@ package srp_model_pkg;
   localparam int DATA_OFFSET = 160;
   localparam int BIT_SAMPLES = 20;
   localparam logic [23:0] MODES_GENERATOR = 24'hFFF409;
+  localparam int REPORT_WORDS = 4;
 
   // a decision taken this close to an estimated window edge depends on timing that the specification leaves free
   localparam int WINDOW_MARGIN = 3;
+
+  // stall restart
+  localparam int STALL_LIMIT = 1 << 22;
+  localparam int RESTART_LATE = 300;
+  localparam int DISCARD_AGE = 4096;
+  localparam int RETIRE_REACH = 1024;
+  localparam int PULSE_LIST = 1024;
+  localparam int QUEUE_WORDS = 256;
+  localparam int OUTPUT_WORDS = 2;
 
   typedef logic [23:0] sample_time_t;
 
@@ -224,9 +234,26 @@ package srp_model_pkg;
 
   // expected report
 
+  // bit 63 marks the first word of a report, the type sits below it
+  function automatic bit first_word(logic [63:0] word);
+    return word[63];
+  endfunction
+
+  function automatic int word_type(logic [63:0] word);
+    return int'(word[62:60]);
+  endfunction
+
+  function automatic int words_of_type(int kind);
+    case (kind)
+      REPORT_MODE_A, REPORT_MODE_C: return 2;
+      REPORT_MODES_SHORT, REPORT_MODES_LONG: return 4;
+      default: return 0;
+    endcase
+  endfunction
+
   class srp_report;
     report_type_t kind;
-    logic [63:0] words[3];
+    logic [63:0] words[REPORT_WORDS];
     int          length;
     bit          optional;
     bit          droppable;
@@ -237,12 +264,29 @@ package srp_model_pkg;
     function logic [63:0] angle_mask(int word);
       if (!has_angle) return '0;
       if (kind == REPORT_MODE_A || kind == REPORT_MODE_C) return word == 0 ? 64'h0000_0000_00FF_FF00 : '0;
-      return word == 2 ? 64'h0000_0000_0000_FFFF : '0;
+      return word == 3 ? 64'h0000_0000_0000_FFFF : '0;
     endfunction
 
-    function logic [15:0] angle_field(logic [63:0] received[3]);
+    function logic [15:0] angle_field(logic [63:0] received[REPORT_WORDS]);
       if (kind == REPORT_MODE_A || kind == REPORT_MODE_C) return received[0][23:8];
-      return received[2][15:0];
+      return received[3][15:0];
+    endfunction
+
+    // mode a/c fields, position 1 (C1) first and the SPI last
+    function logic [13:0] code();
+      return words[1][62:49];
+    endfunction
+
+    function bit spi();
+      return words[1][49];
+    endfunction
+
+    function logic [13:0] confident();
+      return words[1][48:35];
+    endfunction
+
+    function logic [13:0] garbled();
+      return words[1][34:21];
     endfunction
 
     function string describe();
@@ -390,6 +434,14 @@ package srp_model_pkg;
     descriptor_t entries[$];
     bit          claimed[$];
     bracket_t    ring[$];
+    sample_time_t progress;
+
+    // wait on the report queue, with the descriptors that the pulse list holds meanwhile
+    int          ac_room;
+    bit          waiting;
+    descriptor_t unread[$];
+    int          stall_restarts;
+    sample_time_t restart_time;
 
     // mode s decoder
     int          history[$];
@@ -410,7 +462,8 @@ package srp_model_pkg;
     int          count_unsolicited;
     int          count_superseded;
     int          count_rejected;
-    int          count_discarded;
+    int          count_desc_dropped;
+    int          count_win_discarded;
     int          count_reports;
     int          count_samples;
 
@@ -437,9 +490,12 @@ package srp_model_pkg;
       count_unsolicited = 0;
       count_superseded = 0;
       count_rejected = 0;
-      count_discarded = 0;
+      count_desc_dropped = 0;
+      count_win_discarded = 0;
       count_reports = 0;
       count_samples = 0;
+      ac_room = -1;
+      stall_restarts = 0;
       settings = default_settings();
     endfunction
 
@@ -455,6 +511,9 @@ package srp_model_pkg;
       message_bits = 0;
       message_length = 0;
       windows.delete();
+      waiting = 0;
+      unread.delete();
+      progress = now;
     endfunction
 
     function void set_time(sample_time_t base);
@@ -487,15 +546,18 @@ package srp_model_pkg;
       return w;
     endfunction
 
-    function void discard_window(logic [47:0] window);
-      if (window[47:46] == 2'd3) count_rejected++;
-      else count_discarded++;
-    endfunction
-
     function void accept_window(srp_window w, sample_time_t at);
       if (w == null) return;
       w.accepted = 1;
       w.accepted_time = at;
+    endfunction
+
+    // a window that waited out an adc reset counts its start from its acceptance, any other from its first presentation
+    function srp_window take_window(logic [47:0] window, sample_time_t presented, sample_time_t accepted, bit waited_for_adc);
+      srp_window w;
+      w = add_window(window, waited_for_adc ? accepted : presented);
+      accept_window(w, accepted);
+      return w;
     endfunction
 
     // window membership, with a hazard where the answer rests on free timing
@@ -529,12 +591,89 @@ package srp_model_pkg;
       if (written) begin
         recent.push_back(d);
         if (recent.size() > 5) void'(recent.pop_front());
-        matcher_descriptor(d);
+        if (stall_restarts > 0 && time_diff(d.arrival, restart_time) > -20 && time_diff(d.arrival, restart_time) <= RESTART_LATE + 20) begin
+          hazard($sformatf("pulse at %0d arrives near the stall restart at %0d", d.arrival, restart_time));
+        end
+        if (waiting) list_descriptor(d);
+        else matcher_descriptor(d);
       end
       decoder_sample(frontend.amplitude_sum, written);
-      matcher_idle();
+      if (!waiting) matcher_idle();
+      if (waiting) stall_check();
       now = now + 1;
       count_samples++;
+    endfunction
+
+    // report port held low from an empty block: the queue and the output buffer take 129 Mode A/C reports,
+    // the formatter's input register one more, and the matcher's output register one more before it waits
+    function void hold_port();
+      ac_room = (QUEUE_WORDS + OUTPUT_WORDS) / 2 + 2;
+    endfunction
+
+    function void release_port();
+      ac_room = -1;
+      if (waiting) hazard("the report port is released while the matcher waits, which the model does not follow");
+    endfunction
+
+    // descriptors behind a waiting matcher, until the list is full
+    function void list_descriptor(descriptor_t d);
+      if (unread.size() == PULSE_LIST) count_desc_dropped++;
+      else unread.push_back(d);
+    endfunction
+
+    // the pulse detector's time is held at the arrival of a pulse in progress
+    function void stall_check();
+      sample_time_t detector;
+      detector = frontend.pulse_open ? frontend.pulse_time : now + 1;
+      if (time_diff(detector, progress) >= STALL_LIMIT) stall_restart(detector);
+    endfunction
+
+    function void stall_restart(sample_time_t at);
+      restart_time = at;
+      stall_restarts++;
+      if (frontend.pulse_open || (recent.size() > 0 && time_diff(at, recent[recent.size() - 1].end_time) < 20)) begin
+        hazard($sformatf("pulse near the stall restart at %0d", at));
+      end
+
+      // the waiting bracket and every pending one
+      count_brackets_dropped += 1 + pending_count();
+      count_desc_dropped += unread.size();
+      for (int w = windows.size() - 1; w >= 0; w--) begin
+        if (discarded_at_stall(windows[w], at)) begin
+          windows.delete(w);
+          count_win_discarded++;
+        end
+      end
+
+      entries.delete();
+      claimed.delete();
+      ring.delete();
+      unread.delete();
+      waiting = 0;
+      progress = at;
+    endfunction
+
+    // A window closed 4,096 samples before the restart is discarded if the table still holds it, which it does while
+    // the matcher has not passed every descriptor up to 1,024 samples after the close. The restart may come up to
+    // 300 samples late.
+    function bit discarded_at_stall(srp_window w, sample_time_t at);
+      int age;
+      int reach;
+      age = time_diff(at, w.close_time);
+      if (!w.accepted || age < DISCARD_AGE - RESTART_LATE - WINDOW_MARGIN) return 0;
+      if (time_diff(at, w.accepted_time) < WINDOW_MARGIN) hazard($sformatf("window %0d is accepted as the stall restart comes", w.order));
+      if (age < DISCARD_AGE + WINDOW_MARGIN) hazard($sformatf("window %0d closes %0d samples before the stall restart", w.order, age));
+      if (age < DISCARD_AGE) return 0;
+      if (w.mode == 2 && busy && time_diff(message_time, w.open_time) >= 0 && time_diff(w.close_time, message_time) > 0) return 0;
+      if (unread.size() == 0) begin
+        hazard($sformatf("window %0d at a stall restart with no descriptor waiting", w.order));
+        return 0;
+      end
+      reach = time_diff(w.close_time + sample_time_t'(RETIRE_REACH), unread[0].arrival);
+      if (reach < WINDOW_MARGIN && time_diff(w.close_time + sample_time_t'(RETIRE_REACH), progress) >= -WINDOW_MARGIN) begin
+        hazard($sformatf("window %0d may or may not have retired before the stall restart", w.order));
+      end
+      return reach >= 0;
     endfunction
 
     // matcher
@@ -570,6 +709,10 @@ package srp_model_pkg;
       index = oldest_pending();
       while (index >= 0 && time_diff(d.arrival, ring[index].f2_time + sample_time_t'(FRAME_SPACING + settings.tol_t)) > 0) begin
         decode(index, d.arrival);
+        if (waiting) begin
+          unread.push_back(d);
+          return;
+        end
         index = oldest_pending();
       end
 
@@ -626,6 +769,7 @@ package srp_model_pkg;
       end
       entries.push_back(d);
       claimed.push_back(became_f2);
+      progress = d.arrival;
     endfunction
 
     // pending brackets whose span has passed, with no pulse open that could still reach it
@@ -637,6 +781,7 @@ package srp_model_pkg;
       index = oldest_pending();
       while (index >= 0 && time_diff(earliest, ring[index].f2_time + sample_time_t'(FRAME_SPACING + settings.tol_t)) > 0) begin
         decode(index, now);
+        if (waiting) return;
         index = oldest_pending();
       end
     endfunction
@@ -688,12 +833,21 @@ package srp_model_pkg;
         return;
       end
 
+      // the matcher waits while the formatter holds a report that the queue cannot take
+      if (ac_room == 0) begin
+        waiting = 1;
+        return;
+      end
+      if (ac_room > 0) ac_room--;
+
       report = new();
       report.kind = chosen.mode == 0 ? REPORT_MODE_A : REPORT_MODE_C;
       report.length = 2;
-      report.words[0] = {4'(report.kind), b.f1.arrival, 12'(b.f1.amplitude), 16'h0, b.f1.side_lobe, b.f1.ratio_valid, b.f1.overlapped, b.f1.sign, 4'h0};
-      report.words[1] = {code, confident, garbled, 22'h0};
+      report.words[0] = {1'b1, 3'(report.kind), b.f1.arrival, 12'(b.f1.amplitude), 16'h0, b.f1.side_lobe, b.f1.ratio_valid,
+                         b.f1.overlapped, b.f1.sign, 4'h0};
+      report.words[1] = {1'b0, code, confident, garbled, 21'h0};
       report.words[2] = '0;
+      report.words[3] = '0;
       report.has_angle = b.f1.ratio_valid;
       report.angle_source = b.f1;
       report.reply_time = b.f1.arrival;
@@ -928,12 +1082,13 @@ package srp_model_pkg;
 
       report = new();
       report.kind = n == 112 ? REPORT_MODES_LONG : REPORT_MODES_SHORT;
-      report.length = 3;
-      report.words[0] = {4'(report.kind), message_time, address, 2'(status), skipped,
+      report.length = 4;
+      report.words[0] = {1'b1, 3'(report.kind), message_time, address, 2'(status), skipped,
                          3'(status == STATUS_REPAIRED ? solution_bits.size() : 0),
                          message_angle && message_source.ratio_valid, 5'(low_count)};
-      report.words[1] = bits[111:48];
-      report.words[2] = {bits[47:0], 16'h0};
+      report.words[1] = {1'b0, bits[111:49]};
+      report.words[2] = {1'b0, bits[48:0], 14'h0};
+      report.words[3] = 64'h0;
       report.has_angle = message_angle && message_source.ratio_valid;
       report.angle_source = message_source;
       report.reply_time = message_time;

@@ -26,6 +26,8 @@ module srp_acmatch #(
   input  logic        rpt_ready,
   output logic [63:0] rpt_word0,
   output logic [63:0] rpt_word1,
+  output logic        stall_restart,
+  output logic [1:0]  held_count,
   output logic        pushed_inc,
   output logic        brk_dropped_inc,
   output logic        unsolicited_inc
@@ -117,6 +119,10 @@ module srp_acmatch #(
 
   state_t state;
   logic   flush;
+  logic   waiting;
+  logic   stall_due;
+  logic [1:0] lag_high;
+  logic [3:0] dropping;
 
   logic        fetched_valid;
   logic        fetched_ready;
@@ -275,10 +281,23 @@ module srp_acmatch #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush <= 1'b1;
+      stall_restart <= 1'b0;
     end else begin
-      flush <= restart | ~ac_en;
+      flush <= restart | ~ac_en | stall_due;
+      stall_restart <= stall_due;
     end
   end
+
+  // stall restart
+  // A wait on the report queue is cut off once the last descriptor taken lies 2^22 samples behind the pulse
+  // detector, because from 2^23 on the modulo time comparisons here and in the window table give the wrong order.
+  always_ff @(posedge clk) begin
+    lag_high <= 2'((watermark - progress_time) >> 22);
+  end
+
+  assign waiting = (state == S_DECODE) & (decode_step == LAST_STEP) & answer_hit & ~report_free;
+  assign stall_due = waiting & (lag_high == 2'b01) & ~flush;
+  assign held_count = {fetched_valid & current_valid, fetched_valid ^ current_valid};
 
   // descriptor from the pulse list
   assign fetched_load = head_valid & ~fetched_valid & ~flush;
@@ -632,7 +651,7 @@ module srp_acmatch #(
   // control
   assign decode_start = ((state == S_CHECK) & (pending_count != 4'd0) & current_decode_due[pending_read]) | watermark_go;
   assign report_free = ~rpt_valid | rpt_ready;
-  assign report_write = (state == S_DECODE) & (decode_step == LAST_STEP) & answer_hit & report_free;
+  assign report_write = (state == S_DECODE) & (decode_step == LAST_STEP) & answer_hit & report_free & ~flush;
   assign decode_done = (state == S_DECODE) & (decode_step == LAST_STEP) & (~answer_hit | report_free);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -808,8 +827,19 @@ module srp_acmatch #(
     end else begin
       rpt_valid <= report_write | (rpt_valid & ~rpt_ready);
       pushed_inc <= pick_now & full & ~flush;
-      brk_dropped_inc <= drop & ~flush;
+      brk_dropped_inc <= (drop & ~flush) | (dropping != 4'd0);
       unsolicited_inc <= decode_done & ~answer_hit & ~flush;
+    end
+  end
+
+  // brackets pending at a stall restart are counted one a cycle, before eight new ones could be claimed
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropping <= '0;
+    end else if (stall_restart) begin
+      dropping <= pending_count;
+    end else if (dropping != 4'd0) begin
+      dropping <= dropping - 4'd1;
     end
   end
 

@@ -1,10 +1,7 @@
 module srp_apb (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        handshake_clear_n,
-  input  logic        core_rst_n,
   input  logic        scan_en,
-  input  logic        test_mode,
 
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -24,10 +21,17 @@ module srp_apb (
   output logic [15:0] wdata,
   input  logic        acknowledge,
   input  logic [31:0] rdata,
-  input  logic        error
+  input  logic        error,
+
+  output logic        apb_reset,
+  input  logic        apb_reset_seen,
+  input  logic        core_reset,
+  output logic        core_reset_seen
 );
 
-  logic handshake_rst_n;
+  logic apb_stretch;
+  logic apb_reset_seen_sync;
+  logic apb_hold;
   logic acknowledge_sync;
   logic core_in_reset;
   logic releasing;
@@ -39,42 +43,52 @@ module srp_apb (
   logic hold_clk;
   logic prdata_clk;
 
-  // handshake and core state
-  srp_reset_sync u_handshake_reset (
+  // apb reset, held until the core side of the handshake is cleared
+  srp_reset_stretch u_apb_stretch (
     .clk       (clk),
-    .rst_n_in  (handshake_clear_n),
-    .test_mode (test_mode),
-    .rst_n_out (handshake_rst_n)
+    .rst_n     (rst_n),
+    .seen      (apb_reset_seen),
+    .stretch   (apb_stretch),
+    .seen_sync (apb_reset_seen_sync)
   );
 
+  assign apb_reset = ~rst_n | apb_stretch;
+  assign apb_hold = apb_stretch | apb_reset_seen_sync;
+
+  // handshake and core state
   srp_sync u_acknowledge_sync (
     .clk   (clk),
-    .rst_n (handshake_rst_n),
+    .rst_n (rst_n),
     .d     (acknowledge),
     .q     (acknowledge_sync)
   );
 
   srp_sync u_core_reset_sync (
     .clk   (clk),
-    .rst_n (rst_n),
-    .d     (~core_rst_n),
+    .rst_n (1'b1),
+    .d     (core_reset),
     .q     (core_in_reset)
   );
+
+  always_ff @(posedge clk) begin
+    core_reset_seen <= core_in_reset;
+  end
 
   // access phase
   assign idle = ~request & ~releasing;
   assign access = apb_psel & apb_penable & ~apb_pready;
-  assign start = access & idle & ~core_in_reset;
+  assign start = access & idle & ~core_in_reset & ~apb_hold;
   assign refuse = access & idle & core_in_reset;
   assign complete = request & acknowledge_sync;
 
   // four-phase request and acknowledge
-  always_ff @(posedge clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
+  // A core reset drops the request, and a stale acknowledge is still waited out.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       request <= 1'b0;
       releasing <= 1'b0;
     end else begin
-      request <= start | (request & ~acknowledge_sync);
+      request <= ~core_in_reset & (start | (request & ~acknowledge_sync));
       releasing <= acknowledge_sync & (request | releasing);
     end
   end

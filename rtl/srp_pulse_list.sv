@@ -4,6 +4,8 @@ module srp_pulse_list (
   input  logic        scan_en,
   input  logic        test_mode,
   input  logic        restart,
+  input  logic        purge,
+  input  logic [1:0]  purge_held,
   input  logic        desc_valid,
   input  logic [63:0] desc,
   input  logic [23:0] pending_time,
@@ -32,6 +34,7 @@ module srp_pulse_list (
   logic [1:0]  loaded;
   logic [63:0] bank0_data;
   logic [63:0] bank1_data;
+  logic [10:0] discard_count;
 
   // write side
   assign full = (write_pointer[10] != head_pointer[10]) & (write_pointer[9:0] == head_pointer[9:0]);
@@ -54,11 +57,25 @@ module srp_pulse_list (
     end
   end
 
+  // A purge empties the list at once and counts its descriptors, and those that the matcher held, one a cycle.
+  // The list cannot fill again while the count runs, so a drop at the write side never coincides with it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discard_count <= '0;
+    end else if (restart) begin
+      discard_count <= '0;
+    end else if (purge) begin
+      discard_count <= write_pointer - head_pointer + 11'(purge_held);
+    end else if (discard_count != 11'd0) begin
+      discard_count <= discard_count - 11'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       desc_dropped_inc <= 1'b0;
     end else begin
-      desc_dropped_inc <= desc_valid & full;
+      desc_dropped_inc <= (desc_valid & full) | (discard_count != 11'd0);
     end
   end
 
@@ -73,7 +90,7 @@ module srp_pulse_list (
       in_flight1 <= '0;
       in_flight2 <= '0;
       loaded <= '0;
-    end else if (restart) begin
+    end else if (restart | purge) begin
       in_flight1 <= '0;
       in_flight2 <= '0;
       loaded <= '0;
@@ -86,7 +103,7 @@ module srp_pulse_list (
 
   srp_clock_gate u_fetch_gate (
     .clk     (clk),
-    .enable  (restart | fetch),
+    .enable  (restart | purge | fetch),
     .scan_en (scan_en),
     .gclk    (fetch_clk)
   );
@@ -96,6 +113,8 @@ module srp_pulse_list (
       fetch_pointer <= '0;
     end else if (restart) begin
       fetch_pointer <= '0;
+    end else if (purge) begin
+      fetch_pointer <= write_pointer;
     end else begin
       fetch_pointer <= fetch_pointer + 11'd1;
     end
@@ -103,7 +122,7 @@ module srp_pulse_list (
 
   srp_clock_gate u_head_gate (
     .clk     (clk),
-    .enable  (restart | head_pop),
+    .enable  (restart | purge | head_pop),
     .scan_en (scan_en),
     .gclk    (head_clk)
   );
@@ -113,6 +132,8 @@ module srp_pulse_list (
       head_pointer <= '0;
     end else if (restart) begin
       head_pointer <= '0;
+    end else if (purge) begin
+      head_pointer <= write_pointer;
     end else begin
       head_pointer <= head_pointer + 11'd1;
     end

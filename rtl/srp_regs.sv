@@ -1,9 +1,7 @@
 module srp_regs (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        handshake_clear_n,
   input  logic        scan_en,
-  input  logic        test_mode,
 
   input  logic        request,
   input  logic [13:0] address,
@@ -12,6 +10,11 @@ module srp_regs (
   output logic        acknowledge,
   output logic [31:0] rdata,
   output logic        error,
+
+  input  logic        apb_reset,
+  output logic        apb_reset_seen,
+  output logic        core_reset,
+  input  logic        core_reset_seen,
 
   output logic        angle_en,
   output logic        angle_write,
@@ -62,7 +65,10 @@ module srp_regs (
   localparam logic [13:0] ADDR_CNT_LAST = 14'd26;
   localparam int COUNTERS = 10;
 
-  logic                  handshake_rst_n;
+  logic                  apb_in_reset;
+  logic                  core_stretch;
+  logic                  core_reset_seen_sync;
+  logic                  core_hold;
   logic                  request_sync;
   logic                  capture;
   logic                  execute;
@@ -82,25 +88,46 @@ module srp_regs (
   logic [COUNTERS-1:0]   increments;
   logic [31:0]           counts [COUNTERS];
 
-  // request from the apb side
-  srp_reset_sync u_handshake_reset (
+  // core reset, held until the apb side of the handshake is cleared
+  srp_reset_stretch u_core_stretch (
     .clk       (clk),
-    .rst_n_in  (handshake_clear_n),
-    .test_mode (test_mode),
-    .rst_n_out (handshake_rst_n)
+    .rst_n     (rst_n),
+    .seen      (core_reset_seen),
+    .stretch   (core_stretch),
+    .seen_sync (core_reset_seen_sync)
   );
 
+  assign core_reset = ~rst_n | core_stretch;
+  assign core_hold = core_stretch | core_reset_seen_sync;
+
+  // apb reset seen from the core side
+  srp_sync u_apb_reset_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (apb_reset),
+    .q     (apb_in_reset)
+  );
+
+  always_ff @(posedge clk) begin
+    apb_reset_seen <= apb_in_reset;
+  end
+
+  // request from the apb side
   srp_sync u_request_sync (
     .clk   (clk),
-    .rst_n (handshake_rst_n),
+    .rst_n (rst_n),
     .d     (request),
     .q     (request_sync)
   );
 
-  assign capture = request_sync & ~execute & ~(|read_wait) & ~acknowledge;
+  assign capture = request_sync & ~execute & ~(|read_wait) & ~acknowledge & ~core_hold;
 
-  always_ff @(posedge clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      execute <= 1'b0;
+      read_wait <= '0;
+      acknowledge <= 1'b0;
+    end else if (apb_in_reset) begin
       execute <= 1'b0;
       read_wait <= '0;
       acknowledge <= 1'b0;

@@ -6,11 +6,16 @@ module srp_report (
 
   input  logic        ac_valid,
   output logic        ac_ready,
+  // the requests carry a 4-bit type and zero padding, which the queue words do not
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] ac_word0,
   input  logic [63:0] ac_word1,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic        ms_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] ms_word0,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [63:0] ms_word1,
   input  logic [63:0] ms_word2,
 
@@ -27,13 +32,13 @@ module srp_report (
   logic        ac_full;
   logic        ac_take;
   logic        ac_clk;
-  logic [63:0] ac_slice0;
-  logic [63:0] ac_slice1;
+  logic [58:0] ac_head;
+  logic [41:0] ac_code;
   logic        ms_pending;
   logic        ms_clk;
-  logic [63:0] ms_slice0;
-  logic [63:0] ms_slice1;
-  logic [63:0] ms_slice2;
+  logic [62:0] ms_head;
+  logic [111:0] ms_message;
+  logic [15:0] ms_angle;
 
   logic        writing;
   logic        write_ms;
@@ -74,8 +79,8 @@ module srp_report (
   );
 
   always_ff @(posedge ac_clk) begin
-    ac_slice0 <= ac_word0;
-    ac_slice1 <= ac_word1;
+    ac_head <= ac_word0[62:4];
+    ac_code <= ac_word1[63:22];
   end
 
   // decoder slice
@@ -89,18 +94,18 @@ module srp_report (
   );
 
   always_ff @(posedge ms_clk) begin
-    ms_slice0 <= ms_word0;
-    ms_slice1 <= ms_word1;
-    ms_slice2 <= ms_word2;
+    ms_head <= ms_word0[62:0];
+    ms_message <= {ms_word1, ms_word2[63:16]};
+    ms_angle <= ms_word2[15:0];
   end
 
   // admission and word writes
-  assign room_ms = stored <= QUEUE_WORDS - 9'd3;
+  assign room_ms = stored <= QUEUE_WORDS - 9'd4;
   assign room_ac = stored <= QUEUE_WORDS - 9'd2;
   assign start_ms = ~writing & ms_pending & room_ms;
   assign drop_ms = ~writing & ms_pending & ~room_ms;
   assign start_ac = ~writing & ~ms_pending & ac_full & room_ac;
-  assign last_word = write_ms ? (word_index == 2'd2) : (word_index == 2'd1);
+  assign last_word = write_ms ? (word_index == 2'd3) : (word_index == 2'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -126,13 +131,15 @@ module srp_report (
     end
   end
 
+  // queue words, bit 63 marks the first word of a report
   always_comb begin
     case ({write_ms, word_index})
-      3'b000:  write_data = ac_slice0;
-      3'b001:  write_data = ac_slice1;
-      3'b100:  write_data = ms_slice0;
-      3'b101:  write_data = ms_slice1;
-      default: write_data = ms_slice2;
+      3'b000:  write_data = {1'b1, ac_head, 4'd0};
+      3'b001:  write_data = {1'b0, ac_code, 21'd0};
+      3'b100:  write_data = {1'b1, ms_head};
+      3'b101:  write_data = {1'b0, ms_message[111:49]};
+      3'b110:  write_data = {1'b0, ms_message[48:0], 14'd0};
+      default: write_data = {48'd0, ms_angle};
     endcase
   end
 

@@ -37,9 +37,16 @@ module srp_top (
   output logic [9:0]  scan_out
 );
 
+  // The reset stretches also read these as data, which is safe because each
+  // is released on the clock of the flops that read it.
+  /* verilator lint_off SYNCASYNCNET */
   logic        core_rst_n;
   logic        apb_rst_n;
-  logic        handshake_clear_n;
+  /* verilator lint_on SYNCASYNCNET */
+  logic        apb_reset;
+  logic        apb_reset_seen;
+  logic        core_reset;
+  logic        core_reset_seen;
   logic        restart;
 
   // sample intake
@@ -92,6 +99,8 @@ module srp_top (
   logic        pushed_inc;
   logic        brk_dropped_inc;
   logic        unsolicited_inc;
+  logic        stall_restart;
+  logic [1:0]  stall_held;
 
   // mode s decoder
   logic        ms_query_valid;
@@ -156,14 +165,12 @@ module srp_top (
     .rst_n_out (apb_rst_n)
   );
 
-  // the register handshake is cleared by either reset and released in each domain on its own
-  assign handshake_clear_n = rst_apb_n & rst_core_n;
-
   srp_adc_if u_adc_if (
     .clk_adc      (clk_adc),
     .clk_core     (clk_core),
     .rst_adc_n    (rst_adc_n),
     .rst_core_n   (rst_core_n),
+    .core_rst_n   (core_rst_n),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .adc_sum      (adc_sum),
@@ -236,6 +243,8 @@ module srp_top (
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .restart          (restart),
+    .purge            (stall_restart),
+    .purge_held       (stall_held),
     .desc_valid       (desc_valid),
     .desc             (desc),
     .pending_time     (pending_time),
@@ -272,6 +281,8 @@ module srp_top (
     .rpt_ready        (ac_rpt_ready),
     .rpt_word0        (ac_rpt_word0),
     .rpt_word1        (ac_rpt_word1),
+    .stall_restart    (stall_restart),
+    .held_count       (stall_held),
     .pushed_inc       (pushed_inc),
     .brk_dropped_inc  (brk_dropped_inc),
     .unsolicited_inc  (unsolicited_inc)
@@ -306,6 +317,7 @@ module srp_top (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
     .restart         (restart),
+    .purge           (stall_restart),
     .scan_en         (scan_en),
     .sched_valid     (sched_valid),
     .sched_window    (sched_window),
@@ -352,10 +364,7 @@ module srp_top (
   srp_apb u_apb (
     .clk               (clk_apb),
     .rst_n             (apb_rst_n),
-    .handshake_clear_n (handshake_clear_n),
-    .core_rst_n        (core_rst_n),
     .scan_en           (scan_en),
-    .test_mode         (test_mode),
     .apb_psel          (apb_psel),
     .apb_penable       (apb_penable),
     .apb_pwrite        (apb_pwrite),
@@ -370,15 +379,17 @@ module srp_top (
     .wdata             (access_wdata),
     .acknowledge       (access_acknowledge),
     .rdata             (access_rdata),
-    .error             (access_error)
+    .error             (access_error),
+    .apb_reset         (apb_reset),
+    .apb_reset_seen    (apb_reset_seen),
+    .core_reset        (core_reset),
+    .core_reset_seen   (core_reset_seen)
   );
 
   srp_regs u_regs (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
-    .handshake_clear_n (handshake_clear_n),
     .scan_en           (scan_en),
-    .test_mode         (test_mode),
     .request           (access_request),
     .address           (access_address),
     .write             (access_write),
@@ -386,6 +397,10 @@ module srp_top (
     .acknowledge       (access_acknowledge),
     .rdata             (access_rdata),
     .error             (access_error),
+    .apb_reset         (apb_reset),
+    .apb_reset_seen    (apb_reset_seen),
+    .core_reset        (core_reset),
+    .core_reset_seen   (core_reset_seen),
     .angle_en          (angle_en),
     .angle_write       (angle_write),
     .angle_addr        (angle_addr),

@@ -2,6 +2,7 @@ module srp_window (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             restart,
+  input  logic             purge,
   input  logic             scan_en,
   input  logic             sched_valid,
   input  logic [47:0]      sched_window,
@@ -88,6 +89,10 @@ module srp_window (
   logic [23:0] retain_limit;
   logic [23:0] match_limit;
   logic        expire;
+  logic [3:0]  purge_left;
+  logic [7:0]  purge_mask;
+  logic        purge1;
+  logic        purge2;
 
   // scheduler port registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -107,11 +112,11 @@ module srp_window (
     port_time <= next_time;
   end
 
-  // T0 from the first presentation
+  // T0 from the first presentation, or from acceptance for a window held over a restart
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting <= 1'b0;
-    end else if (port_accept) begin
+    end else if (port_accept | port_restart) begin
       waiting <= 1'b0;
     end else if (port_valid) begin
       waiting <= 1'b1;
@@ -131,17 +136,15 @@ module srp_window (
 
   assign t0 = waiting ? t0_held : port_time;
   assign port_mode = port_window[47:46];
-  assign store = port_accept & (port_mode != 2'd3) & ~port_restart & ~restart;
+  assign store = port_accept & (port_mode != 2'd3) & ~restart;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write <= 1'b0;
       rejected_inc <= 1'b0;
-      discarded_inc <= 1'b0;
     end else begin
       write <= store;
       rejected_inc <= port_accept & (port_mode == 2'd3);
-      discarded_inc <= port_accept & (port_mode != 2'd3) & port_restart;
     end
   end
 
@@ -172,7 +175,7 @@ module srp_window (
 
   assign expire_slot = (expire & ~hold_mask[sweep2]) ? 8'(1) << sweep2 : 8'd0;
   assign valid_next = restart ? 8'd0 : (valid & ~expire_slot) | (write ? free_slot : 8'd0);
-  assign accept_stored = sched_valid & sched_ready & (sched_window[47:46] != 2'd3) & ~restart;
+  assign accept_stored = sched_valid & sched_ready & (sched_window[47:46] != 2'd3);
 
   always_comb begin
     committed = {3'd0, store};
@@ -191,7 +194,8 @@ module srp_window (
     end
   end
 
-  assign sched_ready = ready;
+  // restart gates the port directly, because the ready flop would still accept a window in the restart's first cycle
+  assign sched_ready = ready & ~restart;
 
   // entries
   for (genvar i = 0; i < 8; i++) begin : g_entry
@@ -286,7 +290,28 @@ module srp_window (
       sweep1 <= sweep;
       sweep2 <= sweep1;
       sweep1_valid <= valid[sweep] & ~restart;
-      expire <= sweep1_valid & valid[sweep1] & ~earlier(retain_limit, sweep1_close) & later(match_limit, sweep1_close);
+      expire <= sweep1_valid & valid[sweep1] & ~earlier(retain_limit, sweep1_close) & ((purge1 & purge_mask[sweep1]) | later(match_limit, sweep1_close));
+    end
+  end
+
+  // one sweep round without the matcher's progress after a stall restart, over the entries of that moment only
+  always_ff @(posedge clk) begin
+    if (purge) begin
+      purge_mask <= valid;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      purge_left <= '0;
+      purge1 <= 1'b0;
+      purge2 <= 1'b0;
+      discarded_inc <= 1'b0;
+    end else begin
+      purge_left <= purge ? 4'd8 : purge_left - {3'd0, purge_left != 4'd0};
+      purge1 <= purge_left != 4'd0;
+      purge2 <= purge1 & purge_mask[sweep1];
+      discarded_inc <= purge2 & (expire_slot != 8'd0);
     end
   end
 

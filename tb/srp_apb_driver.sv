@@ -16,6 +16,7 @@ module srp_apb_driver (
   localparam int TIMEOUT_CYCLES = 200;
 
   bit          busy;
+  bit          last_cut;
   int          last_cycles;
 
   initial begin
@@ -25,6 +26,7 @@ module srp_apb_driver (
     apb_paddr = '0;
     apb_pwdata = '0;
     busy = 0;
+    last_cut = 0;
     last_cycles = 0;
   end
 
@@ -34,6 +36,7 @@ module srp_apb_driver (
     int cycles;
     if (busy) fail("overlapping accesses in the bench");
     busy = 1;
+    last_cut = 0;
     read_data = '0;
     error = 0;
     if (!now) begin
@@ -51,7 +54,10 @@ module srp_apb_driver (
     cycles = 1;
     forever begin
       @(posedge clk_apb);
-      if (!rst_apb_n) break;
+      if (!rst_apb_n) begin
+        last_cut = 1;
+        break;
+      end
       if (apb_pready) begin
         read_data = apb_prdata;
         error = apb_pslverr;

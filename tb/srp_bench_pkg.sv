@@ -368,7 +368,7 @@ package srp_bench_pkg;
       modes_dropped = 0;
     endfunction
 
-    function bit agrees(srp_report expected, logic [63:0] words[3]);
+    function bit agrees(srp_report expected, logic [63:0] words[REPORT_WORDS]);
       logic [63:0] mask;
       bit known;
       logic [15:0] values[$];
@@ -376,23 +376,24 @@ package srp_bench_pkg;
       bit angle_ok;
       for (int w = 0; w < expected.length; w++) begin
         mask = expected.angle_mask(w);
-        if ((words[w] & ~mask) != (expected.words[w] & ~mask)) return 0;
+        if ((words[w] & ~mask) !== (expected.words[w] & ~mask)) return 0;
       end
       if (!expected.has_angle) return 1;
       model.angles.possible(expected.angle_source.bin, expected.angle_source.end_time, known, values);
       if (!known) return 1;
       angle = expected.angle_field(words);
       angle_ok = 0;
-      foreach (values[i]) if (values[i] == angle) angle_ok = 1;
+      foreach (values[i]) if (values[i] === angle) angle_ok = 1;
       return angle_ok;
     endfunction
 
-    function void receive(logic [63:0] words[3], int length);
+    function void receive(logic [63:0] words[REPORT_WORDS], int length);
       srp_report queue[$];
       bit is_ac;
       int found;
       int kind;
-      kind = int'(words[0][63:60]);
+      string text;
+      kind = word_type(words[0]);
       checks++;
       if (kind == 1 || kind == 2) begin
         is_ac = 1;
@@ -412,7 +413,9 @@ package srp_bench_pkg;
         if (found < 0 && agrees(queue[i], words)) found = i;
       end
       if (found < 0) begin
-        fail($sformatf("unexpected report %016h %016h %016h", words[0], words[1], length == 3 ? words[2] : 64'h0));
+        text = "";
+        for (int w = 0; w < length; w++) text = {text, $sformatf(" %016h", words[w])};
+        fail({"unexpected report", text});
         if (queue.size() > 0) $display("  next expected: %s", queue[0].describe());
         return;
       end

@@ -17,13 +17,19 @@ module srp_sched_driver (
 
   request_t    queued[$];
   sample_time_t first_time;
+  bit          waited_for_adc;
+  bit          ready_flagged;
   int          accepted;
+  sample_time_t accepted_time;
 
   initial begin
     sched_valid = 1'b0;
     sched_window = '0;
     first_time = '0;
+    waited_for_adc = 0;
+    ready_flagged = 0;
     accepted = 0;
+    accepted_time = '0;
   end
 
   function automatic void post(logic [47:0] window);
@@ -52,6 +58,7 @@ module srp_sched_driver (
     request.open_time = open_time;
     queued.push_back(request);
     first_time = srp_tb.adc.core_time();
+    waited_for_adc = 0;
     sched_window = request.window;
     sched_window[45:24] = 22'(open_time - first_time);
     sched_valid = 1'b1;
@@ -66,16 +73,14 @@ module srp_sched_driver (
   endfunction
 
   always @(posedge clk_core) begin
-    srp_window w;
     if (!rst_core_n && sched_ready) fail("sched_ready high during a core reset");
+    if (srp_tb.adc_reset_held() && sched_ready && !ready_flagged) fail("sched_ready high while the core is held by an ADC reset");
+    ready_flagged = srp_tb.adc_reset_held() && (ready_flagged || sched_ready);
     if (sched_valid && rst_core_n) begin
+      if (srp_tb.adc_reset_recent()) waited_for_adc = 1;
       if (sched_ready) begin
-        if (srp_tb.adc_reset_seen()) begin
-          model.discard_window(sched_window);
-        end else begin
-          w = model.add_window(sched_window, first_time);
-          model.accept_window(w, srp_tb.adc.core_time());
-        end
+        accepted_time = srp_tb.adc.core_time();
+        void'(model.take_window(sched_window, first_time, accepted_time, waited_for_adc));
         accepted++;
         void'(queued.pop_front());
         #1ns;
@@ -85,6 +90,7 @@ module srp_sched_driver (
     if (!sched_valid && queued.size() > 0) begin
       #1ns;
       first_time = srp_tb.adc.core_time();
+      waited_for_adc = 0;
       sched_window = queued[0].window;
       if (queued[0].relative) begin
         if (time_diff(queued[0].open_time, first_time) < 0) fail("window posted after its opening time");

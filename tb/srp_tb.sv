@@ -54,9 +54,11 @@ module srp_tb;
   realtime     core_half;
   realtime     adc_half;
   realtime     apb_half;
+  realtime     adc_asserted;
   realtime     adc_released;
   bit          adc_running;
   longint      core_cycles;
+  realtime     last_core_edge;
   string       test;
   int          seed;
 
@@ -152,17 +154,31 @@ module srp_tb;
     join_none
   end
 
-  always @(posedge clk_core) core_cycles++;
+  always @(posedge clk_core) begin
+    core_cycles++;
+    last_core_edge = $realtime;
+  end
 
-  function automatic bit adc_reset_seen();
-    return !rst_adc_n || $realtime - adc_released < 200ns;
+  // the core sees an ADC reset within four of its cycles, and its release no sooner than three cycles after it
+  function automatic bit adc_reset_held();
+    realtime period;
+    period = 2 * core_half;
+    if (!rst_adc_n) return $realtime - adc_asserted > 4 * period;
+    return $realtime - adc_released < 3 * period && adc_released - adc_asserted > 4 * period;
   endfunction
 
+  // a window presented in this span may wait for the restart after an ADC reset
+  function automatic bit adc_reset_recent();
+    return !rst_adc_n || $realtime - adc_released < 1us;
+  endfunction
+
+  always @(negedge rst_adc_n) adc_asserted = $realtime;
   always @(posedge rst_adc_n) adc_released = $realtime;
 
-  // every run ends well within this
+  // every run ends well within this, the long stall after 2^22 samples more
   initial begin
-    #4ms;
+    if ($test$plusargs("test=long_stall")) #(10ms + STALL_LIMIT * 50ns);
+    else #4ms;
     fail($sformatf("watchdog at %0.0f us in test %s", $realtime / 1us, test));
     finish_run();
   end
@@ -233,10 +249,10 @@ module srp_tb;
   function automatic void model_counters(output longint values[COUNTERS]);
     values[0] = model.count_samples;
     values[1] = 0;
-    values[2] = 0;
+    values[2] = model.count_desc_dropped;
     values[3] = model.count_pushed;
     values[4] = model.count_rejected;
-    values[5] = model.count_discarded;
+    values[5] = model.count_win_discarded;
     values[6] = model.count_reports - scoreboard.modes_dropped;
     values[7] = scoreboard.modes_dropped;
     values[8] = model.count_brackets_dropped;
@@ -245,7 +261,7 @@ module srp_tb;
   endfunction
 
   // event counters against the model as changes since a baseline of both, and the sample count as it stands
-  task automatic check_counters(longint dut_base[COUNTERS], longint model_base[COUNTERS]);
+  task automatic check_counters(longint dut_base[COUNTERS], longint model_base[COUNTERS], bit [COUNTERS-1:0] unchecked = '0);
     longint dut_now[COUNTERS];
     longint model_now[COUNTERS];
     longint samples_before;
@@ -255,7 +271,7 @@ module srp_tb;
     samples_after = model.count_samples;
     model_counters(model_now);
     for (int i = 1; i < COUNTERS; i++) begin
-      expect_equal(COUNTER_NAMES[i], dut_now[i] - dut_base[i], model_now[i] - model_base[i]);
+      if (!unchecked[i]) expect_equal(COUNTER_NAMES[i], dut_now[i] - dut_base[i], model_now[i] - model_base[i]);
     end
     checks++;
     if (dut_now[0] > samples_after || dut_now[0] < samples_before - 4) begin
@@ -386,6 +402,10 @@ module srp_tb;
   task automatic finish_run();
     if ($test$plusargs("verbose")) foreach (model.produced[i]) $display("expected %s", model.produced[i].describe());
     scoreboard.finish();
+    checks++;
+    if (monitor.word_count > 0 && !monitor.reset_in_report) begin
+      fail($sformatf("report cut short at the end of the run after %0d words", monitor.word_count));
+    end
     foreach (model.notes[i]) fail({"stimulus hazard: ", model.notes[i]});
     $display("reports: %0d Mode A/C, %0d Mode S, %0d optional skipped, %0d Mode S dropped; %0d checks",
              scoreboard.received_ac, scoreboard.received_modes, scoreboard.skipped, scoreboard.modes_dropped, checks);
@@ -405,6 +425,8 @@ module srp_tb;
     test_mode = 1'b0;
     scan_in = '0;
     core_cycles = 0;
+    last_core_edge = 0;
+    adc_asserted = 0;
     adc_released = 0;
     errors = 0;
     checks = 0;
@@ -425,6 +447,7 @@ module srp_tb;
       "reset_core": test_reset_core();
       "reset_adc": test_reset_adc();
       "reset_apb": test_reset_apb();
+      "long_stall": test_long_stall();
       default: fail({"unknown test ", test});
     endcase
     finish_run();

@@ -210,16 +210,16 @@
 
     intent(produced_near(b + 100, 3, 0) == null && model.count_unsolicited > unsolicited_before, "reply outside windows is unsolicited");
     r = produced_near(b + 800, 3, 0);
-    intent(r != null && r.words[1][50] == 1'b1, "IDENT reply reports its SPI");
+    intent(r != null && r.spi(), "IDENT reply reports its SPI");
     r = produced_near(b + 1400, 3, 0);
     other = produced_near(b + 1458, 3, 0);
-    intent(r != null && other != null && r.words[1][35:22] != 0 && other.words[1][35:22] != 0, "overlapping replies are both garbled");
+    intent(r != null && other != null && r.garbled() != 0 && other.garbled() != 0, "overlapping replies are both garbled");
     intent(produced_near(b + 2100, 3, 0) != null && produced_near(b + 2173, 3, 0) != null && pushed[1] == pushed[0],
            "overlapping replies with fruit are reported with nothing pushed out");
     intent(pushed[2] > pushed[1], "dense fruit pushes entries out");
     intent(produced_near(b + 3650, 3, 0) != null && produced_near(b + 3650 + 87, 3, 0) == null, "code 0020 with IDENT gives no phantom");
     r = produced_near(b + 4200, 3, 0);
-    intent(r != null && r.words[1][63:50] == 0, "code 0000 is reported");
+    intent(r != null && r.code() == 0, "code 0000 is reported");
     intent(produced_near(b + 4800, 3, 0) == null, "side-lobe reply is not reported");
     intent(model.count_brackets_dropped == dropped_before + 1, "the ninth pending bracket is dropped");
     r = produced_near(b + 6700, 3, 0);
@@ -601,6 +601,159 @@
 
   // each reset alone in mid-traffic, and an access on every port in the first cycle after it
 
+  // outside the palette, so that no reply looks it up
+  localparam int SWEEP_BIN = 1000;
+  localparam logic [15:0] REG_SWEEP_BIN = REG_ANGLE + 16'(4 * SWEEP_BIN);
+
+  // core cycles from the setup phase of an undisturbed write to its completion
+  task automatic write_span(logic [15:0] address, logic [31:0] value, output int cycles);
+    longint started;
+    bit error;
+    fork
+      apb.write(address, value, error);
+    join_none
+    @(posedge apb_psel);
+    started = core_cycles;
+    wait (!apb.busy);
+    cycles = int'(core_cycles - started);
+    #1ns;
+    if (error) fail($sformatf("write to %04h answered with pslverr", address));
+    apply_setting(address, value);
+  endtask
+
+  // 1 ns before the core edge that lies this many edges after the next one
+  task automatic wait_before_core_edge(int edges);
+    realtime next_edge;
+    next_edge = last_core_edge;
+    while (next_edge <= $realtime + 1.5ns) next_edge += 2 * core_half;
+    next_edge += edges * 2 * core_half;
+    #(next_edge - 1ns - $realtime);
+  endtask
+
+  function automatic void follow_write(logic [15:0] address, logic [31:0] value);
+    if (address >= REG_ANGLE) model.angles.load(int'(address - REG_ANGLE) / 4, value[15:0]);
+    else apply_setting(address, value);
+  endfunction
+
+  // The write inverts every bit of the target, and rst_apb_n falls before each core edge of the access in turn.
+  // The target must then hold the old or the new value whole, and the new one if the write completed.
+  task automatic sweep_apb_reset(logic [15:0] address, logic [31:0] mask, int span);
+    logic [31:0] previous;
+    logic [31:0] written;
+    logic [31:0] value;
+    logic [31:0] again;
+    bit          write_error;
+    bit          cut;
+    bit          error;
+    int          cut_count;
+    int          effect_count;
+
+    cut_count = 0;
+    effect_count = 0;
+    apb.read(address, previous, error);
+    for (int k = 0; k < span; k++) begin
+      written = ~previous & mask;
+      fork
+        apb.write(address, written, write_error);
+      join_none
+      @(posedge apb_psel);
+      wait_before_core_edge(k);
+      rst_apb_n = 1'b0;
+      wait (!apb.busy);
+      #1ns;
+      cut = apb.last_cut;
+      repeat (3) begin
+        @(posedge clk_apb);
+        checks++;
+        if (apb_pready || apb_pslverr) fail("APB completion during an APB reset");
+      end
+
+      @(negedge clk_apb);
+      rst_apb_n = 1'b1;
+      apb.access(0, address, 32'h0, 1, value, error);
+      expect_equal($sformatf("pslverr of a read right after an APB reset at core edge %0d", k), error, 0);
+      apb.read(address, again, error);
+      expect_equal($sformatf("%04h read again after an APB reset at core edge %0d", address, k), again, value);
+      checks++;
+      if (value != previous && value != written) begin
+        fail($sformatf("%04h holds %08h after a write of %08h over %08h cut by an APB reset at core edge %0d",
+                       address, value, written, previous, k));
+      end else if (!cut && value != written) begin
+        fail($sformatf("%04h holds %08h after a write of %08h that completed before an APB reset", address, value, written));
+      end
+      if (cut) cut_count++;
+      if (cut && value == written) effect_count++;
+      follow_write(address, value);
+      previous = value;
+    end
+    $display("APB reset across a write to %04h at %0d core edges: %0d cut, %0d of them with effect", address, span, cut_count,
+             effect_count);
+    intent(cut_count > 0 && cut_count < span, "the APB reset falls both inside and after the write");
+  endtask
+
+  // As above with rst_core_n. No write may act after the core's release, so a register reads its reset value,
+  // and the angle bin, which no reset clears, holds the old or the new value whole.
+  task automatic sweep_core_reset(logic [15:0] address, logic [31:0] mask, logic [31:0] reset_value, int span);
+    logic [31:0] previous;
+    logic [31:0] written;
+    logic [31:0] value;
+    bit          keeps;
+    bit          write_error;
+    bit          completed;
+    bit          error;
+    int          cut_count;
+    int          effect_count;
+
+    cut_count = 0;
+    effect_count = 0;
+    keeps = address >= REG_ANGLE;
+    apb.read(address, previous, error);
+    for (int k = 0; k < span; k++) begin
+      written = ~previous & mask;
+      fork
+        apb.write(address, written, write_error);
+      join_none
+      @(posedge apb_psel);
+      wait_before_core_edge(k);
+      rst_core_n = 1'b0;
+      model.outstanding_optional();
+      model.core_reset();
+      adc.clear_slots();
+      adc.set_time(0);
+      wait (!apb.busy);
+      #1ns;
+      completed = !write_error && !apb.last_cut;
+
+      // a write during the reset ends at once, with pslverr and no effect
+      apb.write(address, 32'h0000_0F0F & mask, error);
+      expect_equal("pslverr of a write during a core reset", error, 1);
+      checks++;
+      if (apb.last_cycles > 2) fail($sformatf("write during a core reset took %0d cycles", apb.last_cycles));
+      #200ns;
+
+      release_core_and_adc(1, 0);
+      repeat (4) @(posedge clk_apb);
+      apb.read(address, value, error);
+      expect_equal("pslverr of a read after a core reset", error, 0);
+      checks++;
+      if (!keeps && value != reset_value) begin
+        fail($sformatf("%04h holds %08h after a write of %08h cut by a core reset at core edge %0d", address, value, written, k));
+      end else if (keeps && value != previous && value != written) begin
+        fail($sformatf("%04h holds %08h after a write of %08h over %08h cut by a core reset at core edge %0d",
+                       address, value, written, previous, k));
+      end else if (keeps && completed && value != written) begin
+        fail($sformatf("%04h holds %08h after a write of %08h that completed before a core reset", address, value, written));
+      end
+      if (!completed) cut_count++;
+      if (!completed && value == written) effect_count++;
+      if (keeps) model.angles.load(SWEEP_BIN, value[15:0]);
+      previous = value;
+    end
+    $display("core reset across a write to %04h at %0d core edges: %0d cut, %0d of them with effect", address, span, cut_count,
+             effect_count);
+    intent(cut_count > 0 && cut_count < span, "the core reset falls both inside and after the write");
+  endtask
+
   task automatic test_reset_core();
     srp_plan     plan;
     sample_time_t b;
@@ -608,19 +761,32 @@
     logic [31:0] value;
     bit          error;
     bit          cut_error;
+    int          span;
+    int          none[$];
 
     start_up(0);
     write_palette();
+    angle_write(SWEEP_BIN, 16'h5A5A);
+    write_span(REG_SLS_MARGIN, 32, span);
+    sweep_core_reset(REG_EDGE_THRESH, 32'hFFF, 32'd64, span + 3);
+    sweep_core_reset(REG_SWEEP_BIN, 32'hFFFF, 32'h0, span + 3);
+
     angle_write(500, 16'h1111);
     reg_write(REG_TOL_A, 300);
     b = now() + 200;
     plan = new(model.settings);
+
+    // a Mode S reply whose four-word report is half taken when the core reset comes
+    plan.window(b, 2, b + 100, 24'hB0B0B0);
+    plan.modes(b + 150, 4, 24'hB0B0B0, 1200, 160, 0, none, none);
     plan.traffic(b, b + 2400, 900, 24'hB00000);
     play(plan);
+    monitor.hold_inside_modes(2);
 
     // a write whose request has risen but not yet been acknowledged when the core reset comes.
     // The angle table keeps its contents, so the bin shows whether the write took effect.
     wait_until(b + 1600);
+    intent(monitor.held_in_report, "a Mode S report is half taken when the core reset comes");
     fork
       apb.write(REG_ANGLE + 16'(4 * 500), 32'h2222, cut_error);
     join_none
@@ -642,6 +808,7 @@
 
     // first cycle after the release
     release_core_and_adc(1, 0);
+    monitor.policy = monitor.READY_ALWAYS;
     sched.present_now(0, 400, '0);
     fork
       begin
@@ -663,31 +830,18 @@
     reg_read(REG_TOL_A, value);
     expect_equal("TOL_A after a core reset", value, 256);
     reg_read(REG_ANGLE + 16'(4 * 500), value);
-    expect_equal(cut_error ? "angle of a write refused at a core reset" : "angle of a write completed at a core reset",
-                 value, cut_error ? 32'h1111 : 32'h2222);
+    checks++;
+    if (value != 32'h1111 && value != 32'h2222) fail($sformatf("angle of a write cut by a core reset is %08h", value));
+    if (!cut_error) expect_equal("angle of a write completed before a core reset", value, 32'h2222);
     drain(3400);
     check_counters(zero, zero);
     intent(produced_near(500, 3, 0) != null, "window presented in the first cycle after a core reset");
+    intent(monitor.partial_dropped == 1, "the report cut by the core reset is dropped by its first-word mark");
   endtask
 
-  task automatic test_reset_adc();
-    srp_plan     plan;
-    sample_time_t b;
-    sample_time_t base;
-    longint      dut_base[COUNTERS];
-    longint      model_base[COUNTERS];
-    logic [31:0] value;
+  // sample time stands still while the ADC is in reset, so the bench continues from the counter
+  task automatic enter_adc_reset(output sample_time_t base, output longint dut_base[COUNTERS], output longint model_base[COUNTERS]);
     logic [31:0] again;
-    bit          error;
-
-    start_up(0);
-    write_palette();
-    b = now() + 200;
-    plan = new(model.settings);
-    plan.traffic(b, b + 2400, 900, 24'hC00000);
-    play(plan);
-
-    wait_until(b + 1600);
     @(negedge clk_core);
     #3ns;
     rst_adc_n = 1'b0;
@@ -695,8 +849,6 @@
     model.restart();
     adc.clear_slots();
     #1us;
-
-    // sample time stands still while the ADC is in reset
     read_counters(dut_base);
     reg_read(REG_CNT_SAMPLES, again);
     expect_equal("CNT_SAMPLES during an ADC reset", again, dut_base[0]);
@@ -705,13 +857,45 @@
     adc.set_time(base);
     model.count_samples = int'(dut_base[0]);
     model_counters(model_base);
-    sched.post(sched.make_window(0, 20, '0));
+  endtask
+
+  task automatic wait_accepted(int count, string what);
+    for (int i = 0; i < 2000 && sched.accepted < count; i++) @(posedge clk_core);
+    checks++;
+    if (sched.accepted < count) fail({what, " is never accepted"});
+  endtask
+
+  task automatic test_reset_adc();
+    srp_plan     plan;
+    sample_time_t b;
+    sample_time_t base;
+    sample_time_t opened;
+    longint      dut_base[COUNTERS];
+    longint      model_base[COUNTERS];
+    logic [31:0] value;
+    bit          error;
+    int          accepted_before;
+    int          none[$];
+
+    start_up(0);
+    write_palette();
+    b = now() + 200;
+    plan = new(model.settings);
+    plan.traffic(b, b + 2400, 900, 24'hC00000);
+    play(plan);
+
+    // a window presented during the reset waits for the restart
+    wait_until(b + 1600);
+    enter_adc_reset(base, dut_base, model_base);
+    accepted_before = sched.accepted;
+    sched.post(sched.make_window(0, 300, '0));
     #1us;
+    checks++;
+    if (sched.accepted != accepted_before) fail("window accepted while the ADC is in reset");
 
     // first cycle after the release
     @(negedge clk_adc);
     rst_adc_n = 1'b1;
-    sched.present_now(2, base + 40, 24'h777777);
     fork
       begin
         apb.access(0, REG_ID, 32'h0, 1, value, error);
@@ -719,13 +903,40 @@
         expect_equal("ID right after an ADC reset", value, 32'h53525001);
       end
     join_none
-
+    wait_accepted(accepted_before + 1, "window presented during an ADC reset");
+    opened = sched.accepted_time + 300;
     plan = new(model.settings);
-    plan.traffic(base + 100, base + 2500, 900, 24'hC10000);
+    plan.edges.push_back(opened);
+    plan.edges.push_back(opened + 800);
+    plan.ac(opened + 150, 12'o5274, 1, 1400, 320, 0);
+    plan.traffic(base + 1300, base + 2400, 900, 24'hC10000);
     play(plan);
-    drain(base + 2500);
+    drain(base + 2400);
     check_counters(dut_base, model_base);
-    intent(model.count_discarded == 2, "windows during and right after an ADC reset are discarded");
+    intent(produced_near(opened + 150, 3, 0) != null, "reply in the window presented during an ADC reset");
+
+    // a window presented in the first cycle after the release waits as well
+    b = now() + 100;
+    plan = new(model.settings);
+    plan.traffic(b, b + 1800, 900, 24'hC20000);
+    play(plan);
+    wait_until(b + 1200);
+    enter_adc_reset(base, dut_base, model_base);
+    @(negedge clk_adc);
+    rst_adc_n = 1'b1;
+    accepted_before = sched.accepted;
+    sched.present_now(2, base + 300, 24'h777777);
+    wait_accepted(accepted_before + 1, "window presented in the first cycle after an ADC reset");
+    opened = sched.accepted_time + 300;
+    plan = new(model.settings);
+    plan.edges.push_back(opened);
+    plan.edges.push_back(opened + sample_time_t'(model.settings.win_len_s));
+    plan.modes(opened + 200, 4, 24'h777777, 1300, 160, 0, none, none);
+    play(plan);
+    drain(opened + 1700);
+    check_counters(dut_base, model_base);
+    intent(report_status(produced_near(opened + 200, 3, 1)) == STATUS_GOOD,
+           "reply in the window presented in the first cycle after an ADC reset");
   endtask
 
   task automatic test_reset_apb();
@@ -735,9 +946,11 @@
     longint      model_base[COUNTERS];
     logic [31:0] value;
     bit          error;
+    int          span;
 
     start_up(0);
     write_palette();
+    angle_write(SWEEP_BIN, 16'h5A5A);
     read_counters(dut_base);
     model_counters(model_base);
     b = now() + 200;
@@ -770,8 +983,173 @@
     checks++;
     if (value != 800 && value != 801) fail($sformatf("WIN_LEN_AC after a cut write is %0d", value));
     apply_setting(REG_WIN_LEN_AC, value);
-
     drain(b + 3000);
-    check_counters(dut_base, model_base);
     intent(scoreboard.skipped == 0, "every report checked through an APB reset");
+
+    // a threshold and an angle bin written across every core edge of the access
+    write_span(REG_SLS_MARGIN, 32, span);
+    sweep_apb_reset(REG_EDGE_THRESH, 32'hFFF, span + 3);
+    sweep_apb_reset(REG_SWEEP_BIN, 32'hFFFF, span + 3);
+    reg_write(REG_EDGE_THRESH, 64);
+    check_counters(dut_base, model_base);
+  endtask
+
+  // The report port is held until the matcher has waited 2^22 samples, in a run of several minutes.
+  task automatic test_long_stall();
+    // CNT_REPORTS, which still lacks the report that the formatter holds
+    localparam bit [COUNTERS-1:0] NOT_YET_WRITTEN = 11'b000_0100_0000;
+    srp_plan     plan;
+    srp_plan     later;
+    sample_time_t b;
+    sample_time_t stall;
+    sample_time_t progress;
+    sample_time_t limit;
+    sample_time_t kept_close;
+    sample_time_t retire_from;
+    sample_time_t rise_time;
+    longint      dut_base[COUNTERS];
+    longint      model_base[COUNTERS];
+    longint      late_cycle;
+    int          accepted_before;
+    int          brackets_before;
+    int          held;
+    int          first_window;
+    int          longest;
+    srp_window   filled;
+    srp_window   waited;
+    srp_report   r;
+
+    monitor.policy = monitor.READY_HOLD;
+    start_up(0);
+    reg_write(REG_WIN_LEN_AC, 9000);
+    write_palette();
+    read_counters(dut_base);
+    model_counters(model_base);
+    model.hold_port();
+    accepted_before = sched.accepted;
+    brackets_before = model.count_brackets_dropped;
+
+    // Mode A replies in one window until the queue is full and the matcher waits.
+    // At 54 samples apart it waits with seven brackets pending behind the one it decodes.
+    b = now() + 300;
+    plan = new(model.settings);
+    plan.window(b, 0, b + 100, '0);
+    for (int k = 0; k < 140; k++) plan.ac(b + sample_time_t'(230 + 54 * k), 12'o0000, 0, random.range(500, 560), plan.pick_ratio(), 0);
+    play(plan);
+    wait_until(b + 8200);
+    intent(model.waiting, "the matcher waits on the full queue");
+    held = model.ac_reports.size();
+    stall = now();
+    progress = model.progress;
+    limit = progress + sample_time_t'(STALL_LIMIT);
+
+    // more pulses than the pulse list holds, in two parts because the ADC driver plans 16,384 samples ahead
+    plan = new(model.settings);
+    later = new(model.settings);
+    for (int k = 0; k < 1100; k++) begin
+      single(k < 500 ? plan : later, stall + sample_time_t'(1000 + 25 * k), 9, random.range(300, 3000), plan.pick_ratio(), k % 2);
+    end
+
+    // windows that close long before the restart, just over 4,096 samples before and just under it
+    // (counting from the latest restart), one open across it and one that waits at the full table
+    plan.window(stall + 29000, 0, stall + 29100, '0);
+    plan.window(stall + 30000, 1, stall + 30100, '0);
+    plan.window(stall + 31000, 2, stall + 31100, 24'hE1E2E3);
+    plan.window(stall + 32000, 0, stall + 32100, '0);
+    plan.window(limit - 13800, 1, limit - 13700, '0);
+    plan.window(limit - 12600, 0, limit - 12500, '0);
+    plan.window(limit - 1100, 1, limit - 1000, '0);
+    plan.window(limit - 1000, 0, limit + 8500, '0);
+    kept_close = limit - 3500;
+    retire_from = kept_close + sample_time_t'(DISCARD_AGE - WINDOW_MARGIN);
+    play(plan);
+    wait_until(stall + 13000);
+    play(later);
+
+    wait_until(limit - 900);
+    expect_equal("windows accepted before the restart", sched.accepted - accepted_before, 8);
+    checks++;
+    if (!sched_valid || sched_ready) fail("no window waits at a full table before the restart");
+
+    // sched_ready rises once the restart frees the table, not before the pulse detector is 2^22 samples past
+    // progress, and no later than 1,100 cycles after the latest restart
+    late_cycle = -1;
+    while (!sched_ready && (late_cycle < 0 || core_cycles - late_cycle <= 1100)) begin
+      @(posedge clk_core);
+      if (late_cycle < 0 && time_diff(adc.core_time(), limit + sample_time_t'(RESTART_LATE + 1)) >= 0) late_cycle = core_cycles;
+    end
+    rise_time = adc.core_time();
+    checks++;
+    if (!sched_ready) begin
+      fail($sformatf("sched_ready still low at sample %0d, with the restart due at %0d", rise_time, limit));
+    end else if (time_diff(rise_time, limit - 1) < 0) begin
+      fail($sformatf("sched_ready rises at sample %0d, before the pulse detector reaches %0d", rise_time, limit));
+    end else begin
+      $display("stall restart: progress %0d, sched_ready rises at sample %0d, %0d after progress + 2^22", progress, rise_time,
+               time_diff(rise_time, limit));
+    end
+
+    // five windows fill the table again, and a sixth waits for the window kept at the restart
+    for (int k = 0; k < 6; k++) sched.post_open(1, limit + 10000, '0);
+
+    // replies in the window open across the restart and in the one that waited
+    plan = new(model.settings);
+    plan.ac(limit + 1500, 12'o2345, 0, 1400, 160, 1);
+    plan.ac(limit + 9000, 12'o6012, 1, 1600, 320, 0);
+    play(plan);
+
+    // every count of the restart is complete 1,100 cycles after it
+    repeat (1100) @(posedge clk_core);
+    check_counters(dut_base, model_base, NOT_YET_WRITTEN);
+
+    // the reports handed to the formatter before the restart, and no other
+    monitor.policy = monitor.READY_ALWAYS;
+    model.release_port();
+    wait_until(limit + 1400);
+    expect_equal("reports delivered after the restart from before it", scoreboard.received_ac, held);
+
+    while (sched.accepted < accepted_before + 15 && time_diff(now(), limit + 9500) < 0) @(posedge clk_core);
+    checks++;
+    if (sched.accepted < accepted_before + 15) begin
+      fail("the window behind a full table is not accepted after the kept window retires");
+    end else begin
+      filled = model.windows[model.windows.size() - 2];
+      waited = model.windows[model.windows.size() - 1];
+      intent(time_diff(filled.accepted_time, retire_from) < 0, "the table is full again before the kept window may retire");
+      if (time_diff(waited.accepted_time, retire_from) < 0) begin
+        fail($sformatf("a window closed at %0d leaves the table at %0d", kept_close, waited.accepted_time));
+      end
+      $display("the window kept at the restart leaves the table %0d samples after its close",
+               time_diff(waited.accepted_time, kept_close));
+    end
+
+    // fresh interrogations once every window from before has retired, each window taken at once
+    wait_until(limit + 20000);
+    reg_write(REG_WIN_LEN_AC, 800);
+    first_window = model.window_count;
+    b = limit + 25000;
+    plan = new(model.settings);
+    plan.traffic(b, b + 6000, 750, 24'hE00000);
+    play(plan);
+    drain(b + 6000);
+    check_counters(dut_base, model_base);
+    longest = 0;
+    foreach (model.windows[i]) begin
+      if (model.windows[i].order >= first_window
+          && time_diff(model.windows[i].accepted_time, model.windows[i].open_time - 100) > longest) begin
+        longest = time_diff(model.windows[i].accepted_time, model.windows[i].open_time - 100);
+      end
+    end
+    checks++;
+    if (longest > 20) fail($sformatf("a window after the restart waited %0d samples for the table", longest));
+
+    intent(model.stall_restarts == 1, "one stall restart");
+    intent(model.count_brackets_dropped - brackets_before == 8, "the waiting bracket and seven pending ones dropped");
+    intent(model.count_desc_dropped > PULSE_LIST, "the pulse list overflows during the wait");
+    intent(model.count_win_discarded == 6, "six closed windows discarded and two kept");
+    r = produced_near(limit + 1500, 3, 0);
+    intent(r != null && r.kind == REPORT_MODE_C, "reply in the window open across the restart");
+    r = produced_near(limit + 9000, 3, 0);
+    intent(r != null && r.kind == REPORT_MODE_A, "reply in the window that waited for the restart");
+    intent(model.window_count - first_window >= 8, "eight windows after the restart");
   endtask
