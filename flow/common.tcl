@@ -375,18 +375,98 @@ proc nearest_pin {piece pins} {
   return $nearest
 }
 
+# other signal nets with a wire or via on the layer of a failing piece, within the access reach of it
+proc trunk_fault_neighbours {faults} {
+  set reach [dbu $::trunk_access_reach]
+  set windows {}
+  set failing {}
+  foreach fault $faults {
+    lassign $fault net pieces
+    lappend failing [$net getName]
+    foreach piece $pieces {
+      lassign $piece layer_name x0 y0 x1 y1
+      lappend windows [list $layer_name [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+    }
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set neighbours {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [lsearch -exact $failing [$net getName]] >= 0} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set box [$wire getBBox]
+    set near {}
+    foreach window $windows {
+      lassign $window layer_name x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        lappend near $window
+      }
+    }
+    if {[llength $near] == 0} {
+      continue
+    }
+    set close 0
+    $paths begin $wire
+    while {!$close && [$paths getNextPath $path]} {
+      while {!$close && [$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          set layer_names [expr {$via eq "NULL" ? {} : [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]}]
+        } else {
+          set layer_names [list [[$shape getTechLayer] getName]]
+        }
+        foreach window $near {
+          lassign $window layer_name x0 y0 x1 y1
+          if {[lsearch -exact $layer_names $layer_name] >= 0 && [$shape xMax] > $x0 && [$shape xMin] < $x1 \
+            && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
+            set close 1
+          }
+        }
+      }
+    }
+    if {$close} {
+      lappend neighbours $net
+    }
+  }
+  return $neighbours
+}
+
 # rounds of trunk repair
 # A net that leaves the trunk rule is routed again with a new seed while its failing pieces are blocked on their own
-# layer, so that the router has to take another way there. The blockages are removed before the stage saves its layout.
+# layer, so that the router has to take another way there. A net that fails again is routed together with the nets
+# whose wires crowd its failing pieces, since those hold the tracks that a wide wire needs there. The blockages are
+# removed before the stage saves its layout.
 proc repair_trunk_routes {route_options} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set blockages {}
+  set failed {}
   set faults [trunk_route_faults]
   for {set round 1} {$round <= $::trunk_repair_rounds && [llength $faults] > 0} {incr round} {
     puts "trunk repair round $round: [llength $faults] trunk nets leave the rule: [lmap fault $faults {[lindex $fault 0] getName}]"
+    set repeated {}
+    foreach fault $faults {
+      if {[lsearch -exact $failed [[lindex $fault 0] getName]] >= 0} {
+        lappend repeated $fault
+      }
+    }
+    set neighbours [expr {[llength $repeated] ? [trunk_fault_neighbours $repeated] : {}}]
+    puts "trunk repair round $round: [llength $neighbours] neighbouring nets routed again with [llength $repeated] repeated failures"
+    foreach net $neighbours {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
     foreach fault $faults {
       lassign $fault net pieces pins
+      lappend failed [$net getName]
       foreach piece $pieces {
         set layer [$tech findLayer [lindex $piece 0]]
         set parts [beyond_pins $piece $pins]
@@ -398,7 +478,9 @@ proc repair_trunk_routes {route_options} {
           lappend blockages [odb::dbObstruction_create $block $layer {*}$part]
         }
       }
-      odb::dbWire_destroy [$net getWire]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
     detailed_route {*}$route_options -or_seed [expr {$::route_seed + $round}]
     if {[check_antennas] > 0} {

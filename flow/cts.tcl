@@ -101,7 +101,10 @@ proc supply_straps {} {
 # The trunk cannot cross two straps of both supplies that stand closer than its width and spacing on both sides, since
 # their via stacks leave no met3 track at the trunk's spacing. Where such a pair runs beside an sram on one side only,
 # the strip on the sram's side is kept out too, because the sram's pin wires fill its met4 and the trunk would detour.
+# A core edge within the same reach closes the strip on its own side as well, because a cell there can only be
+# reached across the pair.
 proc trunk_keepouts {} {
+  set core [[ord::get_db_block] getCoreArea]
   set clearance [dbu $::trunk_strap_clearance]
   set pair_gap [dbu [expr {[dict get $::trunk_ndr_width met3] + 2 * [dict get $::trunk_ndr_spacing met3]}]]
   set reach [dbu $::macro_channel]
@@ -136,11 +139,19 @@ proc trunk_keepouts {} {
           set sram_left [$sram xMax]
         }
       }
+      set edge_left [expr {$sram_left eq "" && $x0 - [$core xMin] <= $reach}]
+      set edge_right [expr {$sram_right eq "" && [$core xMax] - $x1 <= $reach}]
       if {$sram_right ne "" && $sram_left eq ""} {
         set x1 $sram_right
       }
       if {$sram_left ne "" && $sram_right eq ""} {
         set x0 $sram_left
+      }
+      if {$edge_left} {
+        set x0 [$core xMin]
+      }
+      if {$edge_right} {
+        set x1 [$core xMax]
       }
       lappend keepouts [list $x0 [expr {$y0 - $clearance}] $x1 [expr {$y1 + $clearance}]]
     }
@@ -148,11 +159,12 @@ proc trunk_keepouts {} {
   return $keepouts
 }
 
-# moves each cell that touches a keep-out to the nearest free sites beside it in its own row, clear of fixed cells and
-# at least the padding away from the other cells, and returns the cells moved
+# moves each cell that touches a keep-out to the nearest free sites outside every keep-out, in its own row or in a row
+# above or below, clear of fixed cells and at least the padding away from the other cells, and returns the cells moved
 proc move_out_of_keepouts {cells keepouts} {
   set block [ord::get_db_block]
   set site [[lindex [$block getRows] 0] getSpacing]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set margin [expr {$::trunk_cell_padding * $site}]
   set taken [dict create]
   foreach inst $cells {
@@ -166,54 +178,75 @@ proc move_out_of_keepouts {cells keepouts} {
     }
   }
   set rows [dict create]
+  set orients [dict create]
   foreach row [$block getRows] {
     set box [$row getBBox]
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+    dict set orients [$box yMin] [$row getOrient]
   }
   set moved {}
   foreach inst $cells {
     set box [$inst getBBox]
     set y [$box yMin]
     set width [expr {[$box xMax] - [$box xMin]}]
-    set spans {}
     set touched 0
     foreach keepout $keepouts {
       lassign $keepout x0 y0 x1 y1
-      if {$y1 > $y && $y0 < [$box yMax]} {
-        lappend spans [list $x0 $x1]
-        if {$x1 > [$box xMin] && $x0 < [$box xMax]} {
-          set touched 1
-        }
+      if {$y1 > $y && $y0 < [$box yMax] && $x1 > [$box xMin] && $x0 < [$box xMax]} {
+        set touched 1
       }
     }
     if {!$touched} {
       continue
     }
     set found ""
-    for {set step 1} {$step <= $::trunk_cell_search && $found eq ""} {incr step} {
-      foreach direction {-1 1} {
-        set x [expr {[$box xMin] + $direction * $step * $site}]
-        set free 0
-        foreach row [expr {[dict exists $rows $y] ? [dict get $rows $y] : {}}] {
-          lassign $row row_x0 row_x1
-          if {$x >= $row_x0 && $x + $width <= $row_x1} {
-            set free 1
+    set best 0
+    foreach row_y [lsort -integer -command [list nearer $y] [dict keys $rows]] {
+      set distance [expr {abs($row_y - $y)}]
+      if {$distance > $::trunk_cell_row_search * $row_height || ($found ne "" && $distance >= $best)} {
+        break
+      }
+      set spans {}
+      foreach keepout $keepouts {
+        lassign $keepout x0 y0 x1 y1
+        if {$y1 > $row_y && $y0 < $row_y + $row_height} {
+          lappend spans [list $x0 $x1]
+        }
+      }
+      for {set step [expr {$row_y == $y ? 1 : 0}]} {$step <= $::trunk_cell_search} {incr step} {
+        if {$found ne "" && $distance + $step * $site >= $best} {
+          break
+        }
+        set free_x ""
+        foreach direction {-1 1} {
+          set x [expr {[$box xMin] + $direction * $step * $site}]
+          set free 0
+          foreach row [dict get $rows $row_y] {
+            lassign $row row_x0 row_x1
+            if {$x >= $row_x0 && $x + $width <= $row_x1} {
+              set free 1
+            }
+          }
+          foreach span $spans {
+            lassign $span x0 x1
+            if {$x + $width > $x0 && $x < $x1} {
+              set free 0
+            }
+          }
+          foreach other [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}] {
+            lassign $other x0 x1 gap other_inst
+            if {$other_inst ne $inst && $x < $x1 + $gap && $x + $width > $x0 - $gap} {
+              set free 0
+            }
+          }
+          if {$free} {
+            set free_x $x
+            break
           }
         }
-        foreach span $spans {
-          lassign $span x0 x1
-          if {$x + $width > $x0 && $x < $x1} {
-            set free 0
-          }
-        }
-        foreach other [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
-          lassign $other x0 x1 gap other_inst
-          if {$other_inst ne $inst && $x < $x1 + $gap && $x + $width > $x0 - $gap} {
-            set free 0
-          }
-        }
-        if {$free} {
-          set found $x
+        if {$free_x ne ""} {
+          set found [list $free_x $row_y]
+          set best [expr {$distance + $step * $site}]
           break
         }
       }
@@ -222,12 +255,19 @@ proc move_out_of_keepouts {cells keepouts} {
       puts "no free sites for [$inst getName] clear of the straps"
       continue
     }
-    lassign [$inst getLocation] x y_origin
-    $inst setLocation [expr {$x + $found - [$box xMin]}] $y_origin
-    dict lappend taken $y [list $found [expr {$found + $width}] $margin $inst]
+    lassign $found x row_y
+    $inst setOrient [dict get $orients $row_y]
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x_origin y_origin
+    $inst setLocation [expr {$x_origin + $x - [$box xMin]}] [expr {$y_origin + $row_y - [$box yMin]}]
+    dict lappend taken $row_y [list $x [expr {$x + $width}] $margin $inst]
     lappend moved $inst
   }
   return $moved
+}
+
+proc nearer {y a b} {
+  return [expr {abs($a - $y) - abs($b - $y)}]
 }
 
 # trunk cells apart and off the straps

@@ -105,8 +105,10 @@ set clock_wire_slew 0.22
 set trunk_strap_clearance 2.0
 # four sites on each side keep the wide wires of neighbouring tree cells and clock gates apart where they reach the pins
 set trunk_cell_padding 4
-# farthest search for free sites beside a strap, in sites
+# farthest search for free sites beside a strap, in sites along a row and in rows above and below
+# the rows reach out of the 30 um channels between an sram and a core edge, which a pair of straps closes
 set trunk_cell_search 120
+set trunk_cell_row_search 100
 
 # timing repair
 set setup_margin 0.0
