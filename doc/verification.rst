@@ -40,6 +40,11 @@ The first sample taken after a reset is the one presented at the third rising ed
 The bench numbers these samples from 0 after a core reset and hands each one to the model, which therefore gives every pulse, preamble and report the same time as the design.
 After an ADC reset the bench reads ``CNT_SAMPLES`` while the ADC is still in reset and continues from that value.
 
+A pulse on ``rst_adc_n`` shorter than five ``clk_adc`` cycles leaves the first sample after it free, so the sample time cannot be followed across it.
+The bench therefore stops handing samples to the model at the pulse and holds the ADC input at its constant baseline, without noise.
+After 400 samples the floors, the smoothing and the preamble history of the front end have settled on that input.
+The bench then stops ``clk_adc``, reads ``CNT_SAMPLES`` once the front end has taken the last sample, settles the model on 400 samples of the same input and starts ``clk_adc`` again from that count.
+
 The window start ``T0`` is the sample counter in the first cycle in which a window is presented.
 A window that waits with ``sched_ready`` low for an ADC reset counts its start from the cycle in which it is accepted instead.
 The bench estimates either time as the number of samples presented so far less those presented within the last 60 ns, which the front end may not yet have taken.
@@ -83,8 +88,16 @@ A bin that was never written gives an angle that is not compared.
      - failure
    * - ``sched_ready`` high from the fifth ``clk_core`` cycle after ``rst_adc_n`` falls to the third after it rises
      - failure
+   * - ``sched_ready`` high after a short ``rst_adc_n`` pulse, from the fourth ``clk_core`` edge after the fall to the second after the earliest end of the ADC side's level (below)
+     - failure
+   * - ``sched_ready`` still low 200 ``clk_core`` cycles after that
+     - failure
    * - ``apb_pready`` high outside an access phase, an access not completed in 200 cycles
      - failure
+
+The earliest end of the ADC side's level after a short pulse follows from :doc:`interface` (Resets).
+The core's acknowledge rises no earlier than its third edge after the fall, which lies more than two ``clk_core`` periods after it, and the ADC side sees it two ``clk_adc`` edges later.
+The level ends no earlier than that and no earlier than the ADC side's release at the second ``clk_adc`` edge after the rise, and the restart lasts until the second or third ``clk_core`` edge after the level ends.
 
 At the end of every run except ``overload`` the bench reads all eleven counters and compares each change since the start of the run with the model's.
 ``CNT_SAMPLES`` must lie between the samples presented before the read less 4 and the samples presented after it.
@@ -121,8 +134,8 @@ Each run stops with ``BENCH FAIL`` at a watchdog of 4 ms of simulated time.
      - ``clk_adc`` at 37.5 ns (26.67 MHz) with noise only, for the front-end rate and a ``CNT_DROPPED`` above 0, then ``clk_adc`` stopped and every sample presented found taken or dropped
      - R14
    * - ``+test=acmatch``
-     - 813 us
-     - IDENT with SPI, replies 2.9 us apart, replies with SPIs and fruit, dense fruit read through ``CNT_PUSHED``, code 0020 with IDENT (four times, with F2 at three phases of a 16-sample boundary), code 0000, side lobes with ``SLS_EN`` at 1 and 0, nine pending brackets, a wide F1 and one ended at 255 samples, an F1 without a valid ratio, framing pulses of unlike amplitude, overlapping Mode C and Mode A windows, ``AC_EN`` at 0, a reply outside every window
+     - 1,003 us
+     - IDENT with SPI, replies 2.9 us apart, replies with SPIs and fruit, dense fruit read through ``CNT_PUSHED``, code 0020 with IDENT (four times, with F2 at three phases of a 16-sample boundary), code 0000, side lobes with ``SLS_EN`` at 1 and 0, nine pending brackets, a wide F1 and one ended at 255 samples, an F1 without a valid ratio, framing pulses of unlike amplitude, overlapping Mode C and Mode A windows, ``AC_EN`` at 0, a reply outside every window, framing pulses on either side of ``AC_EN`` at 0 (the last descriptor before and the first after), an F1 that is the oldest entry of a full window when its F2 arrives and pushes it out, an F1 at the late edge of ``TOL_T``
      - R1, R2, R6
    * - ``+test=modes``
      - 837 us
@@ -145,23 +158,31 @@ Each run stops with ``BENCH FAIL`` at a watchdog of 4 ms of simulated time.
      - writes to ``EDGE_THRESH`` and to an angle bin, each cut by ``rst_core_n`` before every core edge of the access and three more (the register reads its reset value after the release, the bin the old or the new value whole, and a write during the reset ends at once with ``apb_pslverr`` and no effect), then ``rst_core_n`` alone in mid-traffic with ``rpt_ready`` held low after two words of a Mode S report and an angle write in its access phase, an access during the reset, then a window, an APB access and samples in the first cycle after it, the cut report dropped at the next first-word mark, register reset values, angles kept
      - R8, R9
    * - ``+test=reset_adc``
-     - 573 us
-     - ``rst_adc_n`` alone in mid-traffic twice, sample time held, a window presented during the first reset and one in the first cycle after the second, each accepted only after the restart and answered by a reply, an APB access in the first cycle after the release, traffic after each restart
+     - 885 us
+     - ``rst_adc_n`` alone in mid-traffic twice, sample time held, a window presented during the first reset and one in the first cycle after the second, each accepted only after the restart and answered by a reply, an APB access in the first cycle after the release, traffic after each restart, then two short pulses in mid-traffic (10 ns within a ``clk_adc`` period and 120 ns across two ``clk_adc`` edges) with ``sched_ready`` checked through each restart and every report and counter checked in the traffic after them
      - R8, R15
    * - ``+test=reset_apb``
-     - 298 us
+     - 302 us
      - ``rst_apb_n`` alone during a write in its access phase, then an access whose setup phase is in the first cycle after it, with every report checked throughout, then writes to ``EDGE_THRESH`` and to an angle bin, each cut by ``rst_apb_n`` before every core edge of the access and three more and read in the first cycle after the release (the old or the new value whole, the new one if the write completed)
      - R9, R16
 
-The ten runs take about 20 s together on the RTL under sign-off, the longest about 3 s.
+The ten runs take about 25 s together on the RTL under sign-off, the longest about 4 s.
 
-In the APB run, the sweep brings one F1 lookup into the cycle of a write to its bin and several within two cycles on either side, as counted on the RTL.
+In the APB run, the sweep brings one F1 lookup into the cycle of a write to its bin and six more within three cycles on either side, as counted on the RTL.
 The bench accepts the old or the new angle for all of them, because it cannot tell from the ports in which cycle a lookup falls.
+The kit's SRAM model returns the old data for a read in the cycle of a write to the same address, so in simulation the one-cycle delay of the colliding write changes nothing at the ports.
 
-Sign-off's mutant check, run with these ten runs on the RTL, caught 26 of the 30 mutants drawn over all modules and 19 of the 20 drawn in control logic.
-Three of the five survivors change nothing that the ports can tell apart from a legal outcome.
-They are the same-cycle angle collision no longer delayed (the old or the new angle is legal a cycle away), a read-pointer synchronizer inverted in the ADC clock domain (the sample FIFO then overwrites an unread sample only while it overflows, where the samples taken are not known), and the clock gate of one matcher entry inverted.
-The other two need a bracket in one particular ring slot or matcher entry at one particular phase of a 16-sample boundary.
+In the matcher run, the descriptors after ``AC_EN`` returns to 1 are counted, so that the F1 taken from a full window and the F1 at the edge of the tolerance fall on different window entries.
+
+Sign-off's mutant check, run with these ten runs on the RTL, caught 27 of the 30 mutants drawn over all modules (90%) and 19 of the 20 drawn in control logic (95%).
+The same runs reach 98.2% of the RTL's lines and 95.2% of its branches.
+None of the three survivors over all modules changes anything that the ports can tell apart from a legal outcome.
+
+* The colliding angle write is no longer delayed, which the kit's SRAM model hides as stated above.
+* Bit 0 of the read pointer is inverted after its synchronizer in the ADC clock domain. The sample FIFO then drops a sample with seven words held or overwrites an unread one with eight, which happens only while it overflows, and which samples the overload run takes is not known at the ports.
+* The pick-stage bypass of window entry 10 is selected outside the insert cycle as well. It applies only while entry 10 is the last one written, and it then holds the same descriptor as the entry. The bypass position after a clear of the window is entry 47, so no input reaches it.
+
+The survivor in control logic is the upper block compare of the SPI band for one bracket slot, which needs that slot's F2 at one phase of a 16-sample boundary.
 
 Figures
 -------
@@ -252,6 +273,7 @@ Not checked
 * Which of the old and the new angle a lookup returns near an APB write to its bin, the same-cycle case included.
 * Angles of bins that were never written, which the stimulus reaches only where pulses overlap.
 * Reports in the overload run, where the samples that are dropped cannot be known from the ports. That run carries noise only.
+* The first sample after a short ``rst_adc_n`` pulse, which :doc:`specification` leaves free, and whether a sample captured before the pulse is taken after it. The ADC input is constant from the pulse until the bench has taken up the count again.
 * A full pulse list outside the long report stall run, a full bracket ring at a different moment than nine replies 40 samples apart, counter wrap and sample-time wrap at 2^24.
 * At the stall restart, a Mode S message in progress in a closed window, a pulse in progress, Mode S reports during the wait, and a reply 2^24 samples after a discarded window opened. The exact cycle of the restart is not seen at the ports either.
 * Register changes while pulses or windows that depend on them are in flight. Registers change only while the traffic that uses them is quiet.

@@ -59,6 +59,7 @@ module srp_tb;
   bit          adc_running;
   longint      core_cycles;
   realtime     last_core_edge;
+  realtime     last_adc_edge;
   string       test;
   int          seed;
 
@@ -158,6 +159,8 @@ module srp_tb;
     core_cycles++;
     last_core_edge = $realtime;
   end
+
+  always @(posedge clk_adc) last_adc_edge = $realtime;
 
   // the core sees an ADC reset within four of its cycles, and its release no sooner than three cycles after it
   function automatic bit adc_reset_held();
@@ -426,6 +429,7 @@ module srp_tb;
     scan_in = '0;
     core_cycles = 0;
     last_core_edge = 0;
+    last_adc_edge = 0;
     adc_asserted = 0;
     adc_released = 0;
     errors = 0;

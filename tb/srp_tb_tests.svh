@@ -100,6 +100,7 @@
 
   task automatic test_acmatch();
     srp_plan     plan;
+    srp_plan     later;
     sample_time_t b;
     sample_time_t t;
     srp_report   r;
@@ -110,6 +111,9 @@
     sample_time_t spi_case[3];
     int          dropped_before;
     int          unsolicited_before;
+    int          pushed_full;
+    sample_time_t full_f1;
+    sample_time_t edge_f1;
 
     start_up(0);
     reg_write(REG_WIN_LEN_AC, 9000);
@@ -191,7 +195,29 @@
       spi_case[k] = spi_case[k] + sample_time_t'((31 + k - int'(spi_case[k][3:0]) - FRAME_SPACING % 16) % 16);
       plan.ac(spi_case[k], 12'o0020, 1, 1400, 160, 1);
     end
+
     play(plan);
+
+    // a framing pair split by AC_EN at 0, with one pulse discarded meanwhile, forms no bracket.
+    // These cases lie beyond the span that the ADC driver plans ahead, so they are played later.
+    later = new(model.settings);
+    single(later, b + 15000, 9, 1500, 160, 0);
+    single(later, b + 15200, 9, 2800, 320, 1);
+    single(later, b + 15406, 9, 1500, 160, 0);
+
+    // From here every descriptor is counted since the matcher was enabled, so that the two F1s below land at
+    // different entries of the window. The first is the oldest entry of a full window when its F2 arrives, and is
+    // pushed out by it. The second lies at the late edge of the time tolerance, with an even time.
+    for (int k = 0; k < 19; k++) single(later, b + 15440 + sample_time_t'(20 * k), 5, random.range(2500, 3000), 320, 0);
+    full_f1 = b + 16300;
+    single(later, full_f1, 9, 1500, 470, 1);
+    for (int k = 0; k < MATCH_DEPTH - 1; k++) single(later, full_f1 + sample_time_t'(14 + 8 * k), 3, random.range(300, 600), 40, 0);
+    single(later, full_f1 + sample_time_t'(FRAME_SPACING), 9, 1500, 470, 1);
+    for (int k = 0; k < 7; k++) single(later, b + 17220 + sample_time_t'(20 * k), 5, random.range(2500, 3000), 320, 0);
+    edge_f1 = b + 17600;
+    edge_f1 = edge_f1 + sample_time_t'((24 - int'(edge_f1[3:0])) % 16);
+    single(later, edge_f1, 9, 1500, 160, 0);
+    single(later, edge_f1 + sample_time_t'(FRAME_SPACING - model.settings.tol_t), 9, 1500, 160, 0);
 
     wait_until(b + 2000);
     pushed[0] = model.count_pushed;
@@ -200,12 +226,21 @@
     wait_until(b + 3550);
     pushed[2] = model.count_pushed;
     wait_until(b + 10900);
+    play(later);
     reg_write(REG_CTRL, 32'h5);
     wait_until(b + 11900);
     reg_write(REG_CTRL, 32'h6);
     wait_until(b + 12900);
     reg_write(REG_CTRL, 32'h7);
-    drain(b + 14300);
+    wait_until(b + 15100);
+    reg_write(REG_CTRL, 32'h5);
+    wait_until(b + 15300);
+    reg_write(REG_CTRL, 32'h7);
+    wait_until(full_f1 + sample_time_t'(FRAME_SPACING - 5));
+    pushed_full = model.count_pushed;
+    wait_until(full_f1 + sample_time_t'(FRAME_SPACING + 20));
+    pushed_full = model.count_pushed - pushed_full;
+    drain(edge_f1 + 500);
     check_counters(dut_base, model_base);
 
     intent(produced_near(b + 100, 3, 0) == null && model.count_unsolicited > unsolicited_before, "reply outside windows is unsolicited");
@@ -238,6 +273,12 @@
       intent(produced_near(spi_case[k], 3, 0) != null && produced_near(spi_case[k] + 87, 3, 0) == null,
              $sformatf("code 0020 with IDENT and F2 at %0d modulo 16 gives no phantom", (spi_case[k] + FRAME_SPACING) % 16));
     end
+    intent(produced_near(b + 15000, 3, 0) == null && produced_near(b + 15406, 3, 0) == null,
+           "framing pulses on either side of AC_EN at 0 are no bracket");
+    r = produced_near(full_f1, 0, 0);
+    intent(r != null && pushed_full == 1, "F1 taken as the oldest entry of a full window and pushed out by its F2");
+    r = produced_near(edge_f1, 0, 0);
+    intent(r != null, "F1 at the late edge of the time tolerance");
   endtask
 
   // Mode S decoder cases, each in a window of its own
@@ -579,7 +620,7 @@
     wait_until(b + 240);
     bin = model.recent[model.recent.size() - 1].bin;
     for (int k = 1; k < 80; k++) begin
-      wait_until(b + 200 + sample_time_t'(61 * k - 9));
+      wait_until(b + 200 + sample_time_t'(61 * k + 6));
       #(12ns * k);
       angle_write(bin, 16'(random.next()));
     end
@@ -859,6 +900,86 @@
     model_counters(model_base);
   endtask
 
+  // constant ADC input after a short ADC reset, long enough for the floors and the preamble history to settle
+  localparam int SETTLE_SAMPLES = 400;
+
+  function automatic realtime second_adc_edge_after(realtime t);
+    realtime edge_time;
+    edge_time = last_adc_edge;
+    while (edge_time <= t) edge_time += 2 * adc_half;
+    return edge_time + 2 * adc_half;
+  endfunction
+
+  // A pulse on rst_adc_n shorter than the reset handshake, falling this long after a clk_adc edge.
+  // The core acknowledges no sooner than its third edge after the fall and the ADC side sees that two of its own edges
+  // later. It holds its level until then and until its release, and the restart lasts two core edges longer, so
+  // sched_ready must stay low from the fourth core edge after the fall until the second after the earliest end of the level.
+  task automatic short_adc_reset(realtime delay, realtime width);
+    realtime fall;
+    realtime level_end;
+    realtime seen_end;
+    int      edges;
+    int      after;
+    int      low_edges;
+
+    @(posedge clk_adc);
+    #(delay);
+    rst_adc_n = 1'b0;
+    fall = $realtime;
+    model.outstanding_optional();
+    model.restart();
+    adc.clear_slots();
+    adc.model_enabled = 0;
+    adc.noise = 0;
+    #(width);
+    rst_adc_n = 1'b1;
+    level_end = second_adc_edge_after($realtime);
+    seen_end = second_adc_edge_after(fall + 4 * core_half);
+    if (seen_end > level_end) level_end = seen_end;
+
+    edges = 0;
+    after = 0;
+    low_edges = 0;
+    while (after < 2) begin
+      @(posedge clk_core);
+      edges++;
+      if ($realtime > level_end) after++;
+      if (edges >= 4) begin
+        checks++;
+        if (sched_ready) fail($sformatf("sched_ready high %0.1f ns after a %0.0f ns ADC reset, before the restart can end",
+                                        $realtime - fall, width));
+        else low_edges++;
+      end
+    end
+    for (int i = 0; i < 200 && !sched_ready; i++) @(posedge clk_core);
+    checks++;
+    if (!sched_ready) fail($sformatf("the restart after a %0.0f ns ADC reset does not end", width));
+    $display("ADC reset of %0.0f ns: sched_ready low at %0d core edges checked, high again %0.1f ns after the fall", width,
+             low_edges, $realtime - fall);
+  endtask
+
+  // Which sample comes first after a short pulse is not fixed, so the input stays constant until the front end has
+  // settled, clk_adc is stopped, and the bench continues from the counter with the model settled on the same input.
+  task automatic resume_after_short_reset(int noise, output longint dut_base[COUNTERS], output longint model_base[COUNTERS]);
+    logic [31:0] again;
+    sample_time_t base;
+    repeat (SETTLE_SAMPLES) @(posedge clk_adc);
+    adc_running = 0;
+    #1us;
+    read_counters(dut_base);
+    reg_read(REG_CNT_SAMPLES, again);
+    expect_equal("CNT_SAMPLES with clk_adc stopped", again, dut_base[0]);
+    repeat (SETTLE_SAMPLES) model.sample(adc.baseline_sum, adc.baseline_diff, adc.baseline_ctrl, 1'b0);
+    base = sample_time_t'(dut_base[0]);
+    model.set_time(base);
+    adc.set_time(base);
+    model.count_samples = int'(dut_base[0]);
+    model_counters(model_base);
+    adc.noise = noise;
+    adc.model_enabled = 1;
+    adc_running = 1;
+  endtask
+
   task automatic wait_accepted(int count, string what);
     for (int i = 0; i < 2000 && sched.accepted < count; i++) @(posedge clk_core);
     checks++;
@@ -876,6 +997,9 @@
     bit          error;
     int          accepted_before;
     int          none[$];
+    int          noise;
+    int          received_ac;
+    int          received_modes;
 
     start_up(0);
     write_palette();
@@ -937,6 +1061,31 @@
     check_counters(dut_base, model_base);
     intent(report_status(produced_near(opened + 200, 3, 1)) == STATUS_GOOD,
            "reply in the window presented in the first cycle after an ADC reset");
+
+    // short pulses in mid-traffic, one within a clk_adc period and one across two clk_adc edges
+    noise = adc.noise;
+    for (int k = 0; k < 2; k++) begin
+      b = now() + 100;
+      plan = new(model.settings);
+      plan.traffic(b, b + 1800, 900, 24'hC30000 + 24'(k * 24'h10000));
+      play(plan);
+      wait_until(b + 1300);
+      if (k == 0) short_adc_reset(30ns, 10ns);
+      else short_adc_reset(20ns, 120ns);
+      resume_after_short_reset(noise, dut_base, model_base);
+    end
+
+    // traffic after the second pulse, with every report and counter checked
+    received_ac = scoreboard.received_ac;
+    received_modes = scoreboard.received_modes;
+    b = now() + 100;
+    plan = new(model.settings);
+    plan.traffic(b, b + 2400, 900, 24'hC50000);
+    play(plan);
+    drain(b + 2400);
+    check_counters(dut_base, model_base);
+    intent(scoreboard.received_ac > received_ac && scoreboard.received_modes > received_modes,
+           "replies of both types reported after short ADC resets");
   endtask
 
   task automatic test_reset_apb();
