@@ -69,5 +69,27 @@ Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 (router), deck not run
      - 0.580 (45.3%)
      - :doc:`clock_trunk`
+   * - 6
+     - 2f11670
+     - routed, GDS, whole sign-off in both modes
+     - +1.52 (ss), +4.39 (ff)
+     - 0
+     - +0.41 (ss), +0.126 (ff)
+     - 2 tracks on 2 met1 edges, free tracks left
+     - 0 (deck), 0 (router)
+     - 0.587 (45.4%)
+     - :doc:`second_review`
+   * - 7
+     - 61536df
+     - routed, GDS, whole sign-off in both modes, recorded
+     - +1.36 (ss), +4.41 (ff)
+     - 0
+     - +0.36 (ss), +0.125 (ff)
+     - 1 track on 1 met1 edge, free tracks left
+     - 0 (deck), 0 (router)
+     - 0.583 (45.3%)
+     - :doc:`second_review`
 
 The layout flow's wire estimates are fitted to the sign-off extraction and held against it in :doc:`wire_estimates`.
+
+``runs/signoff.csv`` holds the main figures of run 7 as sign-off wrote them with ``make signoff SIGNOFF_ARGS=--record``, and later whole runs are compared with it.
