@@ -93,3 +93,8 @@ max = 0
 [[goal]]
 figure = "bench_frontend_samples_per_kcycle"
 min = 333
+
+# the L outline at 45% utilization, fixed at RTL freeze; the figure is the bounding box (3,198.84 x 2,132.48 um)
+[[goal]]
+figure = "die_area_um2"
+max = 6830000
