@@ -150,6 +150,52 @@ $(REPORTS_DIR)/ir_estimate.rpt: $(call sums,flow/ir_estimate.tcl $(FLOW_COMMON) 
 
 ir: $(REPORTS_DIR)/ir_estimate.rpt
 
+# static ir drop of the routed block at the workload's power of the last sign-off run, fed at the chip's met5 crossings
+# These checks read the layout as it stands and never rebuild it, so a missing file fails them.
+SIGNOFF_ACTIVITY := $(BUILD)/signoff_full/activity/activity.tcl
+unexport CHECK_FEED_PITCH
+
+ir_routed = IR_DESIGN=$(1) IR_ACTIVITY=$(SIGNOFF_ACTIVITY) IR_REPORT=$(2) IR_WORK=$(3) $(LAYOUT) scripts/check_ir_routed.tcl \
+	> $(4) 2>&1; status=$$?; grep -E '^(PASS|FAIL|IR ROUTED|Error)' $(4); missing=0; \
+	for section in 'PASS activity' 'PASS power' 'PASS feeds' 'vccd1 worst drop' 'vssd1 worst drop'; do \
+		grep -q "^$$section" $(2) || { echo "FAIL report section '$$section' is missing"; missing=1; }; done; \
+	test $$status -eq 0 && test $$missing -eq 0 && grep -q '^IR ROUTED PASS' $(4)
+
+ir-routed:
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	$(call ir_routed,$(FINAL).odb,$(REPORTS_DIR)/ir_routed.rpt,$(BUILD)/ir_routed,$(LOG_DIR)/ir_routed.log)
+
+# the routed database with one SRAM's vccd1 ring sides off the block pins, so that no met5 strap lands on that ring
+UNPINNED_RING := $(BUILD)/tests/unpinned_ring.odb
+
+unpin_ring = mkdir -p $(BUILD)/tests $(LOG_DIR) && TEST_DESIGN=$(FINAL).odb TEST_OUTPUT=$(UNPINNED_RING) \
+	$(LAYOUT) tests/cases/unpin_sram_ring.tcl > $(LOG_DIR)/unpin_sram_ring.log 2>&1 || { tail -20 $(LOG_DIR)/unpin_sram_ring.log; exit 1; }
+
+test-ir-routed:
+	$(unpin_ring)
+	if $(call ir_routed,$(UNPINNED_RING),$(BUILD)/tests/ir_routed.rpt,$(BUILD)/tests/ir_routed,$(LOG_DIR)/test_ir_routed.log); then \
+		echo "the routed ir check passed an SRAM ring without feeds"; exit 1; fi
+	grep -q '^FAIL feeds: no feed on the vccd1 ring of u_pulse_list.u_bank0_hi.u_macro' $(LOG_DIR)/test_ir_routed.log
+
+# every piece of each supply net in the routed database has a met4 pin that two met5 straps cross
+check_supplies = SUPPLY_DESIGN=$(1) SUPPLY_REPORT=$(2) $(LAYOUT) scripts/check_supplies.tcl > $(3) 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|SUPPLIES|Error)' $(3); test $$status -eq 0 && grep -q '^SUPPLIES PASS' $(3)
+
+check-supplies:
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	$(call check_supplies,$(FINAL).odb,$(REPORTS_DIR)/supplies.rpt,$(LOG_DIR)/check_supplies.log)
+
+# the unpinned SRAM ring, and the met5 straps at four times the 180 um pitch, where ring sides get one crossing
+test-check-supplies:
+	$(unpin_ring)
+	if $(call check_supplies,$(UNPINNED_RING),$(BUILD)/tests/supplies.rpt,$(LOG_DIR)/test_check_supplies.log); then \
+		echo "the supply check passed an SRAM ring without block pins"; exit 1; fi
+	grep -q '^FAIL vccd1 pieces: .*(u_pulse_list.u_bank0_hi.u_macro/vccd1) has no met4 block pin' $(LOG_DIR)/test_check_supplies.log
+	if CHECK_FEED_PITCH=720 $(call check_supplies,$(FINAL).odb,$(BUILD)/tests/supplies_wide.rpt,$(LOG_DIR)/test_check_supplies_wide.log); then \
+		echo "the supply check passed met5 straps at 720 um"; exit 1; fi
+	grep -q '^FAIL vccd1 pieces: .*has no met4 pin that 2 straps cross, at most 1' $(LOG_DIR)/test_check_supplies_wide.log
+	grep -q '^FAIL vssd1 pieces: .*has no met4 pin that 2 straps cross, at most 1' $(LOG_DIR)/test_check_supplies_wide.log
+
 # feed points of the sign-off ir analysis, from the grid of the floorplan
 $(REPORTS_DIR)/srp_power.toml: $(call sums,scripts/power_sources.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/pdn.odb)
 	$(LAYOUT) scripts/power_sources.tcl > $(LOG_DIR)/power_sources.log 2>&1 || { tail -40 $(LOG_DIR)/power_sources.log; exit 1; }
@@ -226,7 +272,8 @@ $(PICTURE): $(PLACED_DEF) scripts/layout_picture.tcl
 
 picture: $(PICTURE)
 
-# clock trunks of the routed design, and the report seen to fail on a trunk segment moved to met2
+# clock trunks of the routed design, and the report seen to fail on a trunk segment moved to met2 and on a wire of
+# another net drawn at minimum spacing beside a trunk segment
 trunk_report = TRUNK_DEF=$(1) TRUNK_REPORT=$(2) $(LAYOUT) scripts/trunk_report.tcl > $(3) 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL|Error)' $(3); test $$status -eq 0
 
@@ -239,6 +286,12 @@ test-trunk-report: $(FINAL).def
 	if $(call trunk_report,$(BUILD)/tests/lowered_trunk.def,$(BUILD)/tests/trunk_nets.rpt,$(LOG_DIR)/test_trunk_report.log); then \
 		echo "the trunk report passed a trunk segment on met2"; exit 1; fi
 	net=`cat $(BUILD)/tests/lowered_trunk.net`; grep -F "fault $$net: " $(BUILD)/tests/trunk_nets.rpt | grep -q ' on met2, '
+	TRUNK_DEF=$(FINAL).def CROWDED_DEF=$(BUILD)/tests/crowded_trunk.def CROWDED_NETS=$(BUILD)/tests/crowded_trunk.nets \
+		$(LAYOUT) tests/cases/crowd_trunk_segment.tcl > $(LOG_DIR)/crowd_trunk_segment.log 2>&1 \
+		|| { tail -20 $(LOG_DIR)/crowd_trunk_segment.log; exit 1; }
+	if $(call trunk_report,$(BUILD)/tests/crowded_trunk.def,$(BUILD)/tests/crowded_trunk_nets.rpt,$(LOG_DIR)/test_trunk_spacing.log); then \
+		echo "the trunk report passed a wire at minimum spacing beside a trunk segment"; exit 1; fi
+	read trunk other < $(BUILD)/tests/crowded_trunk.nets; grep -F "fault $$trunk: " $(BUILD)/tests/crowded_trunk_nets.rpt | grep -qF " from $$other at "
 
 # routed picture
 ROUTED_PICTURE := doc/images/srp_routed.png
@@ -255,8 +308,9 @@ routed-picture: $(ROUTED_PICTURE)
 # whole sign-off of the routed block with the hand-off views, then the project's own checks
 # Every part runs even where another has failed, and the target fails if any part did.
 signoff:
-	$(MAKE) -k signoff-run check-floorplan trunk-report test-trunk-report check-grade signoff-scan-sim reset-sim \
-		check-bypass check-reset-domains long-stall BYPASS_NETLIST=$(FINAL).v RESET_DOMAINS_NETLIST=$(FINAL).v
+	$(MAKE) -k signoff-run ir-routed test-ir-routed check-supplies test-check-supplies check-floorplan trunk-report \
+		test-trunk-report check-grade signoff-scan-sim reset-sim check-bypass check-reset-domains long-stall \
+		BYPASS_NETLIST=$(FINAL).v RESET_DOMAINS_NETLIST=$(FINAL).v
 
 signoff-run: $(HANDOFF) $(FINAL).gds
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff_full $(SIGNOFF_ARGS)
@@ -290,7 +344,8 @@ clean-layout:
 	check-floorplan test-check-floorplan check-grade test-check-grade check-bypass test-check-bypass \
 	check-reset-domains test-check-reset-domains picture early grid-check \
 	signoff-bench ci clean-layout cts global_route detail_route fill eco final gds handoff trunk-report \
-	test-trunk-report routed-picture signoff signoff-run signoff-scan-sim signoff-timing
+	test-trunk-report routed-picture signoff signoff-run signoff-scan-sim signoff-timing \
+	ir-routed test-ir-routed check-supplies test-check-supplies
 
 # scan shift through every chain, on the placed netlist or the one that SCAN_NETLIST names
 SCAN_NETLIST ?= $(PLACED_NETLIST)

@@ -71,7 +71,7 @@ Findings R25 to R29 came from a second reading of the plan after the first route
      - In all three SRAM LEFs the ``vccd1`` ring is closed off by the ``vssd1`` ring and by met3 and met4 obstructions, so a grid of met1 rails and met4 straps left all eight macros unpowered.
      - serious
      - The met4 sides of both rings of every SRAM are block supply pins, fed by the chip's met5, with the IR feed points at the assumed crossings.
-     - grid and macro check of sign-off on the first floorplan and on every later layout, and the supplies section of the floorplan check in CI
+     - grid and macro check of sign-off on the first floorplan and on every later layout, the supplies section of the floorplan check in CI, and the routed supply and IR checks (``make check-supplies``, ``make ir-routed``)
    * - R12
      - At the slow corner even ``buf_16`` gives about 0.046 ns into a 6.9 fF SRAM address pin, so about 170 pins could never meet their 0.04 ns limit, and the flow's repair stopped on them.
      - serious

@@ -416,8 +416,7 @@ Rows in the channels between macros are fed along their rails from the nearest f
 Each SRAM draws 5 mW in the analysis and is fed at its ring sides, each of which at least two met5 straps of its supply cross.
 
 The placed estimate of the flow uses the kit's typical corner, an activity of 0.1 and 5 mW for each SRAM, with feeds at the assumed crossings, and fails above 3%.
-Sign-off's IR check, at the power of the workload run, is the binding figure.
-Both figures are recorded in runs/.
+Sign-off's IR check refuses the block's nine-piece supply nets, so the routed check of :doc:`verification`, at the power of the sign-off workload, is the binding figure.
 
 Clock tree
 ----------

@@ -292,7 +292,51 @@ The project's own scripts cover what it does not measure:
 * the setup and hold checks on every SRAM read bypass in ``func`` (``make check-bypass``) and the reset domain of every asynchronous clear and preset (``make check-reset-domains``), also in :doc:`netlist_checks`,
 * the floorplan and scan targets (``make check-floorplan``),
 * the grade's derate and transition limits as the timer reads them (``make check-grade``),
-* the clock trunk report (``make trunk-report``).
+* the clock trunk report (``make trunk-report``),
+* the supply connectivity and the static IR drop of the routed block (``make check-supplies`` and ``make ir-routed``).
 
 Each of them is run once on a deliberately bad input by a ``test-`` target of the same name, which must see it fail.
 The block is flat, one level with no hardened partition, so flat timing across a hierarchy does not apply.
+
+The clock trunk report reads the routed DEF and follows each clock from its root buffer to the last buffers before the leaf drivers.
+Every trunk segment must lie on met3 or met4 at the trunk rule's width.
+Every trunk wire, patch and via landing on those layers must also keep the rule's spacing, twice the layer's minimum, from every shape of another net or object on the same layer.
+Those shapes are the wires, patches and via landings of all other nets, other trunk nets included, the supply straps, patches and via stacks, the SRAM pins and obstructions, any cell pin on met3 or met4, block pins and routing blockages.
+The distance is taken between rectangles, corner to corner where two shapes do not face each other, and the rule is read as one distance for every run length and line end.
+Pin access, which is a lower or narrower wire within 2 um of a pin of its own net or a via landing or patch that close, is counted and listed apart and does not fail.
+Each spacing fault names the trunk net, the layer, the other net or object, the distance and the location, and a fault between two trunk nets is listed under both.
+Spacing to shapes of the same net, and metal that the layout database does not hold, are not checked.
+``make test-trunk-report`` moves a met3 trunk segment to met2 and, in a second copy, draws a wire of the nearest signal net at the layer's minimum spacing beside the longest met3 trunk segment, and each copy must fail with its own fault.
+
+Sign-off's grid, macro supply, IR and LVS checks cannot judge the supplies of this block, because each supply net is nine pieces inside it (the core grid and one ring of each SRAM) that only the chip's met5 joins (design review R11).
+The two routed checks stand in for them on ``build/srp/layout/final.odb``.
+Both add the chip's horizontal met5 straps at the positions of :doc:`integration` (Supplies), with a via at every crossing of a met4 pin of the same net, in their own session only.
+``make check-supplies`` finds the pieces of each net from the special wiring, block pins and SRAM supply pins of the database.
+Every piece must have a met4 block pin that two or more met5 straps cross, every SRAM ring side must be crossed twice, and with the straps in place every shape and cell of both nets must be connected.
+``make ir-routed`` solves the static drop of both nets at the typical corner (tt, 1.80 V, the kit's typical sheet and via resistance and typical extraction), with 5 mW for each SRAM and the power of every other cell from the switching activity of the last sign-off run (``build/srp/signoff_full/activity/activity.tcl``).
+The sources are the met5 crossings.
+It fails above 3% on either net, and also where the activity file is missing or leaves a pin without the workload's activity, where an SRAM ring has no feed, or where the analysis stops.
+Its test takes the vccd1 ring sides of one SRAM off the block pins, so that no strap lands on that ring, and the supply check's test also runs with the straps at 720 um.
+Both checks run in ``make signoff`` after the sign-off run, whose activity they read, and not in CI.
+At four threads ``make ir-routed`` takes about 12 s and ``make check-supplies`` about 2 s, with their tests as long again.
+The placed estimate (``make ir``) uses an assumed activity of 0.1 and is only a floorplan figure.
+
+.. list-table:: Routed static IR drop, layout and sign-off workload of run 7
+   :header-rows: 1
+
+   * - Net
+     - Worst drop
+     - Where
+     - Worst drop at a cell
+   * - ``vccd1``
+     - 4.95 mV (0.28%)
+     - ``u_pulse_list.u_bank0_hi.u_macro`` (377.4, 1331.2 um)
+     - 2.12 mV at (383.4, 1547.7 um)
+   * - ``vssd1``
+     - 4.43 mV (0.25%)
+     - ``u_pulse_list.u_bank1_hi.u_macro`` (377.4, 1814.2 um)
+     - 1.37 mV at (1528.8, 27.2 um)
+
+The power in that analysis is 55.4 mW, of which 15.4 mW is in the cells and 40 mW in the eight SRAMs.
+The SRAM current is spread over the ring shapes of the SRAM's abstract view, and its internal grid is not modelled, so the figure at an SRAM is an estimate of the drop at its ring.
+Pins of the clock network take their activity from the clock definitions of the functional constraints, at the same frequencies as the workload.
