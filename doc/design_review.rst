@@ -7,6 +7,7 @@ Every finding below is shown by its failing case.
 The fix is part of the plan, and :doc:`specification`, :doc:`interface` and :doc:`implementation` state the result.
 The last column names the testbench run (``+test=NAME``) or the layout run that covers the finding.
 Findings R25 to R29 came from a second reading of the plan after the first routed layout. Each was run on the design as it then stood, and each held.
+Findings R30 to R41 came from a reading of the ``clk_core`` spine plan (runs/clock_spines.rst) against the specification and the plan alone, before the spine layout was judged. Each was then checked on the spine layout and on the tree builder's layout of run 7, and the spines were not kept.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +163,63 @@ Findings R25 to R29 came from a second reading of the plan after the first route
      - serious
      - The functional mode holds only ``scan_en``, and ``test_mode`` is bounded as a static input with a written reason, so both multiplexer inputs are timed for setup and hold.
      - bypass timing check in CI, sign-off slack and crossings in ``func``
+   * - R30
+     - With the tree builder working below each tap and each gate separately, a free leaf of 20 flops sees the clock about 0.4 ns after the tap and a gate with 1,200 flops about 1.6 ns after it, so the branches of one group differ by 1.2 ns at ss and 0.46 ns at ff, and balancing the groups by their means hides this.
+     - serious
+     - Held: the spine layout had 2.97 ns of skew over all registers. The spines were not kept. The tree builder's trunk balances the gated branches against the free flops (0.55 ns in run 7).
+     - runs/clock_spines.rst, sign-off clocks
+   * - R31
+     - A clock gate's clock pin sees the clock before its flops by the delay of its own subtree, up to 1.2 ns at ss for the largest gate, and an enable launched in another group carries the unshared clock path as well.
+     - serious
+     - The gate enables are timed by sign-off as gating checks in both modes, and they pass on the kept tree with the block's setup slack.
+     - sign-off slack, gating items
+   * - R32
+     - The port registers sit in the matcher and report groups, behind their own gates or on free leaves, far from the groups' taps, and nothing holds them to the mean arrival that the port budgets count from.
+     - serious
+     - Held: the spine layout failed the port-register skew at 1.75 ns. The spines were not kept, and the kept tree has 0.18 ns.
+     - runs/clock_spines.rst, sign-off clocks
+   * - R33
+     - A path between groups shares only the root buffer, so about 3.2 ns of its clock is unshared and costs about 0.52 ns through the derates, more where the groups' own spread is large.
+     - moderate
+     - Held: setup slack in ``func`` fell from +1.36 to +0.42 ns on the spine layout. The spines were not kept.
+     - runs/clock_spines.rst
+   * - R34
+     - The delay cells are counted from a nominal step of 0.23 ns, where a chain of ``clkbuf_4`` takes 0.206 ns a stage, and they are balanced at ss alone, where their delay falls by a factor of 2.8 at ff against about 2.4 for the spine stages.
+     - moderate
+     - Held in part: the spine layout's group means ended 0.23 ns apart at ss. The spines were not kept.
+     - runs/clock_spines.rst
+   * - R35
+     - Scan chains are stitched by location, so neighbouring flops of a chain sit on different clock branches, and every link whose capture flop sees the clock later than its launch flop needs hold padding in shift.
+     - moderate
+     - Held on the kept tree: of the 6,154 hold cells of run 7, 2,148 drive a scan input directly. Not fixed in this layout. A chain order that follows the clock branches, or lockup latches between branches, would remove most of them, and it is listed as open.
+     - hold cells of the final layout, README open items
+   * - R36
+     - The front-end group holds the angle table and the pulse-list group both columns of the pulse list, so each group's farthest clock pins lie about 1.2 mm from its tap and its tree is as long as a spine.
+     - moderate
+     - Held. The spines were not kept.
+     - runs/clock_spines.rst
+   * - R37
+     - A spine's repeaters are kept off the SRAMs, but not its wire: the pulse-list spine's down leg at x = 816 um crosses the upper right macro, whose met3 and met4 obstructions cover it, so the routed spine is much longer than planned.
+     - moderate
+     - Held. The spines were not kept.
+     - runs/clock_spines.rst
+   * - R38
+     - A wide met3 trunk crossing a strap meets a via stack at every rail of the strap's net, and with the met3 tracks midway between rails its edge comes within 0.56 um of a via landing, under the 0.6 um double spacing.
+     - moderate
+     - The trunk report checks the spacing of every trunk shape to the straps and their via stacks, and trunk cells keep 2 um from every strap and out of the strap pairs. No trunk shape of the kept tree breaks the spacing to a supply shape. The spacing faults found lie between two trunk wires.
+     - trunk report in ``make signoff``
+   * - R39
+     - The plan requires every clock pin of the root net to fall in a group but gives no failure when one does not, and a flop left in the top level would sit on the root net about 2.8 ns before the rest.
+     - moderate
+     - The spine script stopped with the count of such pins. The spines were not kept, so the rule no longer applies.
+     - runs/clock_spines.rst
+   * - R40
+     - Six spine drivers and up to 40 delay cells need about 330 um of row beside the root, among the scheduler and APB port registers and about 160 top-edge pins.
+     - minor
+     - Not held: the spine layout had no overflow near the root, and its two tracks of overflow lay at the pulse list's middle channel. The spines were not kept.
+     - runs/clock_spines.rst
+   * - R41
+     - If the ``clk_adc`` pin were on the top edge, its 400 flops would lie about 1,160 um below the root, and its tree would not be small and local.
+     - minor
+     - Not held: ``clk_adc`` is on the notch's inner edge beside the ADC data pins (:doc:`integration`, Notch and edges).
+     - floorplan check in CI

@@ -41,6 +41,36 @@ foreach root $roots {
 }
 set_dont_touch $roots
 
+# trees
+# the tree builder prices the trunk layers as the wide rule's wires, and no gate of the clock network is copied, so
+# that each root buffer stays single and beside its pin
+set_wire_values $trunk_rc
+configure_cts_characterization -max_slew $clock_wire_slew
+clock_tree_synthesis -buf_list $clock_buffers -apply_ndr none -max_skew $clock_max_skew -max_slew $clock_max_slew \
+  -no_gate_clones
+set_wire_values
+report_cts -out_file $reports_dir/cts.rpt
+
+# trunk rule
+# a clock gate that drives the trunk sees its wide wires, so it gets the strongest size of its kind
+create_ndr -name $trunk_ndr_name -width $trunk_ndr_width -spacing $trunk_ndr_spacing
+set trunk_report [open $reports_dir/cts_trunk_nets.rpt w]
+foreach clock $clock_ports {
+  set nets [clock_trunk_nets $clock]
+  foreach net $nets {
+    assign_ndr -ndr $trunk_ndr_name -net [$net getName]
+    puts $trunk_report "$clock [$net getName]"
+    set driver [[$net getFirstOutput] getInst]
+    set master_name [[$driver getMaster] getName]
+    if {[regexp {dlclkp_[0-9]+$} $master_name]} {
+      replace_cell [$driver getName] [regsub {_[0-9]+$} $master_name _4]
+    }
+  }
+  puts "$clock: [llength $nets] trunk nets"
+}
+close $trunk_report
+keep_trunk_layers
+
 # supply straps on the strap layer, outside the srams
 proc supply_straps {} {
   set layer [[[ord::get_db] getTech] findLayer $::strap_layer]
@@ -66,256 +96,6 @@ proc supply_straps {} {
   }
   return $straps
 }
-
-# clk_core spines
-# each register group gets a tap buffer at the centre of its clock pins, halfway between two straps, and a spine from
-# a driver beside the root buffer; the tree builder works below the taps alone
-proc clock_group_pins {net units} {
-  set pins {}
-  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
-    if {[get_property $pin direction] ne "input"} {
-      continue
-    }
-    regexp {^[A-Za-z0-9_]+} [get_full_name $pin] unit
-    if {[lsearch -exact $units $unit] >= 0} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-proc pin_centre {pins} {
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-  }
-  return [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
-}
-
-# the middle between the two straps on either side of x
-proc between_straps {x} {
-  set edges {}
-  foreach strap [supply_straps] {
-    lassign $strap net_name x0 y0 x1 y1
-    lappend edges [expr {($x0 + $x1) / 2}]
-  }
-  set edges [lsort -integer -unique $edges]
-  set left ""
-  set right ""
-  foreach edge $edges {
-    if {$edge <= $x} {
-      set left $edge
-    } elseif {$right eq ""} {
-      set right $edge
-    }
-  }
-  if {$left eq "" || $right eq ""} {
-    return $x
-  }
-  return [expr {($left + $right) / 2}]
-}
-
-# the point at a distance along an l-shaped path from x0 y0 to x1 y1
-proc spine_point {x0 y0 x1 y1 along first} {
-  set across [expr {abs($x1 - $x0)}]
-  set down [expr {abs($y1 - $y0)}]
-  set sx [expr {$x1 >= $x0 ? 1 : -1}]
-  set sy [expr {$y1 >= $y0 ? 1 : -1}]
-  if {$first eq "across"} {
-    if {$along <= $across} {
-      return [list [expr {$x0 + $sx * $along}] $y0]
-    }
-    return [list $x1 [expr {$y0 + $sy * ($along - $across)}]]
-  }
-  if {$along <= $down} {
-    return [list $x0 [expr {$y0 + $sy * $along}]]
-  }
-  return [list [expr {$x0 + $sx * ($along - $down)}] $y1]
-}
-
-proc inside_sram {x y} {
-  set margin [expr {$::row_halo + 10.0}]
-  foreach sram [sram_instances] {
-    set box [$sram getBBox]
-    if {$x > [microns [$box xMin]] - $margin && $x < [microns [$box xMax]] + $margin \
-      && $y > [microns [$box yMin]] - $margin && $y < [microns [$box yMax]] + $margin} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set core_root [lindex $roots [lsearch -exact $clock_ports clk_core]]
-set core_root_net [driven_net [$block findInst [get_full_name $core_root]]]
-lassign [[$block findInst [get_full_name $core_root]] getLocation] root_x root_y
-set spine_drivers {}
-set spine_repeaters {}
-set taps {}
-set grouped 0
-set index 0
-foreach {group units} $core_clock_groups {
-  set pins [clock_group_pins $core_root_net $units]
-  if {[llength $pins] == 0} {
-    error "clk_core group $group has no clock pins"
-  }
-  incr grouped [llength $pins]
-  lassign [pin_centre $pins] x y
-  set tap_x [microns [between_straps [expr {round($x)}]]]
-  set tap [insert_buffer -buffer_cell $tap_cell -load_pins $pins -location [list $tap_x [microns $y]] \
-    -buffer_name clk_core_tap_$group -net_name clk_core_tap_$group]
-  set driver_x [expr {[microns $root_x] + ($index - [llength $core_clock_groups] / 4.0 + 0.5) * $spine_driver_pitch}]
-  set driver [insert_buffer -buffer_cell $spine_driver_cell -load_pins [get_pins [get_full_name $tap]/A] \
-    -location [list $driver_x [expr {[microns $root_y] - $spine_driver_drop}]] \
-    -buffer_name clk_core_spine_$group -net_name clk_core_spine_$group]
-  lappend taps $group $tap
-  lappend spine_drivers $group $driver
-
-  # repeaters along the spine, first across and then down, or the other way where that way meets an sram
-  set tap_y [microns $y]
-  set driver_y [expr {[microns $root_y] - $spine_driver_drop}]
-  set length [expr {abs($tap_x - $driver_x) + abs($tap_y - $driver_y)}]
-  set repeaters [expr {int(ceil($length / $spine_reach)) - 1}]
-  set source $tap
-  for {set repeater $repeaters} {$repeater >= 1} {incr repeater -1} {
-    set along [expr {$length * $repeater / ($repeaters + 1.0)}]
-    set point [spine_point $driver_x $driver_y $tap_x $tap_y $along across]
-    if {[inside_sram {*}$point]} {
-      set point [spine_point $driver_x $driver_y $tap_x $tap_y $along down]
-    }
-    if {[inside_sram {*}$point]} {
-      error "no place for repeater $repeater of the $group spine outside the srams"
-    }
-    set source [insert_buffer -buffer_cell $spine_driver_cell -load_pins [get_pins [get_full_name $source]/A] \
-      -location $point -buffer_name clk_core_spine_repeater_$group -net_name clk_core_spine_$group]
-    lappend spine_repeaters $source
-  }
-  puts [format "clk_core group %s: %d clock pins, tap at (%.1f %.1f)" $group [llength $pins] $tap_x [microns $y]]
-  incr index
-}
-set left_over [llength [get_pins -of_objects [get_nets [$core_root_net getName]] -filter "direction == input"]]
-if {$left_over != [llength $core_clock_groups] / 2} {
-  error "clk_core root net keeps [expr {$left_over - [llength $core_clock_groups] / 2}] clock pins of no group"
-}
-detailed_placement
-foreach cell [concat [dict values $taps] [dict values $spine_drivers] $spine_repeaters] {
-  [$block findInst [get_full_name $cell]] setPlacementStatus FIRM
-}
-
-# trees below the taps, the clock gates and the other clocks' roots
-# the tree builder prices the trunk layers as the wide rule's wires, and no gate of the clock network is copied, so
-# that each root buffer stays single and beside its pin
-set tree_nets {}
-foreach {group tap} $taps {
-  lappend tree_nets [[driven_net [$block findInst [get_full_name $tap]]] getName]
-}
-foreach root $roots clock $clock_ports {
-  if {$clock ne "clk_core"} {
-    lappend tree_nets [[driven_net [$block findInst [get_full_name $root]]] getName]
-  }
-}
-foreach inst [$block getInsts] {
-  foreach pattern $clock_gate_masters {
-    if {[string match $pattern [[$inst getMaster] getName]] && [driven_net $inst] ne "NULL"} {
-      lappend tree_nets [[driven_net $inst] getName]
-    }
-  }
-}
-set_wire_values $trunk_rc
-configure_cts_characterization -max_slew $clock_wire_slew
-clock_tree_synthesis -buf_list $clock_buffers -apply_ndr none -max_skew $clock_max_skew -max_slew $clock_max_slew \
-  -no_gate_clones -clk_nets $tree_nets
-set_wire_values
-report_cts -out_file $reports_dir/cts.rpt
-set_dont_touch [concat [dict values $taps] $spine_repeaters]
-
-# spine delays
-# a spine whose group's registers see the clock earlier than the latest group gets delay cells ahead of its driver,
-# as many as the difference holds, and is measured again; the latest group of the first round is the aim throughout
-proc group_latency {tap} {
-  set total 0.0
-  set count 0
-  set frontier [list [driven_net [[ord::get_db_block] findInst [get_full_name $tap]]]]
-  while {[llength $frontier]} {
-    set next {}
-    foreach net $frontier {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        if {[clock_tree_cell [$iterm getInst]]} {
-          lappend next [driven_net [$iterm getInst]]
-        } else {
-          set total [expr {$total + [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]}]
-          incr count
-        }
-      }
-    }
-    set frontier $next
-  }
-  return [list [expr {$total / $count}] $count]
-}
-
-set ::clock_tree_built 1
-read_constraints
-set spine_heads $spine_drivers
-set spine_delays {}
-set spine_report [open $reports_dir/cts_spines.rpt w]
-for {set round 1} {$round <= $spine_delay_rounds} {incr round} {
-  estimate_parasitics -placement
-  set latencies {}
-  foreach {group tap} $taps {
-    lassign [group_latency $tap] latency count
-    dict set latencies $group $latency
-    puts $spine_report [format "round %d %-10s %5d clock pins, mean latency %.3f ns" $round $group $count $latency]
-  }
-  if {$round == 1} {
-    set latest [tcl::mathfunc::max {*}[dict values $latencies]]
-  }
-  set added 0
-  dict for {group latency} $latencies {
-    set cells [expr {int(round(($latest - $latency) / $spine_delay_step))}]
-    for {set cell 0} {$cell < $cells} {incr cell} {
-      set head [dict get $spine_heads $group]
-      lassign [[$block findInst [get_full_name $head]] getLocation] x y
-      set delay [insert_buffer -buffer_cell $spine_delay_cell -load_pins [get_pins [get_full_name $head]/A] \
-        -location [list [microns $x] [expr {[microns $y] - $spine_driver_drop}]] \
-        -buffer_name clk_core_spine_delay_$group -net_name clk_core_spine_delay_$group]
-      dict set spine_heads $group $delay
-      lappend spine_delays $delay
-      incr added
-    }
-  }
-  if {$added == 0} {
-    break
-  }
-  detailed_placement
-}
-set_dont_touch [concat [dict values $spine_drivers] $spine_delays]
-puts $spine_report "[llength $spine_delays] delay cells on the spines"
-close $spine_report
-
-# trunk rule
-# a clock gate that drives the trunk sees its wide wires, so it gets the strongest size of its kind
-create_ndr -name $trunk_ndr_name -width $trunk_ndr_width -spacing $trunk_ndr_spacing
-set trunk_report [open $reports_dir/cts_trunk_nets.rpt w]
-foreach clock $clock_ports {
-  set nets [clock_trunk_nets $clock]
-  foreach net $nets {
-    assign_ndr -ndr $trunk_ndr_name -net [$net getName]
-    puts $trunk_report "$clock [$net getName]"
-    set driver [[$net getFirstOutput] getInst]
-    set master_name [[$driver getMaster] getName]
-    if {[regexp {dlclkp_[0-9]+$} $master_name]} {
-      replace_cell [$driver getName] [regsub {_[0-9]+$} $master_name _4]
-    }
-  }
-  puts "$clock: [llength $nets] trunk nets"
-}
-close $trunk_report
-keep_trunk_layers
 
 # areas that cells on trunk nets keep out of
 # The trunk cannot cross two straps of both supplies that stand closer than its width and spacing on both sides, since

@@ -99,28 +99,6 @@ set clock_max_slew 0.27
 # the tree's own wires are sized for this slew, so that the trunk keeps the 0.35 ns limit once it takes the wide rule
 set clock_wire_slew 0.22
 
-# clk_core spines
-# the register groups of the floorplan, by the units whose clock pins they hold
-set core_clock_groups {
-  matcher {u_acmatch u_window}
-  mode_s {u_modes_dec}
-  front_end {u_adc_if u_frontend u_pulse_det u_angle_table}
-  pulse_list {u_pulse_list}
-  report {u_report}
-  registers {u_regs u_core_reset}
-}
-set tap_cell sky130_fd_sc_hd__clkbuf_16
-set spine_driver_cell sky130_fd_sc_hd__clkbuf_16
-# drivers stand in a row below the root buffer, this far apart and this far down
-set spine_driver_pitch 20.0
-set spine_driver_drop 8.0
-# a clkbuf_16 drives this much of the wide rule's wire with a slew of about 0.25 ns at the slow corner
-set spine_reach 650.0
-# a clkbuf_4 that drives one clkbuf_16 adds about this delay at the slow corner
-set spine_delay_cell sky130_fd_sc_hd__clkbuf_4
-set spine_delay_step 0.23
-set spine_delay_rounds 3
-
 # trunk cells
 # a wide met4 wire keeps its spacing and half its width (0.9 um) from a strap, and the pin must lie within 2 um of
 # where it comes down, so cells on trunk nets stay 2 um clear of every strap
