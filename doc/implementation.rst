@@ -427,75 +427,15 @@ The trunk rule is written by the grade set-up from the technology LEF, and its t
 Leaf nets use the default rule.
 The registers on port paths are kept near the mean clock arrival of their clock, because the port budgets count from it.
 
-``clk_adc`` (about 400 flops) and ``clk_apb`` (about 150) are small and local, and the tree builder makes their trees from the root buffer.
-
-``clk_core`` spines
-~~~~~~~~~~~~~~~~~~~
-
 ``clk_core`` drives about 11,000 flops, 182 clock gates and the clock pins of all eight SRAMs, spread over the long arm and the right arm.
-Its upper levels are a set of spines, one for each register group of the floorplan.
-Each spine runs from a driver beside the root buffer, on the top edge at x = 1,644 um, to a tap buffer at the centre of its group's clock pins.
-The tree builder then works only below the taps, and its trees there end at the registers, at the clock gates' outputs and at the SRAMs' clock pins, which are sinks of the register trees like any flop.
+Its tree is built by the tree builder from the root buffer, which balances the gated branches against the free flops and treats the SRAMs' clock pins as sinks of the register tree, each on a leaf of its own.
+The trunk's cells are placed for the rule once the tree is built.
+They are legalized with four free sites on each side, and every one is then moved out of the keep-outs, which are 2 um on both sides of every strap and the strips beside strap pairs that a wide wire cannot cross (runs/clock_trunk.rst).
+After detailed routing, and in each ECO round, the trunk nets that leave the rule or come closer than its spacing to another trunk wire are routed again, up to twelve rounds, and the stage log reports each round.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Units
-     - Clock pins at the tap (gates, flops, SRAM pins)
-     - Registers below
-     - Tap, about (um)
-   * - matcher
-     - matcher and window intake
-     - 554
-     - 5,620
-     - (1,827, 1,369)
-   * - mode_s
-     - Mode S decoder
-     - 294
-     - 2,611
-     - (2,076, 1,557)
-   * - front_end
-     - ADC interface (core side), front end, pulse detector, angle table
-     - 295
-     - 859
-     - (1,536, 974)
-   * - pulse_list
-     - pulse list
-     - 269
-     - 407
-     - (816, 1,559)
-   * - report
-     - report formatter and queue
-     - 126
-     - 628
-     - (2,616, 890)
-   * - registers
-     - register file and core reset
-     - 49
-     - 501
-     - (1,626, 1,745)
-
-The groups are found by the units' instance names, and every clock pin on the root net must fall in one of them.
-The figures above come from the placed design of commit 61536df.
-
-All spine cells are ``clkbuf_16``.
-At the slow corner the wide rule's met3 has 0.12 ohm and 0.22 fF per um, so 650 um of it loads a ``clkbuf_16`` with about 0.15 pF and gives a slew of about 0.25 ns at the far end, under the tree's aim of 0.27 ns and the limit of 0.35 ns.
-A spine longer than 650 um therefore gets repeaters at equal steps along an L-shaped path, first across and then down, or down first where the first way would put a repeater on an SRAM.
-The report spine, about 2,200 um long, has three repeaters, the pulse-list and matcher spines one or two.
-
-A tap stands halfway between the two met4 straps on either side of its group's centre, 45 um from each.
-It is thus clear of the 2 um keep-out that every cell on a trunk net keeps from a strap, and of the strap pairs at the core edges, by construction.
-The tree builder's own cells on trunk nets are legalized with four free sites on each side and moved out of the keep-outs, as before (runs/clock_trunk.rst).
-
-The groups' trees differ in depth, and the spines in length, so the mean clock arrival of the groups differs by up to 1.7 ns after the trees are built.
-Each group except the latest gets delay cells ahead of its spine driver, each a ``clkbuf_4`` driving the next cell, which adds about 0.23 ns at the slow corner.
-The number of cells is the difference to the latest group divided by that step, rounded, so the groups' mean arrivals end within about 0.12 ns of one another.
-
-Skew inside a group is the tree builder's, including the skew between the clock gates' branches and the free flops.
-Skew between groups is that of the group means, plus the spread inside each group.
-Paths inside a group share the spine and tap, so only the part below the tap counts against them in the early and late derates.
-Paths between groups, such as the matcher to the report formatter, share only the root buffer, so their whole spine and tree is unshared clock path, at about 0.16 ns for every nanosecond of it.
+A designed trunk was also built: one spine for each register group, from a driver beside the root buffer to a tap at the centre of the group's clock pins, with the tree builder working below the taps alone.
+It had fewer trunk faults before repair, but its skew over all registers was 2.97 ns against 0.55 ns, it failed the port-register skew and lost 0.94 ns of setup slack, because the tree builder no longer balanced the gated branches across the taps and the groups share only the root.
+The record is runs/clock_spines.rst, and design review R30 to R41 give the cases.
 
 Scan
 ----

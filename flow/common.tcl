@@ -318,6 +318,84 @@ proc trunk_route_faults {} {
       lappend faults [list $net $pieces $pins]
     }
   }
+  return [concat $faults [trunk_spacing_faults]]
+}
+
+# full-width pieces of trunk wire closer to a trunk wire of another net than the rule's spacing, in the same form
+# The router keeps the rule's spacing along the side of a wide wire, but two wide wires that end on one track can
+# stand closer, so the shorter piece of each such pair is reported against its net.
+proc trunk_spacing_faults {} {
+  set spacing [dict create]
+  foreach {layer_name value} $::trunk_ndr_spacing {
+    dict set spacing $layer_name [dbu $value]
+  }
+  set bucket [dbu 10.0]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set pieces {}
+  foreach name [trunk_net_names] {
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia] || ![dict exists $spacing [[$shape getTechLayer] getName]]} {
+          continue
+        }
+        lappend pieces [list $net [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  set index 0
+  foreach piece $pieces {
+    lassign $piece net layer_name x0 y0 x1 y1
+    for {set ix [expr {$x0 / $bucket}]} {$ix <= $x1 / $bucket} {incr ix} {
+      for {set iy [expr {$y0 / $bucket}]} {$iy <= $y1 / $bucket} {incr iy} {
+        lappend grid($layer_name,$ix,$iy) $index
+      }
+    }
+    incr index
+  }
+  set close [dict create]
+  set index 0
+  foreach piece $pieces {
+    lassign $piece net layer_name x0 y0 x1 y1
+    set limit [dict get $spacing $layer_name]
+    set candidates {}
+    for {set ix [expr {($x0 - $limit) / $bucket}]} {$ix <= ($x1 + $limit) / $bucket} {incr ix} {
+      for {set iy [expr {($y0 - $limit) / $bucket}]} {$iy <= ($y1 + $limit) / $bucket} {incr iy} {
+        if {[info exists grid($layer_name,$ix,$iy)]} {
+          lappend candidates {*}$grid($layer_name,$ix,$iy)
+        }
+      }
+    }
+    foreach other [lsort -integer -unique $candidates] {
+      lassign [lindex $pieces $other] other_net other_layer ox0 oy0 ox1 oy1
+      if {$other <= $index || $other_net eq $net} {
+        continue
+      }
+      set dx [expr {max($ox0 - $x1, $x0 - $ox1, 0)}]
+      set dy [expr {max($oy0 - $y1, $y0 - $oy1, 0)}]
+      if {hypot($dx, $dy) >= $limit} {
+        continue
+      }
+      set shorter [expr {max($x1 - $x0, $y1 - $y0) <= max($ox1 - $ox0, $oy1 - $oy0) ? $piece : [lindex $pieces $other]}]
+      dict lappend close [lindex $shorter 0] [lrange $shorter 1 end]
+    }
+    incr index
+  }
+  set faults {}
+  dict for {net net_pieces} $close {
+    set pins [lmap iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    lappend faults [list $net [lsort -unique $net_pieces] $pins]
+  }
   return $faults
 }
 
@@ -451,6 +529,14 @@ proc repair_trunk_routes {route_options} {
   set faults [trunk_route_faults]
   for {set round 1} {$round <= $::trunk_repair_rounds && [llength $faults] > 0} {incr round} {
     puts "trunk repair round $round: [llength $faults] trunk nets leave the rule: [lmap fault $faults {[lindex $fault 0] getName}]"
+    foreach fault $faults {
+      lassign $fault net pieces
+      foreach piece $pieces {
+        lassign $piece layer_name x0 y0 x1 y1
+        puts [format "trunk repair round %d: %s %s %.2f x %.2f um at (%.2f %.2f)" $round [$net getName] $layer_name \
+          [microns [expr {$x1 - $x0}]] [microns [expr {$y1 - $y0}]] [microns $x0] [microns $y0]]
+      }
+    }
     set repeated {}
     foreach fault $faults {
       if {[lsearch -exact $failed [[lindex $fault 0] getName]] >= 0} {

@@ -137,7 +137,7 @@ lassign [master_size [lindex $pulse_list 0]] pulse_width pulse_height
 set column_left [snap_up [expr {$core_left + $macro_channel}] $site_width]
 set column_right [expr {$column_left + [snap_down [expr {$pulse_width + $macro_spacing + $site_width}] $site_width]}]
 set upper_top [sram_top_edge [expr {$core_top - $pulse_list_top_channel}] down]
-set lower_top [sram_top_edge [expr {$upper_top - $pulse_height - $macro_spacing}] down]
+set lower_top [sram_top_edge [expr {$upper_top - $pulse_height - $pulse_list_middle_channel}] down]
 set lower_left [place_sram [lindex $pulse_list 0] $column_left $lower_top R0]
 set lower_right [place_sram [lindex $pulse_list 1] $column_right $lower_top R0]
 set upper_left [place_sram [lindex $pulse_list 2] $column_left $upper_top MX]

@@ -29,6 +29,9 @@ set outline_step_rows 10
 set macro_channel 30.0
 set macro_spacing 60.0
 set pulse_list_top_channel 100.0
+# the pulse list's middle channel carries the read data of all four read ports out through one mouth, so it is one
+# edge pitch wider than the other channels between macros
+set pulse_list_middle_channel 66.9
 # sram top edges 0.8 um above a multiple of 6.9 um routed cleanly, where other offsets overflowed at the pins
 set sram_edge_pitch 6.9
 set sram_edge_offset 0.8
@@ -127,7 +130,7 @@ set antenna_rounds 3
 # a lower or narrower trunk wire counts as the way into a pin only within this distance of the pin, as in the trunk
 # report
 set trunk_access_reach 2.0
-set trunk_repair_rounds 8
+set trunk_repair_rounds 12
 
 # fill
 set fill_masters {
