@@ -454,6 +454,7 @@ proc nearest_pin {piece pins} {
 }
 
 # other signal nets with a wire or via on the layer of a failing piece, within the access reach of it
+# Trunk nets that keep the rule are left in place, since routing them again only moves the crowding.
 proc trunk_fault_neighbours {faults} {
   set reach [dbu $::trunk_access_reach]
   set windows {}
@@ -472,6 +473,10 @@ proc trunk_fault_neighbours {faults} {
   set neighbours {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [lsearch -exact $failing [$net getName]] >= 0} {
+      continue
+    }
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq $::trunk_ndr_name} {
       continue
     }
     set wire [$net getWire]

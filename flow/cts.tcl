@@ -302,6 +302,91 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
 }
 
+# gate and buffer pairs
+# A clock gate that drives a single tree buffer is joined to it by a trunk net a few microns long, which the router
+# takes partly on met1 between the two pins. The buffer is set against the gate, on its right or else on its left,
+# clear of the keep-outs and the held cells, so that the whole net lies within the pins' access reach.
+proc inside_keepouts {x0 y0 x1 y1 keepouts} {
+  foreach keepout $keepouts {
+    lassign $keepout kx0 ky0 kx1 ky1
+    if {$kx1 > $x0 && $kx0 < $x1 && $ky1 > $y0 && $ky0 < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set trunk_names [dict create]
+foreach name [trunk_net_names] {
+  dict set trunk_names $name 1
+}
+set held [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED} && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend held [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set row_spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set pairs {}
+foreach gate [$block getInsts] {
+  set gate_master [[$gate getMaster] getName]
+  if {[llength [lmap pattern $clock_gate_masters {expr {[string match $pattern $gate_master] ? 1 : [continue]}}]] == 0} {
+    continue
+  }
+  set net [driven_net $gate]
+  if {$net eq "NULL" || ![dict exists $trunk_names [$net getName]]} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  if {[llength $loads] != 1 || [[lindex $loads 0] getPlacementStatus] ne "PLACED" || [$gate getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set buffer [lindex $loads 0]
+  set gate_box [$gate getBBox]
+  set width [[$buffer getBBox] getDX]
+  set row_y [$gate_box yMin]
+  set row_held [expr {[dict exists $held $row_y] ? [dict get $held $row_y] : {}}]
+  if {[llength [lmap span $row_held {
+    lassign $span x0 x1
+    expr {$x1 > [$gate_box xMin] && $x0 < [$gate_box xMax] ? 1 : [continue]}
+  }]]} {
+    continue
+  }
+  foreach x [list [$gate_box xMax] [expr {[$gate_box xMin] - $width}]] {
+    set clash [llength [lmap span $row_held {
+      lassign $span x0 x1
+      expr {$x1 > $x && $x0 < $x + $width ? 1 : [continue]}
+    }]]
+    set in_row [llength [lmap span [dict get $row_spans $row_y] {
+      lassign $span x0 x1
+      expr {$x >= $x0 && $x + $width <= $x1 ? 1 : [continue]}
+    }]]
+    if {$clash || !$in_row || [inside_keepouts $x $row_y [expr {$x + $width}] [$gate_box yMax] $keepouts]} {
+      continue
+    }
+    $buffer setOrient [$gate getOrient]
+    set box [$buffer getBBox]
+    lassign [$buffer getLocation] x_origin y_origin
+    $buffer setLocation [expr {$x_origin + $x - [$box xMin]}] [expr {$y_origin + $row_y - [$box yMin]}]
+    dict lappend held $row_y [list [$gate_box xMin] [$gate_box xMax]] [list $x [expr {$x + $width}]]
+    lappend pairs $gate $buffer
+    break
+  }
+}
+puts "gate and buffer pairs: [expr {[llength $pairs] / 2}] buffers set against their gates"
+foreach inst $pairs {
+  $inst setPlacementStatus FIRM
+}
+detailed_placement
+foreach inst $pairs {
+  $inst setPlacementStatus PLACED
+}
+
 # timing against the built tree
 # the port budgets count from the mean clock arrival at the registers, so the constraints are read again
 set ::clock_tree_built 1
