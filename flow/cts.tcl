@@ -302,6 +302,35 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
 }
 
+# leaf drivers moved far from their registers
+# In the channels between an sram and a core edge that a strap pair closes, a leaf buffer can be moved some hundred
+# microns from its registers, and its leaf wire then breaks the clock pin slew limit at the typical corner, so such a
+# buffer takes the strongest size.
+set far_leaves 0
+foreach inst $trunk_cells {
+  set net [driven_net $inst]
+  if {$net eq "NULL" || [lsearch -exact $clock_buffers [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set farthest 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set farthest [expr {max($farthest, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+  }
+  if {$farthest > [dbu $leaf_reach] && [[$inst getMaster] getName] ne [lindex $clock_buffers end]} {
+    replace_cell [$inst getName] [lindex $clock_buffers end]
+    incr far_leaves
+  }
+}
+puts "leaf drivers beyond $leaf_reach um of a sink: $far_leaves made [lindex $clock_buffers end]"
+
 # gate and buffer pairs
 # A clock gate that drives a single tree buffer is joined to it by a trunk net a few microns long, which the router
 # takes partly on met1 between the two pins. The buffer is set against the gate, on its right or else on its left,

@@ -9,6 +9,18 @@ foreach inst [sram_instances] {
 }
 report_power > $reports_dir/ir_estimate_power.rpt
 
+# typical grid resistance
+# the grid solver reads each layer's resistance per micron of a minimum-width wire, and the chip's met5 and its vias
+# to the block's pins need values too, so the kit's typical sheet and cut resistances are set in that form
+set tech [[ord::get_db] getTech]
+foreach {layer_name ohms} {li1 12.2 met1 0.125 met2 0.125 met3 0.047 met4 0.047 met5 0.0285} {
+  set width [microns [[$tech findLayer $layer_name] getWidth]]
+  set_layer_rc -layer $layer_name -resistance [expr {$ohms / $width / 1000.0}]
+}
+foreach {via_name ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+  set_layer_rc -via $via_name -resistance [expr {$ohms / 1000.0}]
+}
+
 # sources where the chip's met5 crosses the block's met4 pins
 set feeds [add_chip_feeds]
 set report [open $reports_dir/ir_estimate.rpt w]

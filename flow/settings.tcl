@@ -112,6 +112,9 @@ set trunk_cell_padding 4
 # the rows reach out of the 30 um channels between an sram and a core edge, which a pair of straps closes
 set trunk_cell_search 120
 set trunk_cell_row_search 100
+# a leaf buffer further than this from one of its sinks is sized up; the tree builder's own leaves reach about 150 um,
+# and a clkbuf_4 moved 250 um from its three registers gave them 153 ps of slew at the typical corner
+set leaf_reach 180.0
 
 # timing repair
 set setup_margin 0.0
