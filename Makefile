@@ -310,7 +310,7 @@ routed-picture: $(ROUTED_PICTURE)
 signoff:
 	$(MAKE) -k signoff-run ir-routed test-ir-routed check-supplies test-check-supplies check-floorplan trunk-report \
 		test-trunk-report check-grade signoff-scan-sim reset-sim check-bypass check-reset-domains long-stall \
-		BYPASS_NETLIST=$(FINAL).v RESET_DOMAINS_NETLIST=$(FINAL).v
+		prove-pick-bypass BYPASS_NETLIST=$(FINAL).v RESET_DOMAINS_NETLIST=$(FINAL).v
 
 signoff-run: $(HANDOFF) $(FINAL).gds
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff_full $(SIGNOFF_ARGS)
@@ -335,7 +335,8 @@ signoff-bench:
 
 # what every landing must pass
 ci: signoff-bench place check-floorplan test-check-floorplan check-grade test-check-grade scan-sim test-scan-sim \
-	reset-sim test-reset-sim check-bypass test-check-bypass check-reset-domains test-check-reset-domains equiv early
+	reset-sim test-reset-sim check-bypass test-check-bypass check-reset-domains test-check-reset-domains \
+	prove-pick-bypass test-prove-pick-bypass equiv early
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR) $(REPORTS_DIR) $(LOG_DIR) $(SUMS_DIR) $(HANDOFF_DIR)
@@ -396,3 +397,25 @@ long-stall:
 			|| { echo "long stall run failed (exit $$status, log $$log)"; exit 1; }
 
 .PHONY: long-stall
+
+# the matcher's pick-stage bypass outside the insert cycle, proved for window entry 10 by property checking
+PROOF_SECONDS ?= 600
+
+prove_pick_bypass = mkdir -p $(1) && cp formal/srp_acmatch_bypass.sby formal/sdlclkp.sv $(1)/ && cp $(2) $(1)/srp_acmatch_bypass.sv && \
+	sed -i 's|^\.\./rtl/|$(CURDIR)/rtl/|' $(1)/srp_acmatch_bypass.sby && \
+	{ (cd $(1) && timeout $(PROOF_SECONDS) sby -f -d work srp_acmatch_bypass.sby) > $(1)/proof.log 2>&1; \
+	status=$$?; grep -E 'DONE|failed assertion' $(1)/proof.log; test $$status -eq 0 && grep -q 'DONE (PASS, rc=0)' $(1)/proof.log; }
+
+prove-pick-bypass:
+	$(call prove_pick_bypass,$(BUILD)/prove_pick_bypass,formal/srp_acmatch_bypass.sv)
+
+# entry 47, the one that the bypass points at while the window is empty after a clear, must fail
+test-prove-pick-bypass:
+	@mkdir -p $(BUILD)/tests
+	sed -f tests/cases/acmatch_bypass_last_entry.sed formal/srp_acmatch_bypass.sv > $(BUILD)/tests/srp_acmatch_bypass_last.sv
+	! cmp -s formal/srp_acmatch_bypass.sv $(BUILD)/tests/srp_acmatch_bypass_last.sv
+	if $(call prove_pick_bypass,$(BUILD)/tests/prove_pick_bypass,$(BUILD)/tests/srp_acmatch_bypass_last.sv); then \
+		echo "the bypass proof passed for the last window entry"; exit 1; fi
+	grep -q 'failed assertion srp_acmatch\..* at srp_acmatch_bypass.sv:' $(BUILD)/tests/prove_pick_bypass/proof.log
+
+.PHONY: prove-pick-bypass test-prove-pick-bypass

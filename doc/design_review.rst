@@ -102,7 +102,7 @@ Findings R30 to R41 came from a reading of the ``clk_core`` spine plan (runs/clo
      - An APB write and a front-end lookup of one angle bin in the same cycle gave an undefined angle.
      - minor
      - The write waits one cycle, and the lookup returns the old angle.
-     - ``+test=apb``, a directed collision
+     - ``+test=apb``, a directed collision, which the bench's model of the angle table's macro fails if the write reaches the macro in the cycle of the lookup
    * - R18
      - With a backlog in the pulse list, an F2 right behind its F1 found no candidate.
      - minor

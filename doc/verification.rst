@@ -115,7 +115,7 @@ Runs
 ----
 
 The simulator runs the bench once for each entry of the bench's plusargs in ``design.json``, with ``+period_ns=13.333`` appended.
-``clk_adc`` runs at 50 ns and ``clk_apb`` at 40 ns, except in the overload run.
+``clk_adc`` runs at 50 ns and ``clk_apb`` at 40 ns, except in the overload run, which is also the only one that stops ``clk_core``.
 Each run stops with ``BENCH FAIL`` at a watchdog of 4 ms of simulated time.
 
 .. list-table::
@@ -130,12 +130,12 @@ Each run stops with ``BENCH FAIL`` at a watchdog of 4 ms of simulated time.
      - 420 us of Mode A, Mode C and Mode S interrogations every 37.5 us at 20 MSPS, with fruit and squitters, which gives the figures below and the activity for power
      - R10
    * - ``+test=overload``
-     - 211 us
-     - ``clk_adc`` at 37.5 ns (26.67 MHz) with noise only, for the front-end rate and a ``CNT_DROPPED`` above 0, then ``clk_adc`` stopped and every sample presented found taken or dropped
+     - 218 us
+     - ``clk_adc`` at 37.5 ns (26.67 MHz) with noise only, for the front-end rate and a ``CNT_DROPPED`` above 0, then ``clk_adc`` stopped and every sample presented found taken or dropped, then ``clk_core`` stopped while ``clk_adc`` at 50 ns writes 12 samples into the drained FIFO, of which exactly 8 are taken and 4 dropped
      - R14
    * - ``+test=acmatch``
-     - 1,003 us
-     - IDENT with SPI, replies 2.9 us apart, replies with SPIs and fruit, dense fruit read through ``CNT_PUSHED``, code 0020 with IDENT (four times, with F2 at three phases of a 16-sample boundary), code 0000, side lobes with ``SLS_EN`` at 1 and 0, nine pending brackets, a wide F1 and one ended at 255 samples, an F1 without a valid ratio, framing pulses of unlike amplitude, overlapping Mode C and Mode A windows, ``AC_EN`` at 0, a reply outside every window, framing pulses on either side of ``AC_EN`` at 0 (the last descriptor before and the first after), an F1 that is the oldest entry of a full window when its F2 arrives and pushes it out, an F1 at the late edge of ``TOL_T``
+     - 1,323 us
+     - IDENT with SPI, replies 2.9 us apart, replies with SPIs and fruit, dense fruit read through ``CNT_PUSHED``, code 0020 with IDENT (four times, with F2 at three phases of a 16-sample boundary), code 0000, side lobes with ``SLS_EN`` at 1 and 0, nine pending brackets, a wide F1 and one ended at 255 samples, an F1 without a valid ratio, framing pulses of unlike amplitude, overlapping Mode C and Mode A windows, ``AC_EN`` at 0, a reply outside every window, framing pulses on either side of ``AC_EN`` at 0 (the last descriptor before and the first after), an F1 that is the oldest entry of a full window when its F2 arrives and pushes it out, an F1 at the late edge of ``TOL_T``, then, after a clear of the bracket ring, eight code 0020 replies with IDENT in a row, each F2 at the start of a 16-sample block, so that one bracket takes every ring slot
      - R1, R2, R6
    * - ``+test=modes``
      - 837 us
@@ -166,23 +166,87 @@ Each run stops with ``BENCH FAIL`` at a watchdog of 4 ms of simulated time.
      - ``rst_apb_n`` alone during a write in its access phase, then an access whose setup phase is in the first cycle after it, with every report checked throughout, then writes to ``EDGE_THRESH`` and to an angle bin, each cut by ``rst_apb_n`` before every core edge of the access and three more and read in the first cycle after the release (the old or the new value whole, the new one if the write completed)
      - R9, R16
 
-The ten runs take about 25 s together on the RTL under sign-off, the longest about 4 s.
+The ten runs take about 20 s together on the RTL under sign-off, the longest, the matcher run, about 4 s.
 
 In the APB run, the sweep brings one F1 lookup into the cycle of a write to its bin and six more within three cycles on either side, as counted on the RTL.
 The bench accepts the old or the new angle for all of them, because it cannot tell from the ports in which cycle a lookup falls.
-The kit's SRAM model returns the old data for a read in the cycle of a write to the same address, so in simulation the one-cycle delay of the colliding write changes nothing at the ports.
+The kit's SRAM model returns the old data for a read in the cycle of a write to the same address and only prints a warning, so with it the one-cycle delay of the colliding write would change nothing at the ports.
+Sign-off therefore builds the bench with a model of the angle table's macro of the project's own (``tb/sky130_sram_1kbyte_1rw1r_8x1024_8.sv``, named in ``signoff/srp.toml``).
+It times every access as the kit's model does, and fails the run when the read port reads the word that the other port writes in the same cycle, because the macro's read data is undefined then.
+Accesses before the first cycle in which both ports are idle are not judged, since the wrapper's reset has not yet reached its input registers.
+The other SRAM macros keep the kit's models.
+With this model the ten runs pass on the synthesized netlist from all four starts of sign-off's gate-level check, and the routed netlist has not yet been run with it.
 
 In the matcher run, the descriptors after ``AC_EN`` returns to 1 are counted, so that the F1 taken from a full window and the F1 at the edge of the tolerance fall on different window entries.
 
-Sign-off's mutant check, run with these ten runs on the RTL, caught 27 of the 30 mutants drawn over all modules (90%) and 19 of the 20 drawn in control logic (95%).
-The same runs reach 98.2% of the RTL's lines and 95.2% of its branches.
-None of the three survivors over all modules changes anything that the ports can tell apart from a legal outcome.
+Mutants
+-------
 
-* The colliding angle write is no longer delayed, which the kit's SRAM model hides as stated above.
-* Bit 0 of the read pointer is inverted after its synchronizer in the ADC clock domain. The sample FIFO then drops a sample with seven words held or overwrites an unread one with eight, which happens only while it overflows, and which samples the overload run takes is not known at the ports.
-* The pick-stage bypass of window entry 10 is selected outside the insert cycle as well. It applies only while entry 10 is the last one written, and it then holds the same descriptor as the entry. The bypass position after a clear of the window is entry 47, so no input reaches it.
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic, and runs the ten runs on each.
+The four mutants below survived the runs as they stood before the FIFO fill of the overload run, the eight ring slots of the matcher run and the angle table's macro model were added.
 
-The survivor in control logic is the upper block compare of the SPI band for one bracket slot, which needs that slot's F2 at one phase of a 16-sample boundary.
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Condition at the ports
+     - Caught by
+   * - 10
+     - ``rw_write`` stuck at 0 in ``u_angle_table.collision``, so the colliding angle write is no longer delayed
+     - an APB write to the bin that a lookup reads in the same cycle, with a macro whose read data is undefined then
+     - ``+test=apb``, whose sweep brings one lookup into the cycle of a write to its bin, through the macro model's check
+   * - 24
+     - bit 0 of the FIFO read pointer inverted after its synchronizer on the ADC side, so the FIFO counts as full with 7 or with 9 words, depending on the read position
+     - an overflow, which then keeps 7 samples and drops one more, or overwrites the oldest unread sample with the newest, which the core then takes twice
+     - ``+test=overload``, which fills the drained FIFO with ``clk_core`` stopped and reads 7 samples taken and 5 dropped where 8 and 4 are due
+   * - 30
+     - ``state == S_INSERT`` stuck at 1 in the select of window entry 10's pick-stage bypass, so the bypass is used outside the insert cycle too
+     - none
+     - not caught, shown to change no output (below)
+   * - 95 (control)
+     - ``value[23:4] == high[23:4]`` stuck at 0 in ``in_band`` for the SPI band of ring slot 6, so an F2 in the upper block of a band that crosses a 16-sample boundary is not seen
+     - a descriptor at the SPI position of the bracket in ring slot 6, with that bracket's F2 in the first two samples of a block
+     - ``+test=acmatch``, whose eight code 0020 replies with IDENT after a clear of the ring put one such bracket in every slot, and where the SPI pulse of slot 6 then forms a phantom reply
+
+The overload run's earlier checks could not see mutant 24, because the rate is set by the front end, and the samples dropped and taken still add up to those presented.
+Its new part needs a FIFO that nobody reads, which only a stopped ``clk_core`` gives, because at 26.67 MHz the core reads while the FIFO fills.
+:doc:`specification` states the outcome exactly: of 12 samples written into an empty 8-word FIFO, the last 4 find it full and are dropped.
+
+The three earlier SPI cases of the matcher run put F2 at the right phases, but their brackets fell in other ring slots.
+
+With these changes the ten runs catch 29 of the 30 mutants over all modules (97%) and all 20 in control logic (100%), and reach 98.2% of the RTL's lines and 95.2% of its branches, in ``signoff run signoff/srp.toml --only lock,design,bench,coverage,mutants``.
+Before them the mutant check gave 27 of 30 (90%) and 19 of 20 (95%).
+
+Mutant 30 cannot be seen at the ports.
+``candidate`` is only taken into the pick stage (``current_candidate``) when a descriptor advances, which happens in ``S_INSERT`` and ``S_IDLE`` alone, and the mutant changes nothing in ``S_INSERT``.
+In ``S_IDLE`` with the bypass at entry 10, the descriptor still held in the pick stage is the last one written, which went into entry 10, and entry 10 is valid, so the bypass and the entry give the same compare.
+The property check below proves this for every input sequence.
+After a clear of the window the bypass points at entry 47 while that entry is empty, so the argument holds for every entry but the last, and a mutant at entry 47 would need its own test.
+
+Property check
+--------------
+
+``make prove-pick-bypass`` proves the properties of ``formal/srp_acmatch_bypass.sv`` on ``srp_acmatch`` with SymbiYosys and ABC's ``pdr`` engine, in about 15 s.
+They are bound into the module, whose inputs are all free except that ``scan_en`` is held at 0 and the first step is in reset.
+Clocks are free as well (``multiclock on``), and the kit's clock gate cell is modelled as a latch and an AND gate (``formal/sdlclkp.sv``).
+The module's outputs are taken off before the proof, so that only the logic that reaches the properties remains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Role
+   * - ``state`` holds one of the six state codes, ``current_valid`` is low in ``S_IDLE`` and high in ``S_CHECK``, ``S_RETIRE_COMPARE``, ``S_RETIRE_ACT`` and ``S_INSERT``
+     - state machine
+   * - in ``S_INSERT`` with the insert slot at entry 10, entry 10 is valid
+     - the entry is marked valid before it is written
+   * - in ``S_IDLE``, and in ``S_DECODE`` with ``current_valid`` low, with the insert slot at entry 10, entry 10 is valid and holds the time, amplitude and flags of the pick stage
+     - the entry and the bypass hold one descriptor
+   * - when a descriptor advances outside ``S_INSERT`` with the insert slot at entry 10, the bypass compare (``candidate_current``) equals entry 10's compare
+     - the mutant changes nothing
+
+``make test-prove-pick-bypass`` runs the same properties for entry 47 and must see them fail, which they do in the first cycle after reset, where the empty entry 47 is the insert slot.
 
 Figures
 -------
@@ -207,12 +271,12 @@ Figures
      - change of ``CNT_SAMPLES`` between two reads 15,000 ``clk_core`` cycles apart, per 1,000 cycles counted between the middles of the two accesses
      - 333.34
 
-The overload run also fails when the rate lies outside 330 to 334, when ``CNT_DROPPED`` stays 0, or when, with ``clk_adc`` stopped at the end, ``CNT_SAMPLES`` and ``CNT_DROPPED`` do not add up to the samples presented.
+The overload run also fails when the rate lies outside 330 to 334, when ``CNT_DROPPED`` stays 0, when, with ``clk_adc`` stopped, ``CNT_SAMPLES`` and ``CNT_DROPPED`` do not add up to the samples presented, or when the FIFO filled with ``clk_core`` stopped does not give exactly 8 samples taken and 4 dropped.
 
 Running
 -------
 
-The bench is run through sign-off, which builds it with the kit's SRAM models and cell models:
+The bench is run through sign-off, which builds it with the kit's cell models, the kit's SRAM models and the project's model of the angle table's macro:
 
 .. code-block:: text
 
@@ -270,7 +334,7 @@ Not checked
 * Report latency, and the cycle in which a counter changes. Only contents, order within each type and final counter values are compared.
 * Window edges within 3 samples of the estimated edge, and windows in use before their acceptance. The stimulus keeps away from both.
 * A preamble detected within one sample of the completion of the current message. The model flags it as a hazard.
-* Which of the old and the new angle a lookup returns near an APB write to its bin, the same-cycle case included.
+* Which of the old and the new angle a lookup returns near an APB write to its bin. In the same cycle the macro model checks only that the write is held back.
 * Angles of bins that were never written, which the stimulus reaches only where pulses overlap.
 * Reports in the overload run, where the samples that are dropped cannot be known from the ports. That run carries noise only.
 * The first sample after a short ``rst_adc_n`` pulse, which :doc:`specification` leaves free, and whether a sample captured before the pulse is taken after it. The ADC input is constant from the pulse until the bench has taken up the count again.
@@ -279,6 +343,8 @@ Not checked
 * Register changes while pulses or windows that depend on them are in flight. Registers change only while the traffic that uses them is quiet.
 * Which windows are kept how long, beyond the 4,096 samples that the long report stall run checks for one window. The windows run checks only that a window waits behind a full table and opens from its first presentation.
 * Scan shift and test mode, which are held at 0 here and covered by the scan shift simulation.
+* An overflow of 8 or more samples while ``clk_core`` is stopped. The dropped-sample count crosses to the core as a 3-bit Gray code, so the run keeps to 4.
+* The pick-stage bypass of window entries other than 10. The same properties over entries 0 to 46 did not finish in 15 minutes, so the property check covers the entry of the drawn mutant alone.
 * Whether an APB write cut by ``rst_apb_n`` or ``rst_core_n`` takes effect. Either outcome is accepted and the model follows the value read back.
 * A register or angle bin that a metastable reset leaves partly loaded. Zero-delay simulation cannot produce it, so the reset sweeps check only that every outcome at the ports is the old or the new value whole.
 
@@ -293,7 +359,8 @@ The project's own scripts cover what it does not measure:
 * the floorplan and scan targets (``make check-floorplan``),
 * the grade's derate and transition limits as the timer reads them (``make check-grade``),
 * the clock trunk report (``make trunk-report``),
-* the supply connectivity and the static IR drop of the routed block (``make check-supplies`` and ``make ir-routed``).
+* the supply connectivity and the static IR drop of the routed block (``make check-supplies`` and ``make ir-routed``),
+* the matcher's pick-stage bypass at window entry 10 (``make prove-pick-bypass``, above).
 
 Each of them is run once on a deliberately bad input by a ``test-`` target of the same name, which must see it fail.
 The block is flat, one level with no hardened partition, so flat timing across a hierarchy does not apply.

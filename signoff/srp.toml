@@ -15,9 +15,11 @@ gds = "build/srp/layout/final.gds"
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/grade/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
+# the angle table's macro fails a run on a read and a write of one word in the same cycle
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef = "build/grade/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+model = ["tb/sky130_sram_1kbyte_1rw1r_8x1024_8.sv"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"

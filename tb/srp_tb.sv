@@ -56,6 +56,7 @@ module srp_tb;
   realtime     apb_half;
   realtime     adc_asserted;
   realtime     adc_released;
+  bit          core_running;
   bit          adc_running;
   longint      core_cycles;
   realtime     last_core_edge;
@@ -140,6 +141,7 @@ module srp_tb;
     clk_core = 1'b0;
     clk_adc = 1'b0;
     clk_apb = 1'b0;
+    core_running = 1;
     adc_running = 1;
     core_half = 13.333ns / 2.0;
     adc_half = 25ns;
@@ -149,7 +151,7 @@ module srp_tb;
     // 26.67 MHz, past what the front end can take
     if ($test$plusargs("test=overload")) adc_half = 18.75ns;
     fork
-      forever #(core_half) clk_core = ~clk_core;
+      forever #(core_half) clk_core = core_running ? ~clk_core : 1'b0;
       forever #(adc_half) clk_adc = adc_running ? ~clk_adc : 1'b0;
       forever #(apb_half) clk_apb = ~clk_apb;
     join_none

@@ -63,9 +63,13 @@
   // clk_adc faster than the front end can take
 
   task automatic test_overload();
+    localparam int FIFO_DEPTH = 8;
+    localparam int FILL_SAMPLES = 12;
     logic [31:0] first_count;
     logic [31:0] last_count;
     logic [31:0] dropped;
+    logic [31:0] taken_before;
+    logic [31:0] dropped_before;
     longint      started;
     real         first_cycle;
     real         last_cycle;
@@ -94,6 +98,30 @@
     if (dropped == 0) fail("CNT_DROPPED stays 0 with the ADC clock at 26.67 MHz");
     checks++;
     if (rate < 330.0 || rate > 334.0) fail($sformatf("the front end takes %.2f samples per 1000 cycles", rate));
+
+    // At 20 MHz the FIFO settles near empty, and with clk_adc stopped the core drains it. clk_core then stops,
+    // so that the ADC side writes into a FIFO that nothing reads and must keep exactly eight samples. Four drops
+    // stay within the 3-bit count that carries them to the core.
+    adc_half = 25ns;
+    adc_running = 1;
+    repeat (40) @(posedge clk_adc);
+    adc_running = 0;
+    #1us;
+    reg_read(REG_CNT_SAMPLES, taken_before);
+    reg_read(REG_CNT_DROPPED, dropped_before);
+    core_running = 0;
+    #200ns;
+    adc_running = 1;
+    repeat (FILL_SAMPLES) @(posedge clk_adc);
+    adc_running = 0;
+    #200ns;
+    core_running = 1;
+    #1us;
+    reg_read(REG_CNT_SAMPLES, last_count);
+    reg_read(REG_CNT_DROPPED, dropped);
+    expect_equal("samples taken from the FIFO filled with clk_core stopped", last_count - taken_before, FIFO_DEPTH);
+    expect_equal("samples dropped at the FIFO filled with clk_core stopped", dropped - dropped_before, FILL_SAMPLES - FIFO_DEPTH);
+    expect_equal("samples taken and dropped after the FIFO was filled", last_count + dropped, adc.next_time);
   endtask
 
   // Mode A/C matcher cases
@@ -109,6 +137,8 @@
     longint      model_base[COUNTERS];
     int          pushed[3];
     sample_time_t spi_case[3];
+    sample_time_t spi_ring[8];
+    srp_plan     ring_plan;
     int          dropped_before;
     int          unsolicited_before;
     int          pushed_full;
@@ -219,6 +249,16 @@
     single(later, edge_f1, 9, 1500, 160, 0);
     single(later, edge_f1 + sample_time_t'(FRAME_SPACING - model.settings.tol_t), 9, 1500, 160, 0);
 
+    // Eight brackets in a row after a clear of the ring, so that one of them takes each ring slot. Each F2
+    // starts a 16-sample block, so the SPI band that looks for it reaches back into the block before.
+    ring_plan = new(model.settings);
+    ring_plan.window(b + 19500, 0, b + 19700, '0);
+    for (int k = 0; k < 8; k++) begin
+      spi_ring[k] = b + 19800 + sample_time_t'(600 * k);
+      spi_ring[k] = spi_ring[k] + sample_time_t'((32 - int'(spi_ring[k][3:0]) - FRAME_SPACING % 16) % 16);
+      ring_plan.ac(spi_ring[k], 12'o0020, 1, 1400, 160, 1);
+    end
+
     wait_until(b + 2000);
     pushed[0] = model.count_pushed;
     wait_until(b + 2650);
@@ -240,7 +280,12 @@
     pushed_full = model.count_pushed;
     wait_until(full_f1 + sample_time_t'(FRAME_SPACING + 20));
     pushed_full = model.count_pushed - pushed_full;
-    drain(edge_f1 + 500);
+    play(ring_plan);
+    wait_until(b + 19200);
+    reg_write(REG_CTRL, 32'h5);
+    wait_until(b + 19400);
+    reg_write(REG_CTRL, 32'h7);
+    drain(spi_ring[7] + 500);
     check_counters(dut_base, model_base);
 
     intent(produced_near(b + 100, 3, 0) == null && model.count_unsolicited > unsolicited_before, "reply outside windows is unsolicited");
@@ -279,6 +324,10 @@
     intent(r != null && pushed_full == 1, "F1 taken as the oldest entry of a full window and pushed out by its F2");
     r = produced_near(edge_f1, 0, 0);
     intent(r != null, "F1 at the late edge of the time tolerance");
+    foreach (spi_ring[k]) begin
+      intent(produced_near(spi_ring[k], 3, 0) != null && produced_near(spi_ring[k] + 87, 3, 0) == null,
+             $sformatf("code 0020 with IDENT in ring slot %0d gives no phantom", k));
+    end
   endtask
 
   // Mode S decoder cases, each in a window of its own

@@ -1,0 +1,1 @@
+s/^  parameter int ENTRY = 10$/  parameter int ENTRY = 47/
