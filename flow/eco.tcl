@@ -91,13 +91,106 @@ proc repair_clock_net {net} {
   return 1
 }
 
+# port registers against the mean clock arrival
+# The port budgets count from the mean arrival of clk_core at its registers. The repair of clock nets near their slew
+# limit makes their registers see the clock earlier, by up to 0.6 ns for the window register of the scheduler port, so
+# a port register that sees the clock too early gets a delay cell ahead of its clock pin, shared by the port registers
+# of its leaf.
+proc clock_sink_pins {clock_port} {
+  set frontier [list [[[ord::get_db_block] findBTerm $clock_port] getNet]]
+  set sinks {}
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[clock_tree_cell $inst]} {
+          if {[driven_net $inst] ne "NULL"} {
+            lappend next [driven_net $inst]
+          }
+        } elseif {![[$inst getMaster] isBlock]} {
+          lappend sinks $iterm
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $sinks
+}
+
+proc clock_arrival {iterm} {
+  return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+}
+
+set core_sinks [clock_sink_pins clk_core]
+set core_sink_of [dict create]
+foreach iterm $core_sinks {
+  dict set core_sink_of [[$iterm getInst] getName] $iterm
+}
+set port_registers [dict create]
+foreach pin [concat [get_fanout -from [get_ports $core_input_ports] -endpoints_only -flat] \
+  [get_fanin -to [get_ports $core_output_ports] -startpoints_only -flat]] {
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {$db_pin ne "NULL" && $db_pin ne "" && [dict exists $core_sink_of [[$db_pin getInst] getName]]} {
+    dict set port_registers [[$db_pin getInst] getName] [dict get $core_sink_of [[$db_pin getInst] getName]]
+  }
+}
+
+proc early_port_registers {} {
+  set total 0.0
+  foreach iterm $::core_sinks {
+    set total [expr {$total + [clock_arrival $iterm]}]
+  }
+  set mean [expr {$total / [llength $::core_sinks]}]
+  set early {}
+  dict for {name iterm} $::port_registers {
+    if {[clock_arrival $iterm] < $mean - $::port_register_window} {
+      lappend early $iterm
+    }
+  }
+  puts [format "clk_core mean arrival %.3f ns at the slow corner, %d of %d port registers earlier than %.2f ns before it" \
+    $mean [llength $early] [dict size $::port_registers] $::port_register_window]
+  return $early
+}
+
+proc delay_port_registers {early} {
+  set leaves [dict create]
+  foreach iterm $early {
+    dict lappend leaves [[$iterm getNet] getName] $iterm
+  }
+  dict for {net_name iterms} $leaves {
+    set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+    set location [list [microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] [microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
+    set delay [insert_buffer -buffer_cell $::port_delay_cell -load_pins [lmap iterm $iterms {sta::db_to_sta_pin $iterm}] \
+      -location $location -buffer_name port_clock_delay -net_name port_clock_delay]
+    set delay_net [driven_net [[ord::get_db_block] findInst [get_full_name $delay]]]
+    $delay_net setSigType CLOCK
+    set leaf [[ord::get_db_block] findNet $net_name]
+    $leaf setSigType CLOCK
+
+    # a leaf that now drives the delay cell alone has become part of the trunk
+    set registers [lmap iterm [$leaf getITerms] {
+      expr {[$iterm isInputSignal] && ![clock_tree_cell [$iterm getInst]] ? $iterm : [continue]}
+    }]
+    if {[llength $registers] == 0} {
+      assign_ndr -ndr $::trunk_ndr_name -net $net_name
+    }
+  }
+  return [dict size $leaves]
+}
+
 # rounds of repair on the extracted wires
 # new and moved cells are placed and routed again around the wires that stay
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set clock_nets [tight_clock_nets]
+  set early [early_port_registers]
   set misses [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min] + [electrical_violations]}]
   puts "eco round $round: $misses timing and electrical misses, [llength $clock_nets] clock nets near their slew limit"
-  if {$misses == 0 && [llength $clock_nets] == 0} {
+  if {$misses == 0 && [llength $clock_nets] == 0 && [llength $early] == 0} {
     break
   }
   foreach inst [[ord::get_db_block] getInsts] {
@@ -111,6 +204,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     incr repaired [repair_clock_net $net]
   }
   puts "eco round $round: $repaired clock nets repaired"
+  # the repaired clock nets bring some port registers' clock forward
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set early [early_port_registers]
+    if {[llength $early] == 0} {
+      break
+    }
+    puts "eco round $round: [delay_port_registers $early] delay cells ahead of early port registers"
+  }
   keep_trunk_layers
   repair_design -slew_margin $eco_slew_margin
   repair_timing -setup -setup_margin $eco_setup_margin

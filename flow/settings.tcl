@@ -150,6 +150,12 @@ set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 set eco_slew_margin 3
 set eco_clock_slew_margin 0.02
+# port registers of clk_core, whose clock must arrive near the mean of all its registers; sign-off allows 0.5 ns
+set core_input_ports {sched_* scan_in*}
+set core_output_ports {sched_* rpt_* scan_out*}
+set port_register_window 0.3
+# a clkbuf_4 ahead of a few registers adds about 0.25 ns at the slow corner
+set port_delay_cell sky130_fd_sc_hd__clkbuf_4
 
 # scan
 set chain_clocks {clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_adc clk_apb}
