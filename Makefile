@@ -66,6 +66,14 @@ $(LAYOUT_DIR)/global_route.odb: $(call sums,flow/global_route.tcl $(FLOW_COMMON)
 $(LAYOUT_DIR)/detail_route.odb: $(call sums,flow/detail_route.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/global_route.odb)
 $(LAYOUT_DIR)/fill.odb: $(call sums,flow/fill.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/detail_route.odb)
 $(LAYOUT_DIR)/eco.odb: $(call sums,flow/eco.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/fill.odb)
+$(LAYOUT_DIR)/eco.def: $(LAYOUT_DIR)/eco.odb ;
+$(LAYOUT_DIR)/antenna.odb: $(call sums,flow/antenna.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/eco.odb $(REPORTS_DIR)/antenna_pins.txt)
+
+# pins that fail the antenna rule as the open router checks it, which is the check that sign-off runs
+$(REPORTS_DIR)/antenna_pins.txt: $(call sums,scripts/antenna_pins.tcl $(LAYOUT_DIR)/eco.def)
+	ANTENNA_DEF=$(LAYOUT_DIR)/eco.def ANTENNA_REPORT=$(REPORTS_DIR)/eco_open_antennas.rpt ANTENNA_PINS=$@ \
+		openroad -no_init -no_splash -exit scripts/antenna_pins.tcl > $(LOG_DIR)/antenna_pins.log 2>&1 \
+		|| { tail -20 $(LOG_DIR)/antenna_pins.log; rm -f $@; exit 1; }
 
 $(LAYOUT_DIR)/%.odb:
 	@mkdir -p $(LAYOUT_DIR) $(REPORTS_DIR) $(LOG_DIR)
@@ -84,7 +92,7 @@ $(REPORTS_DIR)/constraints_%.rpt: $(call sums,flow/check_mode.tcl $(FLOW_COMMON)
 FINAL := $(LAYOUT_DIR)/final
 FINAL_VIEWS := $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL)_slow.spef $(FINAL)_fast.spef
 
-$(FINAL_VIEWS) &: $(call sums,flow/final.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/eco.odb)
+$(FINAL_VIEWS) &: $(call sums,flow/final.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/antenna.odb)
 	$(LAYOUT) flow/final.tcl > $(LOG_DIR)/final.log 2>&1 || { tail -40 $(LOG_DIR)/final.log; exit 1; }
 
 # GDS of the block with the layouts of the kit's cells and SRAMs
@@ -140,6 +148,7 @@ global_route: $(LAYOUT_DIR)/global_route.odb
 detail_route: $(LAYOUT_DIR)/detail_route.odb
 fill: $(LAYOUT_DIR)/fill.odb
 eco: $(LAYOUT_DIR)/eco.odb
+antenna: $(LAYOUT_DIR)/antenna.odb
 final: $(FINAL_VIEWS)
 gds: $(FINAL).gds
 handoff: $(HANDOFF)
@@ -344,7 +353,7 @@ clean-layout:
 .PHONY: grade synth floorplan pdn scan_swap global_place scan_stitch repair_design place ir power-sources \
 	check-floorplan test-check-floorplan check-grade test-check-grade check-bypass test-check-bypass \
 	check-reset-domains test-check-reset-domains picture early grid-check \
-	signoff-bench ci clean-layout cts global_route detail_route fill eco final gds handoff trunk-report \
+	signoff-bench ci clean-layout cts global_route detail_route fill eco antenna final gds handoff trunk-report \
 	test-trunk-report routed-picture signoff signoff-run signoff-scan-sim signoff-timing \
 	ir-routed test-ir-routed check-supplies test-check-supplies
 

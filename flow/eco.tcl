@@ -233,3 +233,4 @@ report_corners $reports_dir/eco_after.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/eco_after_electrical.rpt
 
 save_stage eco
+write_def $results_dir/eco.def

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_timing_stage eco
+load_timing_stage antenna
 save_stage final
 write_def $results_dir/final.def
 set physical_cells [get_lib_cells [lmap master $physical_masters { string cat */ $master }]]
