@@ -378,6 +378,7 @@ The write ports then face the notch region from the lower row and the 100 um cha
 The angle table and the report queue are N, which puts the angle table's read ports on its top edge towards the front end.
 
 Every macro keeps a channel of at least 30 um to the core edge and 60 um to its neighbors, and no cell lies within 2 um of a macro.
+The pulse list's middle channel is one edge pitch wider, 73.4 um between the rows, because all four read ports send their data out through its one mouth towards the matcher (runs/closure.rst).
 The top edge of every macro lies 0.8 um above a multiple of 6.9 um, which keeps the macro's met3 and met4 pin tracks clear.
 At the planned outline the pulse list takes about 1,427 x 895 um of the 1,167 um high long arm and leaves about 160 um above the notch.
 In the right arm the angle table and the report queue leave about 390 um between them.
@@ -431,11 +432,27 @@ The registers on port paths are kept near the mean clock arrival of their clock,
 Its tree is built by the tree builder from the root buffer, which balances the gated branches against the free flops and treats the SRAMs' clock pins as sinks of the register tree, each on a leaf of its own.
 The trunk's cells are placed for the rule once the tree is built.
 They are legalized with four free sites on each side, and every one is then moved out of the keep-outs, which are 2 um on both sides of every strap and the strips beside strap pairs that a wide wire cannot cross (runs/clock_trunk.rst).
+A clock gate that drives a single tree buffer has that buffer set against it, so that the short net between them lies within the pins' access reach.
+A leaf buffer that the keep-outs moved more than 180 um from one of its sinks is made a ``clkbuf_16``, to hold the clock pin slew at the typical corner.
 After detailed routing, and in each ECO round, the trunk nets that leave the rule or come closer than its spacing to another trunk wire are routed again, up to twelve rounds, and the stage log reports each round.
+The router narrows a wide wire where it cannot keep the rule near crowded pins, mostly among the matcher's entry gates, so some trunk nets always fail before the repair.
+
+The port budgets count from the mean clock arrival of ``clk_core`` at all its registers.
+Each ECO round repairs the clock nets that come near their slew limit, which brings their registers' clock forward, the scheduler window register's by up to 0.6 ns.
+The ECO then measures each of the 132 port registers against the mean at the slow corner and puts a ``clkbuf_4`` ahead of those of a leaf that are more than 0.3 ns early, against sign-off's limit of 0.5 ns.
 
 A designed trunk was also built: one spine for each register group, from a driver beside the root buffer to a tap at the centre of the group's clock pins, with the tree builder working below the taps alone.
 It had fewer trunk faults before repair, but its skew over all registers was 2.97 ns against 0.55 ns, it failed the port-register skew and lost 0.94 ns of setup slack, because the tree builder no longer balanced the gated branches across the taps and the groups share only the root.
 The record is runs/clock_spines.rst, and design review R30 to R41 give the cases.
+
+Routing and antennas
+--------------------
+
+Signals are routed on met1 to met4.
+Global routing keeps 5% of met1, 20% of met2 and 10% of met4 in reserve for the detailed router, and nothing on met3, because the via stacks of the met4 straps take its tracks at every rail of a strap column and the pulse list's read data leaves its middle channel on met3.
+Antennas are repaired with diodes after global routing and after each detailed route.
+After the ECO the open router's antenna check, which is the one that sign-off runs, reads the layout once more, and every pin that it finds violated gets a diode beside it before the final views are written.
+That check and the flow's own disagreed on a net into an SRAM data input (``tools/README.rst``).
 
 Scan
 ----

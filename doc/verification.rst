@@ -388,7 +388,7 @@ Both checks run in ``make signoff`` after the sign-off run, whose activity they 
 At four threads ``make ir-routed`` takes about 12 s and ``make check-supplies`` about 2 s, with their tests as long again.
 The placed estimate (``make ir``) uses an assumed activity of 0.1 and is only a floorplan figure.
 
-.. list-table:: Routed static IR drop, layout and sign-off workload of run 7
+.. list-table:: Routed static IR drop, layout and sign-off workload of run 9 (commit e1b66e0)
    :header-rows: 1
 
    * - Net
@@ -396,14 +396,14 @@ The placed estimate (``make ir``) uses an assumed activity of 0.1 and is only a 
      - Where
      - Worst drop at a cell
    * - ``vccd1``
-     - 4.95 mV (0.28%)
-     - ``u_pulse_list.u_bank0_hi.u_macro`` (377.4, 1331.2 um)
-     - 2.12 mV at (383.4, 1547.7 um)
+     - 4.87 mV (0.27%)
+     - ``u_pulse_list.u_bank1_hi.u_macro`` (377.4, 1814.2 um)
+     - 2.11 mV at (323.8, 1558.6 um)
    * - ``vssd1``
      - 4.43 mV (0.25%)
      - ``u_pulse_list.u_bank1_hi.u_macro`` (377.4, 1814.2 um)
-     - 1.37 mV at (1528.8, 27.2 um)
+     - 1.04 mV at (1483.0, 21.8 um)
 
-The power in that analysis is 55.4 mW, of which 15.4 mW is in the cells and 40 mW in the eight SRAMs.
+The power in that analysis is 57.0 mW, of which 17.0 mW is in the cells and 40 mW in the eight SRAMs.
 The SRAM current is spread over the ring shapes of the SRAM's abstract view, and its internal grid is not modelled, so the figure at an SRAM is an estimate of the drop at its ring.
 Pins of the clock network take their activity from the clock definitions of the functional constraints, at the same frequencies as the workload.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean build at the commit named.
+Each row is one run of the flow from a clean build at the commit named, except run 8, which started from the placed design of run 7.
 Slack is at the slow corner (ss, 1.60 V, 100 C) in mode ``func`` with the long-life derate, ideal clocks and placement parasitics until the clock tree exists.
 Area is the standard-cell area without the SRAMs (1.926 mm²), and utilization is taken on the L-shaped core.
 Figures that rest on the SRAMs' typical-only views are estimates.
@@ -89,7 +89,27 @@ Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 (deck), 0 (router)
      - 0.583 (45.3%)
      - :doc:`second_review`
+   * - 8
+     - 7be96b6
+     - clock spines, from run 7's placement to the final views, sign-off slack, electrical and clocks only
+     - +0.42 (ss), +4.06 (ff)
+     - 0
+     - +0.37 (ss), +0.122 (ff)
+     - 2 tracks on 2 met1 edges, free tracks left
+     - deck not run
+     - run 7's placement
+     - :doc:`clock_spines`
+   * - 9
+     - e1b66e0
+     - routed, GDS, whole sign-off in both modes, recorded
+     - +1.30 (ss), +4.51 (ff)
+     - 0
+     - +0.39 (ss), +0.109 (ff)
+     - 0
+     - 0 (deck), 0 (router)
+     - 0.599 (45.6%)
+     - :doc:`closure`
 
 The layout flow's wire estimates are fitted to the sign-off extraction and held against it in :doc:`wire_estimates`.
 
-``runs/signoff.csv`` holds the main figures of run 7 as sign-off wrote them with ``make signoff SIGNOFF_ARGS=--record``, and later whole runs are compared with it.
+``runs/signoff.csv`` holds the main figures of run 9 as sign-off wrote them with ``make signoff SIGNOFF_ARGS=--record``, and later whole runs are compared with it. It held run 7's before.
