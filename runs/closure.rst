@@ -94,6 +94,46 @@ Every device, signal net and port matches, and the only failing item is the nine
 Results
 -------
 
+The verdict of run 9, as ``make signoff`` printed it:
+
+.. code-block:: text
+
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   frozen       the configuration freezes nothing
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   OPEN  grid         5 of 7 items passed, 170 s
+   OPEN  ir           0 of 2 items passed, 609 s
+   OPEN  lvs          11 of 12 items passed, 1564 s
+   OPEN  macros       12 of 15 items passed, 307 s
+   PASS  antenna      1 of 1 items passed, 209 s
+   PASS  bench        15 of 15 items passed, 213 s
+   PASS  clocks       22 of 22 items passed, 687 s
+   PASS  constrained  19 of 19 items passed, 687 s
+   PASS  corners      12 of 12 items passed, 366 s
+   PASS  coverage     3 of 3 items passed, 275 s
+   PASS  crossings    13 of 13 items passed, 235 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  drc          3 of 3 items passed, 3211 s
+   PASS  electrical   19 of 19 items passed, 316 s
+   PASS  equiv        6 of 6 items passed, 194 s
+   PASS  exceptions   3 of 3 items passed, 686 s
+   PASS  gatesim      20 of 20 items passed, 544 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 805 s
+   PASS  parasitics   3 of 3 items passed, 314 s
+   PASS  placement    4 of 4 items passed, 544 s
+   PASS  power        5 of 5 items passed, 596 s
+   PASS  routing      6 of 6 items passed, 652 s
+   PASS  rtl          6 of 6 items passed, 773 s
+   PASS  sdc          24 of 24 items passed, 691 s
+   PASS  size         2 of 2 items passed, 14 s
+   PASS  slack        45 of 45 items passed, 328 s
+   PASS  structure    7 of 7 items passed, 51 s
+   SIGNOFF OPEN srp (not signed off): 25 passed; open: macros, grid, ir, lvs; not applicable: frozen, rebuilt, levels, faults, record
+
 .. list-table::
    :header-rows: 1
 
