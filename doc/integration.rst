@@ -5,7 +5,7 @@ The reply processor is a hardened block with an L-shaped outline.
 Its bounding box is W x H with W = 1.5 H, and the notch at its lower left, 0.40 W by 0.45 H, belongs to the chip, which places the receiver ADC and its reference there.
 The ADC's data enter the block on the notch's two inner edges, and the rest of the chip meets the block on its top and right edges.
 The block uses met1 to met4 only and leaves met5 to the chip, which feeds the block's supplies from its own met5 straps.
-The planned outline is about 3,182 x 2,122 um with a notch of 1,273 x 955 um, and the synthesized outline replaces these figures in runs/ (see :doc:`implementation`, Floorplan).
+The outline is 3,198.84 x 2,132.48 um with a notch of 1,279.72 x 960.16 um, fixed at RTL freeze (see :doc:`implementation`, Floorplan).
 
 Notch and edges
 ---------------
@@ -90,6 +90,28 @@ The block's timing bounds their paths to the registers but checks no hold or rem
 
 ``clk_adc`` is the ADC's sample clock, so the chip must deliver it to the ADC and to the block from one source.
 Each clock's root buffer sits beside its pin, and the block's timing views give the latency to its registers.
+Sign-off measured these figures, in mode ``func``.
+
+.. list-table:: Mean clock arrival at the registers from the clock pin, run 9 (commit e1b66e0)
+   :header-rows: 1
+
+   * - Clock
+     - ss, 1.60 V, 100 C (ns)
+     - tt, 1.80 V, 25 C (ns)
+     - ff, 1.95 V, -40 C (ns)
+   * - ``clk_core``
+     - 4.31
+     - 2.33
+     - 1.55
+   * - ``clk_adc``
+     - 1.29
+     - 0.68
+     - 0.46
+   * - ``clk_apb``
+     - 0.92
+     - 0.49
+     - 0.33
+
 Test mode must be left through a reset of all three domains.
 
 Ports and budgets
