@@ -42,7 +42,9 @@ FORCE:
 .DELETE_ON_ERROR:
 
 # grade set-up and synthesis
-$(GRADE_DIR)/summary.txt $(GRADE_DIR)/trunk_rule.tcl $(MACRO_LEFS) $(SRAM_VIEWS) &: grade/srp_grade.tcl
+GRADE_CONSTRAINTS := $(addprefix $(GRADE_DIR)/,derate_slow.sdc derate_fast.sdc derate_typical.sdc transition.sdc)
+
+$(GRADE_DIR)/summary.txt $(GRADE_DIR)/trunk_rule.tcl $(GRADE_CONSTRAINTS) $(MACRO_LEFS) $(SRAM_VIEWS) &: grade/srp_grade.tcl
 	@mkdir -p $(dir $(GRADE_DIR))
 	tclsh grade/srp_grade.tcl $(GRADE_DIR) > $(GRADE_DIR).log 2>&1 || { cat $(GRADE_DIR).log; exit 1; }
 
@@ -108,8 +110,10 @@ $(FINAL).gds: $(call sums,flow/merge_gds.py $(FINAL).def)
 # hand-off views
 HANDOFF_DIR := $(BUILD)/handoff
 export HANDOFF_DIR
-HANDOFF := $(addprefix $(HANDOFF_DIR)/,srp.gds srp.lef srp.v srp_slow.lib srp_fast.lib srp_slow.spef srp_fast.spef \
-	srp_func.sdc srp_shift.sdc)
+HANDOFF_GRADE := $(patsubst $(GRADE_DIR)/%,$(HANDOFF_DIR)/grade/%,$(GRADE_DIR)/summary.txt $(GRADE_DIR)/trunk_rule.tcl \
+	$(GRADE_CONSTRAINTS) $(MACRO_LEFS) $(SRAM_VIEWS)) $(HANDOFF_DIR)/grade/srp_grade.tcl
+HANDOFF := $(addprefix $(HANDOFF_DIR)/,srp.gds srp.lef srp.v srp_pg.v srp_slow.lib srp_fast.lib srp_slow.spef \
+	srp_fast.spef srp_func.sdc srp_shift.sdc srp_trunk.rpt) $(HANDOFF_GRADE)
 
 $(HANDOFF_DIR)/srp.gds: $(FINAL).gds
 	@mkdir -p $(@D)
@@ -123,16 +127,33 @@ $(HANDOFF_DIR)/srp_%.spef: $(FINAL)_%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
+$(HANDOFF_DIR)/srp_trunk.rpt: $(REPORTS_DIR)/trunk_nets.rpt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/grade/srp_grade.tcl: grade/srp_grade.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/grade/%: $(GRADE_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
 $(HANDOFF_DIR)/srp.lef: $(call sums,flow/abstract.tcl $(FLOW_COMMON) $(FINAL).odb)
 	@mkdir -p $(@D)
 	$(LAYOUT) flow/abstract.tcl > $(LOG_DIR)/abstract.log 2>&1 || { tail -40 $(LOG_DIR)/abstract.log; exit 1; }
+
+$(HANDOFF_DIR)/srp_pg.v: $(call sums,flow/write_netlists.tcl $(FLOW_COMMON) $(FINAL).odb)
+	@mkdir -p $(@D)
+	$(LAYOUT) flow/write_netlists.tcl > $(LOG_DIR)/write_netlists.log 2>&1 || { tail -40 $(LOG_DIR)/write_netlists.log; exit 1; }
 
 $(HANDOFF_DIR)/srp_%.lib: $(call sums,flow/timing_model.tcl $(FLOW_COMMON) $(FINAL).odb $(FINAL)_slow.spef $(FINAL)_fast.spef $(wildcard constraints/*.sdc))
 	@mkdir -p $(@D)
 	SRP_SCAN_FREE=0 SIGNOFF_ROLE=$* MODEL_CORNER=$* $(LAYOUT) flow/timing_model.tcl > $(LOG_DIR)/timing_model_$*.log 2>&1 \
 		|| { tail -40 $(LOG_DIR)/timing_model_$*.log; exit 1; }
 
-$(HANDOFF_DIR)/srp_%.sdc: $(call sums,flow/write_sdc.tcl $(FLOW_COMMON) $(FINAL).odb $(FINAL)_slow.spef $(wildcard constraints/*.sdc))
+$(HANDOFF_DIR)/srp_%.sdc: $(call sums,flow/write_sdc.tcl $(FLOW_COMMON) $(FINAL).odb $(FINAL)_slow.spef $(FINAL)_fast.spef \
+		$(wildcard constraints/*.sdc) $(GRADE_CONSTRAINTS))
 	@mkdir -p $(@D)
 	SRP_SCAN_FREE=0 MODE=$* $(LAYOUT) flow/write_sdc.tcl > $(LOG_DIR)/write_sdc_$*.log 2>&1 || { tail -40 $(LOG_DIR)/write_sdc_$*.log; exit 1; }
 
@@ -286,8 +307,13 @@ picture: $(PICTURE)
 trunk_report = TRUNK_DEF=$(1) TRUNK_REPORT=$(2) $(LAYOUT) scripts/trunk_report.tcl > $(3) 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL|Error)' $(3); test $$status -eq 0
 
-trunk-report: $(FINAL).def
-	$(call trunk_report,$(FINAL).def,$(REPORTS_DIR)/trunk_nets.rpt,$(LOG_DIR)/trunk_report.log)
+# the report is renamed only once it passes, so that a failing one is never taken as up to date
+$(REPORTS_DIR)/trunk_nets.rpt: $(call sums,scripts/trunk_report.tcl $(FLOW_COMMON) $(FINAL).def)
+	@mkdir -p $(@D) $(LOG_DIR)
+	$(call trunk_report,$(FINAL).def,$@.new,$(LOG_DIR)/trunk_report.log)
+	mv $@.new $@
+
+trunk-report: $(REPORTS_DIR)/trunk_nets.rpt
 
 test-trunk-report: $(FINAL).def
 	@mkdir -p $(BUILD)/tests
@@ -301,6 +327,55 @@ test-trunk-report: $(FINAL).def
 	if $(call trunk_report,$(BUILD)/tests/crowded_trunk.def,$(BUILD)/tests/crowded_trunk_nets.rpt,$(LOG_DIR)/test_trunk_spacing.log); then \
 		echo "the trunk report passed a wire at minimum spacing beside a trunk segment"; exit 1; fi
 	read trunk other < $(BUILD)/tests/crowded_trunk.nets; grep -F "fault $$trunk: " $(BUILD)/tests/crowded_trunk_nets.rpt | grep -qF " from $$other at "
+
+# the hand-off abstract, GDS and supply netlist against the final layout
+# These checks read the views as make handoff left them and never rebuild the layout.
+ABSTRACT_MASTERS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(MACRO_LEFS)
+ABSTRACT_VIEWS := $(addprefix $(HANDOFF_DIR)/,srp.lef srp.gds srp.v srp_pg.v)
+
+check_abstract = python3 scripts/check_abstract.py --def $(FINAL).def --lef $(1) --gds $(HANDOFF_DIR)/srp.gds \
+	--netlist $(HANDOFF_DIR)/srp.v --pg-netlist $(2) --cell-lefs "$(ABSTRACT_MASTERS)" --srams "$(SRAMS)" \
+	--settings flow/settings.tcl --report $(3) > $(4) 2>&1; status=$$?; grep -E '^(PASS|FAIL|ABSTRACT|Traceback)' $(4); \
+	test $$status -eq 0 && grep -q '^ABSTRACT PASS' $(4)
+
+check-abstract: $(ABSTRACT_VIEWS) $(FINAL).def
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	$(call check_abstract,$(HANDOFF_DIR)/srp.lef,$(HANDOFF_DIR)/srp_pg.v,$(REPORTS_DIR)/abstract.rpt,$(LOG_DIR)/check_abstract.log)
+
+# an SRAM ring side dropped from vssd1, rpt_valid moved 5 um inside the right edge, and an SRAM's vssd1 pin tied to vccd1
+test-check-abstract: $(ABSTRACT_VIEWS) $(FINAL).def
+	@mkdir -p $(BUILD)/tests $(LOG_DIR)
+	python3 tests/cases/break_abstract.py $(HANDOFF_DIR)/srp.lef $(HANDOFF_DIR)/srp_pg.v \
+		$(BUILD)/tests/broken_abstract.lef $(BUILD)/tests/broken_pg.v
+	if $(call check_abstract,$(BUILD)/tests/broken_abstract.lef,$(BUILD)/tests/broken_pg.v,$(BUILD)/tests/abstract.rpt,$(LOG_DIR)/test_check_abstract.log); then \
+		echo "the abstract check passed a broken abstract"; exit 1; fi
+	grep -q '^FAIL supply pins: 1 faults: vssd1 ring side of u_[a-z0-9_.]*u_macro on met4 at .* is not in the abstract' $(LOG_DIR)/test_check_abstract.log
+	grep -q '^FAIL pin edges: 1 faults: rpt_valid at .* is not on the right edge' $(LOG_DIR)/test_check_abstract.log
+	grep -q '^FAIL pin shapes: 1 faults: rpt_valid differs' $(LOG_DIR)/test_check_abstract.log
+	grep -q "^FAIL supply netlist: 1 faults: sky130_sram_[a-z0-9_]* u_[a-z0-9_.]*u_macro vssd1 on 'vccd1'" $(LOG_DIR)/test_check_abstract.log
+	grep -q '^ABSTRACT FAIL: 4 of 9 checks' $(LOG_DIR)/test_check_abstract.log
+
+# the hand-off constraints of each mode and corner as the chip reads them, with the grade's derates of the corner
+check_handoff_sdc = HANDOFF_SDC=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBERTY="$(CELL_LIBRARIES)/sky130_fd_sc_hd__$(3).lib" \
+	$(LAYOUT) scripts/check_handoff_sdc.tcl > $(4) 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|HANDOFF SDC|Error)' $(4); test $$status -eq 0 && grep -q '^HANDOFF SDC PASS' $(4)
+
+check-handoff-sdc: $(addprefix $(HANDOFF_DIR)/,srp.v srp_func.sdc srp_shift.sdc) $(HANDOFF_GRADE)
+	@mkdir -p $(LOG_DIR)
+	status=0; for mode in func shift; do \
+		$(call check_handoff_sdc,$(HANDOFF_DIR)/srp_$$mode.sdc,slow,ss_100C_1v60,$(LOG_DIR)/check_handoff_sdc_$${mode}_slow.log) || status=1; \
+		$(call check_handoff_sdc,$(HANDOFF_DIR)/srp_$$mode.sdc,fast,ff_n40C_1v95,$(LOG_DIR)/check_handoff_sdc_$${mode}_fast.log) || status=1; \
+	done; exit $$status
+
+# a source line and a reference pin that names no pin
+test-check-handoff-sdc: $(addprefix $(HANDOFF_DIR)/,srp.v srp_func.sdc) $(HANDOFF_GRADE)
+	@mkdir -p $(BUILD)/tests $(LOG_DIR)
+	sed -f tests/cases/handoff_sdc_unresolved.sed $(HANDOFF_DIR)/srp_func.sdc > $(BUILD)/tests/srp_func_unresolved.sdc
+	if $(call check_handoff_sdc,$(BUILD)/tests/srp_func_unresolved.sdc,slow,ss_100C_1v60,$(LOG_DIR)/test_check_handoff_sdc.log); then \
+		echo "the hand-off SDC check passed a source line and a missing reference pin"; exit 1; fi
+	grep -q '^FAIL commands: 1 faults: line [0-9]*: source ' $(LOG_DIR)/test_check_handoff_sdc.log
+	grep -q '^FAIL reference pins: 1 faults: missing\.' $(LOG_DIR)/test_check_handoff_sdc.log
+	grep -q "^FAIL read: .*pin 'missing\..*' not found" $(LOG_DIR)/test_check_handoff_sdc.log
 
 # routed picture
 ROUTED_PICTURE := doc/images/srp_routed.png
@@ -317,11 +392,13 @@ routed-picture: $(ROUTED_PICTURE)
 # whole sign-off of the routed block with the hand-off views, then the project's own checks
 # Every part runs even where another has failed, and the target fails if any part did.
 signoff:
-	$(MAKE) -k signoff-run ir-routed test-ir-routed check-supplies test-check-supplies check-floorplan trunk-report \
-		test-trunk-report check-grade signoff-scan-sim reset-sim check-bypass check-reset-domains long-stall \
-		prove-pick-bypass BYPASS_NETLIST=$(FINAL).v RESET_DOMAINS_NETLIST=$(FINAL).v
+	$(MAKE) -k signoff-run check-abstract test-check-abstract check-handoff-sdc test-check-handoff-sdc ir-routed \
+		test-ir-routed check-supplies test-check-supplies check-floorplan trunk-report test-trunk-report check-grade \
+		signoff-scan-sim reset-sim check-bypass check-reset-domains long-stall prove-pick-bypass \
+		BYPASS_NETLIST=$(FINAL).v RESET_DOMAINS_NETLIST=$(FINAL).v
 
-signoff-run: $(HANDOFF) $(FINAL).gds
+# a failing trunk report holds back its own hand-off copy, not the sign-off run
+signoff-run: $(filter-out %/srp_trunk.rpt,$(HANDOFF)) $(FINAL).gds
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff_full $(SIGNOFF_ARGS)
 
 signoff-scan-sim: $(FINAL).v
@@ -355,7 +432,8 @@ clean-layout:
 	check-reset-domains test-check-reset-domains picture early grid-check \
 	signoff-bench ci clean-layout cts global_route detail_route fill eco antenna final gds handoff trunk-report \
 	test-trunk-report routed-picture signoff signoff-run signoff-scan-sim signoff-timing \
-	ir-routed test-ir-routed check-supplies test-check-supplies
+	ir-routed test-ir-routed check-supplies test-check-supplies check-abstract test-check-abstract check-handoff-sdc \
+	test-check-handoff-sdc
 
 # scan shift through every chain, on the placed netlist or the one that SCAN_NETLIST names
 SCAN_NETLIST ?= $(PLACED_NETLIST)

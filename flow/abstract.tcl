@@ -43,6 +43,8 @@ proc outline_rects {} {
 # abstract
 # the writer blocks each layer over the whole bounding box, so its obstructions are drawn again over the L alone, on
 # the block's own layers, which leaves the notch and met5 to the chip
+# The L itself goes on the overlap layer, which is how LEF gives a rectilinear block its outline. A reader whose
+# technology has no OVERLAP layer drops that shape with a warning and keeps the rest.
 set lef_file $::env(HANDOFF_DIR)/srp.lef
 write_abstract_lef -bloat_occupied_layers $results_dir/abstract.lef
 set channel [open $results_dir/abstract.lef]
@@ -55,6 +57,11 @@ foreach layer_name {li1 met1 met2 met3 met4} {
     append obstructions [format "     RECT %.3f %.3f %.3f %.3f ;\n" {*}$rect]
   }
 }
+append obstructions "    LAYER OVERLAP ;\n"
+set outline [lmap point [[$block getDieAreaPolygon] getPoints] {
+  format "%.3f %.3f" [microns [lindex $point 0]] [microns [lindex $point 1]]
+}]
+append obstructions "     POLYGON [join $outline { }] ;\n"
 append obstructions "  END\n"
 if {![regsub {\n  OBS\n.*?\n  END\n} $text "\n$obstructions" text]} {
   error "no obstructions in the written abstract"
