@@ -454,8 +454,9 @@ proc nearest_pin {piece pins} {
 }
 
 # other signal nets with a wire or via on the layer of a failing piece, within the access reach of it
-# Trunk nets that keep the rule are left in place, since routing them again only moves the crowding.
-proc trunk_fault_neighbours {faults} {
+# Trunk nets that keep the rule are left in place, since routing them again only moves the crowding, unless no other
+# net lies there: a piece that stands too close to another trunk net's wire is then routed again with that net.
+proc trunk_fault_neighbours {faults {with_trunks 0}} {
   set reach [dbu $::trunk_access_reach]
   set windows {}
   set failing {}
@@ -476,7 +477,7 @@ proc trunk_fault_neighbours {faults} {
       continue
     }
     set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$rule getName] eq $::trunk_ndr_name} {
+    if {!$with_trunks && $rule ne "NULL" && [$rule getName] eq $::trunk_ndr_name} {
       continue
     }
     set wire [$net getWire]
@@ -549,6 +550,9 @@ proc repair_trunk_routes {route_options} {
       }
     }
     set neighbours [expr {[llength $repeated] ? [trunk_fault_neighbours $repeated] : {}}]
+    if {[llength $repeated] && [llength $neighbours] == 0} {
+      set neighbours [trunk_fault_neighbours $repeated 1]
+    }
     puts "trunk repair round $round: [llength $neighbours] neighbouring nets routed again with [llength $repeated] repeated failures"
     foreach net $neighbours {
       if {[$net getWire] ne "NULL"} {

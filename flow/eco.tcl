@@ -27,6 +27,17 @@ proc tight_clock_nets {} {
   return [lsort -unique $nets]
 }
 
+# the buffers that the clock ports drive
+proc clock_root_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [llength [$net getBTerms]] > 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # repair_design leaves clock nets alone, so a clock buffer that drives too much wire is made the strongest of the
 # tree's buffers, and if it is that already it gets a copy of itself, which takes over the loads of one half of the
 # net, split across its longer side, and stands halfway to them; either way the tree keeps its depth
@@ -67,8 +78,11 @@ proc repair_clock_net {net} {
   }
   set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split$index]
   lassign [$driver getLocation] x y
-  set x [expr {($x + [tcl::mathop::+ {*}[lmap load $moved {lindex $load 1}]] / [llength $moved]) / 2}]
-  set y [expr {($y + [tcl::mathop::+ {*}[lmap load $moved {lindex $load 2}]] / [llength $moved]) / 2}]
+  # a root buffer's copy stays beside it, so that the clock port's net remains a short stub
+  if {![clock_root_cell $driver]} {
+    set x [expr {($x + [tcl::mathop::+ {*}[lmap load $moved {lindex $load 1}]] / [llength $moved]) / 2}]
+    set y [expr {($y + [tcl::mathop::+ {*}[lmap load $moved {lindex $load 2}]] / [llength $moved]) / 2}]
+  }
   $copy setLocation $x $y
   $copy setPlacementStatus PLACED
   set copy_net [odb::dbNet_create $block [$net getName]_split$index]
@@ -87,6 +101,9 @@ proc repair_clock_net {net} {
   set rule [$net getNonDefaultRule]
   if {$rule ne "NULL"} {
     $copy_net setNonDefaultRule $rule
+  }
+  if {[clock_root_cell $copy]} {
+    set_dont_touch [get_cells [$copy getName]]
   }
   return 1
 }
