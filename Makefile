@@ -333,7 +333,7 @@ test-trunk-report: $(FINAL).def
 ABSTRACT_MASTERS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(MACRO_LEFS)
 ABSTRACT_VIEWS := $(addprefix $(HANDOFF_DIR)/,srp.lef srp.gds srp.v srp_pg.v)
 
-check_abstract = python3 scripts/check_abstract.py --def $(FINAL).def --lef $(1) --gds $(HANDOFF_DIR)/srp.gds \
+check_abstract = $(or $(PYTHON_EXE),python3) scripts/check_abstract.py --def $(FINAL).def --lef $(1) --gds $(HANDOFF_DIR)/srp.gds \
 	--netlist $(HANDOFF_DIR)/srp.v --pg-netlist $(2) --cell-lefs "$(ABSTRACT_MASTERS)" --srams "$(SRAMS)" \
 	--settings flow/settings.tcl --report $(3) > $(4) 2>&1; status=$$?; grep -E '^(PASS|FAIL|ABSTRACT|Traceback)' $(4); \
 	test $$status -eq 0 && grep -q '^ABSTRACT PASS' $(4)

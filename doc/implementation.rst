@@ -4,7 +4,6 @@ Implementation
 The reply processor is hardened as one flat block, ``srp_top``, on sky130hd with eight SRAM macros of the kit.
 The block is an L whose notch, at the lower left, holds the chip's receiver ADC and its reference.
 Signals and the power grid stay on met1 to met4, and the chip feeds the grid from its own met5.
-This document gives the clocking, the memories and their sizing, the timing and IR-drop budgets, the floorplan and the scan chains.
 The function is stated in :doc:`specification`, the ports and registers in :doc:`interface`, and what the chip must provide in :doc:`integration`.
 
 Clocks, resets and modes
@@ -130,7 +129,7 @@ Leaving ``test_mode`` free opens further paths in ``func``, and each is constrai
      - at most 13.333 ns (``-ignore_clock_latency``), no hold or removal check
 
 The reset ports keep their input delay of 0 ns against their own clock, but the maximum delay replaces it for setup and recovery.
-Hold and removal from the resets and from ``test_mode`` are not checked, because the tester changes them only while the clocks are stopped (:doc:`integration`, Clocks, resets and test).
+Hold and removal from the resets and from ``test_mode`` are not checked, because the tester changes them only while the clocks are stopped (:doc:`integration`, Test and scan).
 In functional operation a reset port reaches only the clear pins of the reset synchronizers, and its release there is asynchronous by design.
 
 Every exception in the SDC carries its reason beside it.
@@ -316,6 +315,8 @@ At about 1.3 ns for a complex cell with its wire, 10.4 ns is about eight cells, 
 The scheduler and report ports are therefore registered beside their pins.
 The port budgets and minimum delays are those of :doc:`integration` (Ports and budgets), and they hold in both modes.
 
+On the routed block of run 9 the worst setup slack at the slow corner is +1.30 ns in ``func``, on a path from the matcher to the window intake (``u_acmatch.decode_time`` to ``u_window.ac_hits``), and the worst hold slack is +0.109 ns at the fast corner.
+
 Floorplan
 ---------
 
@@ -328,25 +329,48 @@ The core is the die's L inset by 5.52 um at the left and right and 5.44 um at th
 Utilization is the area of standard cells, taps and macros over the L-shaped core, 45% at the first placement.
 Taps take one site in every 28 um of row (1.6% of the row area), and they are counted in the utilization as well.
 
-.. list-table::
+The floorplan script computes the outline from the synthesized netlist, counting every flop as its scan flop.
+The core height is rounded up to whole steps of ten rows (27.2 um), so a small netlist change leaves the outline and the supply feed points where they are.
+The die area is held to at most 6,830,000 um² by the limits fixed at RTL freeze.
+
+.. list-table:: Outline of run 9
    :header-rows: 1
 
    * - Quantity
-     - Planned figure
+     - Derivation
+     - Figure
    * - Standard cells after the scan swap
-     - 38,000 x 12.5 um2 = 0.475 mm2
+     - synthesized netlist
+     - 469,764 um²
    * - Macros
-     - 4 x 284,538 + 2 x 203,273 + 2 x 190,713 um2 = 1.926 mm2
-   * - Core L, (0.475 + 1.926 x 0.984) / (0.45 - 0.016)
-     - 5.47 mm2
-   * - Die box, from 1.23 H^2 - 2 (1.5 x 5.44 + 5.52) H + 4 x 5.52 x 5.44 = core
-     - 3,182 x 2,122 um
+     - 4 x 284,538 + 2 x 203,273 + 2 x 190,713 um²
+     - 1,926,125 um²
+   * - Core L needed
+     - (469,764 + 1,926,125 x (1 - 0.0164)) / (0.45 - 0.0164), taps taking 0.0164 of the row area
+     - 5,452,956 um²
+   * - Die height
+     - 1.23 H² - 2 (1.5 x 5.44 + 5.52) H + 4 x 5.52 x 5.44 = core, then rounded up
+     - 2,116.7 um, rounded to 2,132.48 um
+   * - Die box
+     - W = 1.5 H, rounded to sites
+     - 3,198.84 x 2,132.48 um (6,821,462 um²)
    * - Notch
-     - 1,273 x 955 um
+     - 0.40 W x 0.45 H, rounded to sites and rows
+     - 1,279.72 x 960.16 um
+   * - Core L
+     -
+     - 5,534,501 um²
+   * - Utilization, outline estimate
+     - cells, taps and macros over the core L
+     - 44.4%
+   * - Utilization, first placement
+     - 580,074 um² of standard cells
+     - 45.3%
+   * - Utilization, routed block
+     - 598,787 um² of standard cells, the clock tree and hold cells included
+     - 45.6%
 
-The floorplan script computes the outline in this way from the synthesized netlist, counting every flop as its scan flop.
-The planned figures above rest on the 38,000 instances of the unit plan, and the synthesized figures replace them in runs/.
-The outline is fixed once the first synthesis gives the cell area.
+Sign-off reports 38.2% for the routed block because it divides by the core's bounding box (6,763,236 um²) and not by the L.
 
 Regions and macros
 ~~~~~~~~~~~~~~~~~~
@@ -380,8 +404,9 @@ The angle table and the report queue are N, which puts the angle table's read po
 Every macro keeps a channel of at least 30 um to the core edge and 60 um to its neighbors, and no cell lies within 2 um of a macro.
 The pulse list's middle channel is one edge pitch wider, 73.4 um between the rows, because all four read ports send their data out through its one mouth towards the matcher (runs/closure.rst).
 The top edge of every macro lies 0.8 um above a multiple of 6.9 um, which keeps the macro's met3 and met4 pin tracks clear.
-At the planned outline the pulse list takes about 1,427 x 895 um of the 1,167 um high long arm and leaves about 160 um above the notch.
-In the right arm the angle table and the report queue leave about 390 um between them.
+In run 9 the pulse list takes 1,426.5 x 906.4 um of the 1,172.3 um high long arm.
+It leaves 155.9 um between its lower row and the notch and 104.6 um between its upper row and the core's top edge.
+In the right arm the angle table and the report queue leave 396.6 um between them.
 
 Pins
 ~~~~
@@ -398,6 +423,9 @@ Power grid and IR drop
 ----------------------
 
 The grid has met1 rails (0.48 um) along every row and vertical met4 straps (1.6 um), with one ``vccd1`` and one ``vssd1`` strap every 180 um, 90 um apart.
+The first ``vccd1`` strap lies a quarter pitch (45 um) inside the core's left edge, at x = 50.52 um.
+The grid generator adds shorter straps at both core edges and beside macros where the regular pattern stops, so pairs of the two nets stand 1.16 um apart in the 30 um channels at the left and right core edges.
+Straps end 1.5 um short of an SRAM edge, so that the router can still come down to the SRAM pins there.
 Via stacks join every rail to each strap of its net that crosses it.
 The met4 straps are the block's supply pins.
 Each SRAM's inner supply ring (``vccd1``) can be reached only from met5, because the ``vssd1`` ring and the macro's met3 and met4 obstructions close it off.
@@ -416,33 +444,69 @@ The drop in the regular grid is therefore small, and the budget goes mainly wher
 Rows in the channels between macros are fed along their rails from the nearest fed strap, and a strap piece in a short channel that no met5 strap crosses has no feed of its own.
 Each SRAM draws 5 mW in the analysis and is fed at its ring sides, each of which at least two met5 straps of its supply cross.
 
-The placed estimate of the flow uses the kit's typical corner, an activity of 0.1 and 5 mW for each SRAM, with feeds at the assumed crossings, and fails above 3%.
-Sign-off's IR check refuses the block's nine-piece supply nets, so the routed check of :doc:`verification`, at the power of the sign-off workload, is the binding figure.
+The placed estimate of the flow (``make ir``) uses the kit's typical corner, an activity of 0.1 and 5 mW for each SRAM, with feeds at the assumed crossings, and fails above 3%.
+Sign-off's IR check refuses the block's nine-piece supply nets, so the routed check of :doc:`verification` (``make ir-routed``), at the power of the sign-off workload, is the binding figure.
+Its figures for run 9, about a tenth of the limit and worst at an SRAM ring, are given in :doc:`verification` (Supply stand-ins), and the chip's share that they leave in :doc:`integration` (Supplies).
 
 Clock tree
 ----------
 
-Each clock's root buffer sits beside its pin.
-The trunk, from the root to the last buffer before the leaf drivers, is routed on met3 and met4 only, at twice the kit's minimum width and spacing.
+Each clock has a ``clkbuf_16`` root buffer 12 um inside its pin, placed and fixed before the tree is built.
+The trunk, from the root to the last buffer before the leaf drivers, is routed on met3 and met4 only, at twice the kit's minimum width and spacing (0.6 um and 0.6 um on both layers).
 The trunk rule is written by the grade set-up from the technology LEF, and its tracks are planned together with the met4 straps.
 Leaf nets use the default rule.
 The registers on port paths are kept near the mean clock arrival of their clock, because the port budgets count from it.
 
-``clk_core`` drives about 11,000 flops, 182 clock gates and the clock pins of all eight SRAMs, spread over the long arm and the right arm.
+``clk_core`` drives 10,610 flops, 172 clock gates and the clock pins of all eight SRAMs, spread over the long arm and the right arm.
 Its tree is built by the tree builder from the root buffer, which balances the gated branches against the free flops and treats the SRAMs' clock pins as sinks of the register tree, each on a leaf of its own.
+The tree builder works to a skew of 0.5 ns and a slew of 0.27 ns, sizes its wires for 0.22 ns, and copies no clock gate.
+A clock gate that drives trunk wire takes the strongest size of its kind.
+
 The trunk's cells are placed for the rule once the tree is built.
 They are legalized with four free sites on each side, and every one is then moved out of the keep-outs, which are 2 um on both sides of every strap and the strips beside strap pairs that a wide wire cannot cross (runs/clock_trunk.rst).
 A clock gate that drives a single tree buffer has that buffer set against it, so that the short net between them lies within the pins' access reach.
-A leaf buffer that the keep-outs moved more than 180 um from one of its sinks is made a ``clkbuf_16``, to hold the clock pin slew at the typical corner.
+A leaf driver more than 180 um from one of its sinks is made a ``clkbuf_16``, to hold the clock pin slew at the typical corner.
+In run 9, 254 of the 1,774 trunk cells were moved, 140 buffers were set against their gates and 13 leaf drivers were sized up.
+
 After detailed routing, and in each ECO round, the trunk nets that leave the rule or come closer than its spacing to another trunk wire are routed again, up to twelve rounds, and the stage log reports each round.
 The router narrows a wide wire where it cannot keep the rule near crowded pins, mostly among the matcher's entry gates, so some trunk nets always fail before the repair.
+In run 9, 19 trunk nets failed after detailed routing and 8 were left after the twelve rounds there.
+The repair of the first ECO round began with 7 and cleared them in four rounds, and a later round cleared one more net.
+The trunk therefore meets its rule only because of this repair.
 
 The port budgets count from the mean clock arrival of ``clk_core`` at all its registers.
 Each ECO round repairs the clock nets that come near their slew limit, which brings their registers' clock forward, the scheduler window register's by up to 0.6 ns.
+A clock net whose driver is already a ``clkbuf_16`` gets a copy of its driver, which takes the loads of one half of the net.
 The ECO then measures each of the 132 port registers against the mean at the slow corner and puts a ``clkbuf_4`` ahead of those of a leaf that are more than 0.3 ns early, against sign-off's limit of 0.5 ns.
+In run 9 the ECO repaired 13 clock nets and put 22 delay cells ahead of port registers.
 
-A designed trunk was also built: one spine for each register group, from a driver beside the root buffer to a tap at the centre of the group's clock pins, with the tree builder working below the taps alone.
-It had fewer trunk faults before repair, but its skew over all registers was 2.97 ns against 0.55 ns, it failed the port-register skew and lost 0.94 ns of setup slack, because the tree builder no longer balanced the gated branches across the taps and the groups share only the root.
+One of those repairs copied the ``clk_core`` root buffer.
+The copy (``clk_core_root13560_split1`` in run 9) stands at (1,728.7, 1,705.4) um, about 430 um below the pin, and drives half of the root's loads.
+The ``clk_core`` port net therefore carries about 500 um of default-width wire, mostly on met3 and met4, ahead of both root buffers, which raises the pin capacitance that the chip drives (:doc:`integration`, Clocks).
+The trunk report starts at the root buffers and does not judge that net.
+
+.. list-table:: Clock trees of run 9
+   :header-rows: 1
+
+   * - Figure
+     - ``clk_core``
+     - ``clk_adc``
+     - ``clk_apb``
+   * - Trunk nets
+     - 850
+     - 19
+     - 4
+   * - Trunk wire on met3 / met4 (um)
+     - 89,013 / 62,294
+     - 1,616 / 584
+     - 73 / 142
+
+The skew over all ``clk_core`` registers is 1.10 ns at ss, from 3.71 to 4.81 ns, and the worst clock pin slew is 139 ps at the typical corner.
+The trunk report finds no width or spacing fault on any of the three clocks.
+The insertion delays and the port registers' offsets from the mean at each corner are given in :doc:`integration` (Clocks).
+
+A designed trunk was also built, with one spine for each register group from a driver beside the root buffer to a tap at the centre of the group's clock pins, and the tree builder working below the taps alone.
+It had fewer trunk faults before repair, but its skew over all registers was 2.97 ns against 0.55 ns for the tree builder's trunk of run 7, it failed the port-register skew and lost 0.94 ns of setup slack, because the tree builder no longer balanced the gated branches across the taps and the groups share only the root.
 The record is runs/clock_spines.rst, and design review R30 to R41 give the cases.
 
 Routing and antennas
@@ -453,6 +517,7 @@ Global routing keeps 5% of met1, 20% of met2 and 10% of met4 in reserve for the 
 Antennas are repaired with diodes after global routing and after each detailed route.
 After the ECO the open router's antenna check, which is the one that sign-off runs, reads the layout once more, and every pin that it finds violated gets a diode beside it before the final views are written.
 That check and the flow's own disagreed on a net into an SRAM data input (``tools/README.rst``).
+In run 9 global routing ended with no overflow, one pin took a diode in the antenna stage, and sign-off found no router violation, no DRC marker and no antenna fault.
 
 Scan
 ----
@@ -472,13 +537,15 @@ A chain never crosses a clock domain and never ends on the first stage of a sync
      - one eighth of the core's scan flops each, with lengths that differ by at most one
    * - 8
      - ``clk_adc``
-     - every ``clk_adc`` flop
+     - all ``clk_adc`` flops
    * - 9
      - ``clk_apb``
-     - every ``clk_apb`` flop
+     - all ``clk_apb`` flops
 
+The lengths of run 9 and the shift time are given in :doc:`integration` (Test and scan).
 Each domain's flops are cut into bands of equal count from the top of the block down, and each band is walked in strips of ten rows in alternating directions, so that a chain is one compact serpentine.
-The plan assumes about 9,000 core flops, most of them in the matcher window (48 entries of time, amplitude, angle and flags, about 2,800 flops), the Mode S correlator history (100 samples of 12 bits), the bracket ring and the window table.
-That gives core chains of about 1,125 flops, and a shift of about 56 us for each pattern at 20 MHz.
-The ADC chain holds the capture registers, the 8-word sample FIFO and its pointers, about 400 flops, and the APB chain about 150.
-The stitched chain lengths replace these planned figures in runs/.
+Most core flops sit in the matcher window, the Mode S correlator history, the bracket ring and the window table.
+
+Stitching by location ignores the clock tree, so neighbouring flops of a chain often sit on different clock branches, and each link whose capture flop sees the clock later than its launch flop needs hold cells in shift.
+In run 9, 2,518 of the 7,855 hold cells drive a scan input directly (design review R35).
+A chain order that follows the clock branches, or lockup latches between branches, would remove most of them, and this stays open.

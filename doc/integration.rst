@@ -7,6 +7,8 @@ The ADC's data enter the block on the notch's two inner edges, and the rest of t
 The block uses met1 to met4 only and leaves met5 to the chip, which feeds the block's supplies from its own met5 straps.
 The outline is 3,198.84 x 2,132.48 um with a notch of 1,279.72 x 960.16 um, fixed at RTL freeze (see :doc:`implementation`, Floorplan).
 
+Figures marked run 9 come from the whole sign-off of the released layout, built from an empty build folder (runs/closure.rst).
+
 Notch and edges
 ---------------
 
@@ -42,20 +44,178 @@ Supplies
 The block has two supply nets, ``vccd1`` and ``vssd1``, at 1.80 V nominal.
 Its supply pins are met4 shapes of two kinds.
 
-* Vertical straps, 1.6 um wide, one of each net every 180 um and the two nets 90 um apart, over the whole L except the macros and the notch.
+* Vertical core straps, 1.6 um wide, over the whole L except the macros and the notch. The ``vccd1`` straps stand at x = 50.52 um + k x 180 um from the die's left edge and the ``vssd1`` straps 90 um to the right of each. Shorter straps of both nets are added at the two core edges and beside some macros.
 * The met4 sides of both supply rings of each of the eight SRAMs, about 1.7 um wide and 388 um to 444 um long.
 
-The SRAMs' inner ring (``vccd1``) is closed off on met1 to met4 by the outer ring and the macro's obstructions.
-The chip's met5 is therefore the only way to feed the SRAMs, and it lands on their ring sides directly.
+Each SRAM's inner ring (``vccd1``) is enclosed by its outer ring (``vssd1``) and by the macro's obstructions on met1 to met4, so the block's grid cannot reach it (design review R11).
+Each supply net is therefore nine pieces inside the block, the core grid and one ring of each SRAM, and only the chip's met5 joins them.
+The chip's LVS will show both nets as one only once its met5 straps and vias are in place.
 
 The chip must run horizontal met5 straps of each net at a pitch of 180 um or less across the whole block, with a via at every crossing of a met5 strap and a met4 pin of the same net, the SRAM ring sides included.
-The block's IR analysis assumes these feed points, with ``vccd1`` straps at 45 um above the die's lower edge and every 180 um from there, and ``vssd1`` straps 90 um above each.
-Every SRAM ring side is long enough to be crossed by at least two straps of its net at that pitch.
-The block holds its static drop within 3% of the supply on each net, counted from these feed points.
-The drop in the chip's met5 and in everything above it adds to the block's, so the chip must keep it within its own share of the chip's budget.
+The block's checks and IR analysis assume ``vccd1`` straps at y = 45 um + k x 180 um above the die's lower edge and ``vssd1`` straps at y = 135 um + k x 180 um, each 1.6 um wide (``feed_pitch`` and ``feed_offset`` in ``flow/settings.tcl``, drawn by ``add_chip_feeds`` in ``flow/common.tcl`` in checking sessions only).
+At these positions run 9 has 332 crossings, and each SRAM ring side is crossed by at least two straps of its net (``make check-supplies``).
+Because the ring sides are all longer than two pitches (388 um against 360 um), straps at 180 um at any other offset also cross each side at least twice, but the block's IR figures below hold for the assumed positions.
 
-Clocks, resets and test
------------------------
+The static drop limit is 3% of the supply on each net, 54 mV at 1.80 V, and it is shared between the block and the chip because their drops add.
+The block's share is its drop from the met5 crossings to its cells and SRAM rings, measured by ``make ir-routed`` on the routed layout.
+The chip's share is the rest, and it covers everything from the chip's supply down to each via onto the block's met4, the met5 straps included.
+
+.. list-table:: Static IR drop shares, run 9 (estimate)
+   :header-rows: 1
+
+   * - Net
+     - Block's worst drop
+     - Where
+     - Left to the chip
+   * - ``vccd1``
+     - 4.87 mV (0.27%)
+     - ring of ``u_pulse_list.u_bank1_hi.u_macro``
+     - 49.1 mV (2.73%)
+   * - ``vssd1``
+     - 4.43 mV (0.25%)
+     - ring of ``u_pulse_list.u_bank1_hi.u_macro``
+     - 49.6 mV (2.75%)
+
+The block's figures are estimates.
+They are taken at the typical corner with the switching activity of the sign-off workload and 5 mW for each SRAM, as the specification sets, and the SRAMs' internal grids are not modelled.
+The SRAMs' own Liberty views give 68.1 mW for the eight on the same workload, also an estimate, against the 40 mW of the analysis.
+The worst drop lies at an SRAM ring and grows with the SRAM current, so a chip that budgets with the Liberty figure must leave the block a larger share.
+
+Clocks
+------
+
+The three clocks are mutually asynchronous, and the block's crossings between them need nothing of the chip.
+``clk_adc`` is the ADC's sample clock, so the chip must deliver it to the ADC and to the block from one source.
+
+.. list-table:: Clock pins and roots, run 9
+   :header-rows: 1
+
+   * - Clock
+     - Period, functional / shift
+     - Pin
+     - First buffers (``clkbuf_16``)
+     - Pin capacitance, slow model
+   * - ``clk_core``
+     - 13.333 ns / 50 ns
+     - top edge, x 1,647.0 um, met2
+     - one at (1,647.3, 2,118.9) um beside the pin, and its copy at (1,728.7, 1,705.4) um on the same port net
+     - 73.7 fF
+   * - ``clk_adc``
+     - 50 ns / 50 ns
+     - notch right edge, y 948.3 um, met3
+     - one at (1,292.1, 949.3) um
+     - 10.5 fF
+   * - ``clk_apb``
+     - 40 ns / 50 ns
+     - top edge, x 1,573.4 um, met2
+     - one at (1,576.4, 2,121.6) um
+     - 9.9 fF
+
+The ECO's repair of clock nets near their slew limit copied the ``clk_core`` root buffer into the block (:doc:`implementation`, Clock tree).
+The ``clk_core`` port net therefore carries a long wire and two buffer inputs, which the chip's driver sees as the larger pin capacitance above.
+The chip must drive each clock pin within the clock transition limit of 0.35 ns.
+
+The port budgets below count from the mean clock arrival at all registers of the port's clock.
+The chip must therefore treat each clock pin of the block as a sink with that insertion delay, and balance the registers that it connects to the block's ports against it.
+The Liberty models give each port's timing against the block's clock pin, with the block's clock tree inside them.
+
+.. list-table:: Clock arrival from the clock pin, run 9, the same in both modes (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean over all registers
+     - Mean over the port registers
+     - Port registers, earliest to latest
+   * - ``clk_core``
+     - ss, 1.60 V, 100 C
+     - 4.31
+     - 4.40
+     - 4.05 to 4.65
+   * - ``clk_core``
+     - tt, 1.80 V, 25 C
+     - 2.33
+     - 2.37
+     - 2.20 to 2.52
+   * - ``clk_core``
+     - ff, 1.95 V, -40 C
+     - 1.55
+     - 1.58
+     - 1.46 to 1.69
+   * - ``clk_adc``
+     - ss
+     - 1.29
+     - 1.29
+     - 1.27 to 1.32
+   * - ``clk_adc``
+     - tt
+     - 0.68
+     - 0.68
+     - 0.67 to 0.70
+   * - ``clk_adc``
+     - ff
+     - 0.46
+     - 0.46
+     - 0.45 to 0.47
+   * - ``clk_apb``
+     - ss
+     - 0.92
+     - 0.92
+     - 0.91 to 0.93
+   * - ``clk_apb``
+     - tt
+     - 0.49
+     - 0.49
+     - 0.48 to 0.49
+   * - ``clk_apb``
+     - ff
+     - 0.33
+     - 0.33
+     - 0.32 to 0.33
+
+The means over all registers are sign-off's clock arrival figures, over 10,610, 321 and 77 registers.
+The port registers are the 133, 296 and 67 registers that sign-off's port skew check holds near the mean, within 0.5 ns, 1.5 ns and 1.2 ns in mode ``func``, and their figures come from the clock arrival of each register in sign-off's timing tables.
+The timer anchors the budgets on the register nearest the mean, which lay within 0.012 ns of it at each corner.
+The worst port-register offset was 0.34 ns for ``clk_core`` at ss.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Domain
+     - Release
+     - A reset of this domain alone
+   * - ``rst_core_n``
+     - ``clk_core``
+     - two-flop synchronizer in ``clk_core``, and a second one on the ADC side, so writes resume at the third ``clk_adc`` edge after the rise
+     - clears the core registers, counters, tables and queues, keeps the angle table, ends APB accesses at once with ``apb_pslverr``
+   * - ``rst_adc_n``
+     - ``clk_adc``
+     - two-flop synchronizer in ``clk_adc``
+     - stops the ADC writes, the core discards the samples in the FIFO and restarts the signal path and window table, registers, counters and queued reports are kept
+   * - ``rst_apb_n``
+     - ``clk_apb``
+     - two-flop synchronizer in ``clk_apb``
+     - returns the APB slave and its side of the handshake to idle, core registers are kept
+
+Each reset is active low, asserted asynchronously and released at the second rising edge of its own clock after it rises.
+The chip needs no synchronizer of its own.
+Each reset reaches the other domains as a level with an acknowledge, as :doc:`interface` (Resets) gives cycle by cycle.
+
+The resets may be asserted and released in any order and at any time in functional operation, each alone if needed, with these rules.
+
+* Both clocks of a crossing must run during a reset and for a few cycles after it, until the acknowledge has fallen, because the clears and acknowledges are synchronous.
+* At power-up all three resets must be low together, with all three clocks running, for at least the 250 ns of the next rule. The ADC side sets up the FIFO pointers at power-up from ``rst_core_n`` while ``rst_adc_n`` is low as well, and the handshake flops without reset settle only with their clocks running.
+* A reset of at least five ``clk_adc`` cycles (250 ns) gives the first sample that :doc:`specification` (Sample intake) states. A shorter pulse still reaches the other domains.
+* Test mode is left only through a reset of all three domains.
+
+The paths from the reset pins are bounded at 13.333 ns from the pin, with their hold and removal checks removed, and nothing else is asked of the chip's reset timing.
+
+Test and scan
+-------------
 
 .. list-table::
    :header-rows: 1
@@ -65,11 +225,11 @@ Clocks, resets and test
      - Scan shift
      - Scan capture
    * - ``clk_core``, ``clk_adc``, ``clk_apb``
-     - at the frequencies of :doc:`interface` (Clocks and resets), mutually asynchronous
+     - at the periods above, mutually asynchronous
      - every clock at 20 MHz from the tester
      - from the tester, each at most at its functional frequency
    * - ``rst_core_n``, ``rst_adc_n``, ``rst_apb_n``
-     - active low, asserted and released at any time and in any order, each alone if needed, with every clock running during and for a few cycles after each reset, because the other domains clear their side of a crossing synchronously
+     - as in Resets
      - driven by the tester, the synchronizers being bypassed
      - driven by the tester, the synchronizers being bypassed
    * - ``scan_en``
@@ -82,44 +242,71 @@ Clocks, resets and test
      - held at 1
    * - ``scan_in[9:0]``, ``scan_out[9:0]``
      - unused, inputs tied to either level
-     - chains 0 to 7 on ``clk_core``, 8 on ``clk_adc`` and 9 on ``clk_apb``
+     - chains below
      - unused
 
-In test mode the tester changes ``test_mode`` and the three resets only while every clock is stopped.
-The block's timing bounds their paths to the registers but checks no hold or removal on them (:doc:`implementation`, Constraints).
-
-``clk_adc`` is the ADC's sample clock, so the chip must deliver it to the ADC and to the block from one source.
-Each clock's root buffer sits beside its pin, and the block's timing views give the latency to its registers.
-Sign-off measured these figures, in mode ``func``.
-
-.. list-table:: Mean clock arrival at the registers from the clock pin, run 9 (commit e1b66e0)
+.. list-table:: Scan chains, run 9
    :header-rows: 1
 
-   * - Clock
-     - ss, 1.60 V, 100 C (ns)
-     - tt, 1.80 V, 25 C (ns)
-     - ff, 1.95 V, -40 C (ns)
-   * - ``clk_core``
-     - 4.31
-     - 2.33
-     - 1.55
-   * - ``clk_adc``
-     - 1.29
-     - 0.68
-     - 0.46
-   * - ``clk_apb``
-     - 0.92
-     - 0.49
-     - 0.33
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+   * - 0 to 7
+     - ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
+     - ``clk_core``
+     - 1,326 each, 1,327 in chains 3 and 7
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``clk_adc``
+     - 321
+   * - 9
+     - ``scan_in[9]``, ``scan_out[9]``
+     - ``clk_apb``
+     - 77
 
-Test mode must be left through a reset of all three domains.
+All 11,008 flops of the block are on the chains, and no chain crosses a clock domain.
+``scan_en`` drives the test enable of all clock gates, so they are open during shift, and it holds the SRAM chip selects inactive, so shift writes no macro.
+``test_mode`` bypasses the reset synchronizers and makes the SRAM read capture registers take the registered write data, so capture loads no unknown read data.
+The tester changes ``test_mode`` and the three resets only while the clocks are stopped, and the block checks no hold or removal on them.
+The equivalence proofs of sign-off hold ``scan_en`` at 0.
+
+Shift is timed by ``constraints/srp_shift.sdc``, which runs all three clocks at 50 ns with 1.5 ns of setup and 0.05 ns of hold uncertainty and holds ``scan_en`` and ``test_mode`` at 1.
+The scan ports take 40% of the period, 20 ns, outside the block in each direction.
+A load of the longest chain takes 1,327 shifts, 66.4 us at 20 MHz.
+
+.. list-table:: Shift mode, run 9
+   :header-rows: 1
+
+   * - Figure
+     - ss
+     - tt
+     - ff
+   * - Setup slack, whole block (ns)
+     - +3.94
+     - +8.57
+     - +10.21
+   * - Hold slack, whole block (ns)
+     - +0.39
+     - +0.22
+     - +0.12
+   * - Setup slack from ``scan_in`` / to ``scan_out`` (ns)
+     - +23.53 / +24.70
+     - +26.12 / +26.52
+     - +26.96 / +27.23
+   * - Hold slack from ``scan_in`` / to ``scan_out`` (ns)
+     - +0.82 / +1.30
+     - +0.52 / +0.64
+     - +0.32 / +0.40
+
+The worst shift setup path runs from ``rst_core_n`` through the synchronizer bypass to a clock gate enable, under the 13.333 ns bound of the reset paths.
 
 Ports and budgets
 -----------------
 
-The budgets below are the time that the chip takes outside the block, counted from the mean arrival of the port's clock at the block's registers, which the block's timing views give.
-They hold in both modes, and the scheduler and report budgets apply in both directions.
-Every minimum delay is 0 ns.
+The budgets are the time that the chip takes outside the block, counted from the mean arrival of the port's clock at the block's registers (Clocks, above).
+Every minimum delay is 0 ns, and the scheduler and report budgets apply in both directions.
+Every input is timed as driven by ``sky130_fd_sc_hd__buf_4``, and every output as driving 20 fF.
 
 .. list-table::
    :header-rows: 1
@@ -127,42 +314,227 @@ Every minimum delay is 0 ns.
    * - Interface
      - Ports
      - Clock
-     - Input delay
-     - Output delay
+     - Input and output delay
+     - Share of the functional period
    * - ADC
-     - ``adc_sum``, ``adc_diff``, ``adc_ctrl``, ``adc_sign``
+     - ``adc_sum``, ``adc_diff``, ``adc_ctrl``, ``adc_sign`` (inputs only)
      - ``clk_adc``
      - 17.5 ns
-     -
+     - 35%
    * - Scheduler
      - ``sched_valid``, ``sched_window``, ``sched_ready``
      - ``clk_core``
      - 7.3 ns
-     - 7.3 ns
+     - 55%
    * - Report
      - ``rpt_valid``, ``rpt_data``, ``rpt_ready``
      - ``clk_core``
      - 6.7 ns
-     - 6.7 ns
+     - 50%
    * - APB
      - ``apb_*``
      - ``clk_apb``
      - 18 ns
-     - 18 ns
+     - 45%
    * - Scan
      - ``scan_in``, ``scan_out``
      - the chain's clock
      - 40% of the period
-     - 40% of the period
+     - 40%
 
-Every input is timed as driven by ``sky130_fd_sc_hd__buf_4``, and every output as driving 20 fF.
+The same delays hold in the shift mode, where the scan ports take 40% of 50 ns.
+
+.. list-table:: Worst slack at the ports in mode func, run 9 (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Setup, ss
+     - Setup, tt
+     - Setup, ff
+     - Hold, ss
+     - Hold, tt
+     - Hold, ff
+   * - ADC inputs
+     - +29.01
+     - +30.04
+     - +30.40
+     - +0.43
+     - +0.24
+     - +0.12
+   * - Scheduler inputs
+     - +1.79
+     - +3.89
+     - +4.51
+     - +0.86
+     - +0.54
+     - +0.34
+   * - ``sched_ready``
+     - +2.18
+     - +3.90
+     - +4.51
+     - +1.63
+     - +0.81
+     - +0.49
+   * - ``rpt_ready``
+     - +2.73
+     - +4.55
+     - +5.12
+     - +0.84
+     - +0.54
+     - +0.34
+   * - Report outputs
+     - +3.20
+     - +4.75
+     - +5.27
+     - +1.60
+     - +0.80
+     - +0.48
+   * - APB inputs
+     - +17.40
+     - +19.26
+     - +19.86
+     - +0.45
+     - +0.22
+     - +0.12
+   * - APB outputs
+     - +19.02
+     - +19.93
+     - +20.25
+     - +1.02
+     - +0.50
+     - +0.31
+   * - ``scan_in``
+     - +2.63
+     - +5.22
+     - +6.06
+     - +0.82
+     - +0.52
+     - +0.32
+   * - ``scan_out``
+     - +3.80
+     - +5.62
+     - +6.33
+     - +1.30
+     - +0.64
+     - +0.40
+
+These slacks are left over within the block at the budgets above, with the long-life derates of each corner.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views below into ``build/srp/handoff/``, and each comes from the routed block that sign-off judges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made from
+   * - Layout, with the SRAM layouts merged
+     - ``srp.gds``
+     - ``build/srp/layout/final.gds`` (``make gds``)
+   * - Abstract
+     - ``srp.lef``
+     - the routed database (``make final``)
+   * - Netlist of the routed block without supply pins, and with them
+     - ``srp.v``, ``srp_pg.v``
+     - the routed database (``make final``)
+   * - Extracted parasitics, slow and fast corners
+     - ``srp_slow.spef``, ``srp_fast.spef``
+     - the routed database (``make final``)
+   * - Timing models, slow and fast corners
+     - ``srp_slow.lib``, ``srp_fast.lib``
+     - the routed database with the parasitics of the model's corner
+   * - Constraints of each mode, resolved
+     - ``srp_func.sdc``, ``srp_shift.sdc``
+     - ``constraints/`` and the routed database
+   * - Long-life grade set-up script, and its output for the kit as installed
+     - ``grade/``
+     - ``grade/srp_grade.tcl`` and ``build/grade/`` (``make grade``)
+   * - Clock trunk report, net by net
+     - ``srp_trunk.rpt``
+     - the trunk report of the routed DEF (``make trunk-report``)
+
+The abstract draws the L outline as an OVERLAP obstruction, and its obstructions on li1 to met4 cover the L only, which leaves the notch and met5 to the chip.
+The signal pins lie on their edges and layers as in Notch and edges, and all supply pins are on met4, the SRAM ring sides included.
+
+``srp_slow.lib`` carries the 5% variation and the 6% aging derate on cell delays, and ``srp_fast.lib`` the 5% variation alone.
+Each model is written in a session that has only its own corner loaded, with the parasitics of that corner.
+
+The constraint files are written from the block's SDC with all variables, procedures and references to the grade's files resolved, so that a chip's timer can read them without the block's scripts.
+They name the register on which each port budget is anchored.
+
+``make check-abstract`` compares the abstract with the routed layout that it was written from.
+It compares the outline and its OVERLAP obstruction with the die's L, the obstructions of each layer with the L, which must leave the notch and met5 free, and the position, layer and shape of each signal pin and met4 supply pin, the SRAM ring sides included, with the pins of the layout.
+``make test-check-abstract`` runs it on a copy of the abstract with a fault put in, and must see it fail.
+
+``make check-timing-model`` compares each timing model with the timing of the routed block and its parasitics at the same corner.
+It compares the setup and hold constraints of each input, the clock-to-output delays of each output and the insertion delay of each clock pin, and it checks that the slow model carries the aging derate and the fast one does not.
+``make test-check-timing-model`` runs it on a model with a fault put in, and must see it fail.
 
 What the chip provides
 ----------------------
 
-* The three clocks and the three resets as above, with ``scan_en`` and ``test_mode`` held at 0 in functional operation.
+* The three clocks and the three resets as above, with all three resets low together at power-up and ``scan_en`` and ``test_mode`` held at 0 in functional operation.
+* Clock pins treated as sinks with the block's insertion delay, and the chip's port registers balanced against it.
 * Inputs and outputs within the budgets above, with drivers no weaker than ``sky130_fd_sc_hd__buf_4`` and loads of at most 20 fF.
 * Horizontal met5 straps of ``vccd1`` and ``vssd1`` at 180 um or less for each net, with vias to every met4 pin of the same net, including every SRAM ring side.
-* The supply drop above the block's feed points, within the chip's own share of its budget.
+* A supply drop above the block's feed points within the chip's share (Supplies).
 * The ADC and its reference in the notch, with their pins wired to the block's on the notch's inner edges.
 * No wire of the chip on met1 to met4 inside the block's L.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views below into ``build/srp/handoff`` from the final layout, and rebuilds only those whose inputs have changed.
+None of them is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Make target
+   * - Layout, with the layouts of the kit's cells and SRAMs merged
+     - ``srp.gds``
+     - ``make gds``, copied by ``make handoff``
+   * - Abstract
+     - ``srp.lef``
+     - ``make handoff``
+   * - Netlist without supplies, as signed off
+     - ``srp.v``
+     - ``make final``, copied by ``make handoff``
+   * - Netlist with supply connections
+     - ``srp_pg.v``
+     - ``make handoff``
+   * - Timing models at the slow and fast corners
+     - ``srp_slow.lib``, ``srp_fast.lib``
+     - ``make handoff``
+   * - Extracted parasitics at the slow and fast corners
+     - ``srp_slow.spef``, ``srp_fast.spef``
+     - ``make final``, copied by ``make handoff``
+   * - Constraints of each mode
+     - ``srp_func.sdc``, ``srp_shift.sdc``
+     - ``make handoff``
+   * - Grade set-up script and its output for the installed kit
+     - ``grade/srp_grade.tcl``, ``grade/derate_slow.sdc``, ``grade/derate_fast.sdc``, ``grade/derate_typical.sdc``, ``grade/transition.sdc``, ``grade/trunk_rule.tcl``, ``grade/summary.txt``, ``grade/lef/``, ``grade/lib/``
+     - ``make grade``, copied by ``make handoff``
+   * - Clock trunk report of the layout
+     - ``srp_trunk.rpt``
+     - ``make trunk-report``, copied by ``make handoff``
+
+The abstract gives the L on the layer ``OVERLAP`` as the block's outline, with SIZE the bounding box.
+Its obstructions cover the L on li1 and met1 to met4 and leave the notch and met5 to the chip.
+A reader keeps the outline only where the chip's technology LEF defines an ``OVERLAP`` layer (TYPE OVERLAP).
+The kit's technology LEF has none, so OpenROAD drops that shape with warning ODB-0176 and reads the rest, while KLayout reads it in any case.
+Signal pins lie on the edges and layers of the table in Notch and edges above, and every supply pin is a met4 shape of Supplies, the SRAM ring sides included.
+
+``srp.v`` is the final netlist of the layout, which the gate-level checks of ``make signoff`` read.
+It contains the fill and tap cells but not the decaps, and the fill and tap cells have no Liberty view, so a timer that links it needs the kit's cell LEF as well.
+``srp_pg.v`` contains every instance of the layout, decaps included, with ``VPWR`` and ``VPB`` on ``vccd1``, ``VGND`` and ``VNB`` on ``vssd1`` and the SRAMs' own supply pins on their nets, for the chip's LVS.
+
+Each SDC holds the mode's constraints as sign-off read them, written out as plain SDC commands on the block's ports, pins and clocks.
+Every port budget counts from the clock pin of the register whose clock arrival is nearest the mean at both corners (``-reference_pin``).
+The grade's derates differ by corner and are not in these files.
+At each corner the chip reads ``grade/derate_<corner>.sdc`` after the mode's SDC, and the two together are what sign-off read at that corner.

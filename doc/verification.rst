@@ -166,7 +166,7 @@ Each run stops with ``BENCH FAIL`` at a watchdog of 4 ms of simulated time.
      - ``rst_apb_n`` alone during a write in its access phase, then an access whose setup phase is in the first cycle after it, with every report checked throughout, then writes to ``EDGE_THRESH`` and to an angle bin, each cut by ``rst_apb_n`` before every core edge of the access and three more and read in the first cycle after the release (the old or the new value whole, the new one if the write completed)
      - R9, R16
 
-The ten runs take about 20 s together on the RTL under sign-off, the longest, the matcher run, about 4 s.
+In run 9 the ten runs took 26 s together on the RTL under sign-off, the longest, the matcher run, 5 s.
 
 In the APB run, the sweep brings one F1 lookup into the cycle of a write to its bin and six more within three cycles on either side, as counted on the RTL.
 The bench accepts the old or the new angle for all of them, because it cannot tell from the ports in which cycle a lookup falls.
@@ -175,7 +175,7 @@ Sign-off therefore builds the bench with a model of the angle table's macro of t
 It times every access as the kit's model does, and fails the run when the read port reads the word that the other port writes in the same cycle, because the macro's read data is undefined then.
 Accesses before the first cycle in which both ports are idle are not judged, since the wrapper's reset has not yet reached its input registers.
 The other SRAM macros keep the kit's models.
-With this model the ten runs pass on the synthesized netlist from all four starts of sign-off's gate-level check, and the routed netlist has not yet been run with it.
+With this model the ten runs passed in run 9 on the synthesized and on the routed netlist, from all four starts of sign-off's gate-level check.
 
 In the matcher run, the descriptors after ``AC_EN`` returns to 1 are counted, so that the F1 taken from a full window and the F1 at the edge of the tolerance fall on different window entries.
 
@@ -215,7 +215,7 @@ Its new part needs a FIFO that nobody reads, which only a stopped ``clk_core`` g
 
 The three earlier SPI cases of the matcher run put F2 at the right phases, but their brackets fell in other ring slots.
 
-With these changes the ten runs catch 29 of the 30 mutants over all modules (97%) and all 20 in control logic (100%), and reach 98.2% of the RTL's lines and 95.2% of its branches, in ``signoff run signoff/srp.toml --only lock,design,bench,coverage,mutants``.
+With these changes the ten runs caught 29 of the 30 mutants over all modules (97%) and all 20 in control logic (100%) in run 9, and reached 98.1% of the RTL's lines (1,326 of 1,351) and 95.2% of its branches (433 of 455).
 Before them the mutant check gave 27 of 30 (90%) and 19 of 20 (95%).
 
 Mutant 30 cannot be seen at the ports.
@@ -227,7 +227,7 @@ After a clear of the window the bypass points at entry 47 while that entry is em
 Property check
 --------------
 
-``make prove-pick-bypass`` proves the properties of ``formal/srp_acmatch_bypass.sv`` on ``srp_acmatch`` with SymbiYosys and ABC's ``pdr`` engine, in about 15 s.
+``make prove-pick-bypass`` proves the properties of ``formal/srp_acmatch_bypass.sv`` on ``srp_acmatch`` with SymbiYosys and ABC's ``pdr`` engine, in 23 s in run 9.
 They are bound into the module, whose inputs are all free except that ``scan_en`` is held at 0 and the first step is in reset.
 Clocks are free as well (``multiclock on``), and the kit's clock gate cell is modelled as a latch and an AND gate (``formal/sdlclkp.sv``).
 The module's outputs are taken off before the proof, so that only the logic that reaches the properties remains.
@@ -291,7 +291,6 @@ The run ``+test=long_stall`` covers the matcher's stall restart (:doc:`specifica
 It holds ``rpt_ready`` low until the matcher is 2^22 samples behind, so it simulates 0.21 s, about 15.9 million ``clk_core`` cycles.
 That is far beyond the time budget of the bench, so the run is not listed in ``design.json`` and sign-off does not run it.
 ``make long-stall`` runs it in the simulator on the RTL, and ``make signoff`` includes it, but CI does not.
-It takes 6 to 8 minutes with the simulator on one thread, build included.
 
 With the port held from an empty block, the matcher hands over 131 Mode A/C reports before it waits, as :doc:`specification` states: 129 fill the queue and the output buffer (258 words), one waits in the formatter's input register and one in the matcher's output register.
 The model follows the wait only in this case, with Mode A/C reports alone.
@@ -325,7 +324,8 @@ The stimulus runs in this order:
    * - all counters at the end
      - the model's values
 
-On the RTL of this commit the run passes (``make long-stall``, 8 minutes 37 seconds): the table frees 2 samples after progress + 2^22, and the window kept at the restart leaves it 4,097 samples after its close.
+In run 9 the run passed on the RTL in about 8 minutes on one thread, build included.
+The table freed 2 samples after progress + 2^22, and the window kept at the restart left it 4,097 samples after its close.
 A copy of the RTL whose restart threshold is 2^23 samples fails 20 checks of the run, among them ``sched_ready`` still low at the bound, the three restart counts unchanged and the ten replies behind the backlog reported.
 
 Not checked
@@ -359,11 +359,15 @@ The project's own scripts cover what it does not measure:
 * the floorplan and scan targets (``make check-floorplan``),
 * the grade's derate and transition limits as the timer reads them (``make check-grade``),
 * the clock trunk report (``make trunk-report``),
+* the hand-off abstract, GDS and supply netlist (``make check-abstract``) and the hand-off constraints (``make check-handoff-sdc``),
 * the supply connectivity and the static IR drop of the routed block (``make check-supplies`` and ``make ir-routed``),
 * the matcher's pick-stage bypass at window entry 10 (``make prove-pick-bypass``, above).
 
 Each of them is run once on a deliberately bad input by a ``test-`` target of the same name, which must see it fail.
 The block is flat, one level with no hardened partition, so flat timing across a hierarchy does not apply.
+
+Clock trunk report
+~~~~~~~~~~~~~~~~~~
 
 The clock trunk report reads the routed DEF and follows each clock from its root buffer to the last buffers before the leaf drivers.
 Every trunk segment must lie on met3 or met4 at the trunk rule's width.
@@ -375,8 +379,53 @@ Each spacing fault names the trunk net, the layer, the other net or object, the 
 Spacing to shapes of the same net, and metal that the layout database does not hold, are not checked.
 ``make test-trunk-report`` moves a met3 trunk segment to met2 and, in a second copy, draws a wire of the nearest signal net at the layer's minimum spacing beside the longest met3 trunk segment, and each copy must fail with its own fault.
 
+The report starts at the output of each root buffer.
+The port net ahead of the root buffers is not judged, which matters for ``clk_core`` in run 9, whose port net carries a long default-width wire to the root buffer and its copy (:doc:`implementation`, Clock tree).
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The abstract check compares the hand-off views of :doc:`integration` (Hand-off views) with ``build/srp/layout/final.def``.
+The abstract's SIZE must equal the die's bounding box, its ``OVERLAP`` shape the die polygon, and its obstructions on li1 and met1 to met4 the L exactly, with none on met5 or any other layer.
+Every port of the DEF must be a pin of the abstract with the same direction, use and shapes.
+Every signal pin must lie on its edge and layer as listed in :doc:`integration` (Notch and edges), with the ADC pins within 300 um of the notch's inner corner.
+Every supply pin shape must lie on met4, and every met4 supply pin of the DEF, each SRAM ring side among them, must be in the abstract.
+The GDS must have ``srp_top`` as its only top cell and hold each SRAM master with its layout at the size of its LEF, placed where the DEF places it.
+The supply netlist must hold every instance of the DEF and every instance of ``srp.v``, with each power pin of the cell's LEF on ``vccd1`` and each ground pin on ``vssd1``.
+The check writes ``build/srp/reports/abstract.rpt``.
+``make test-check-abstract`` drops one SRAM ring side of ``vssd1`` from a copy of the abstract, moves ``rpt_valid`` 5 um inside the right edge and ties one SRAM's ``vssd1`` pin to ``vccd1`` in a copy of the supply netlist, and each fault must be found.
+
+The constraints check reads each mode's SDC at each corner in the timer on ``srp.v`` with the kit's cell Liberty of the corner and the SRAM Liberty of ``grade/lib``, followed by the corner's ``grade/derate_<corner>.sdc``.
+It fails on any warning while they are read, on a command that is not an SDC command or that holds a variable, a sourced file or an environment reference, and on a ``-reference_pin`` that is not the clock pin of a register of its clock.
+Its test adds a ``source`` line and renames a reference pin.
+Both checks run in ``make signoff`` after the sign-off run and not in CI, which stops at placement.
+At four threads each check and each test takes about 30 s, and the test of the constraints check about 11 s.
+
+Supply stand-ins
+~~~~~~~~~~~~~~~~
+
 Sign-off's grid, macro supply, IR and LVS checks cannot judge the supplies of this block, because each supply net is nine pieces inside it (the core grid and one ring of each SRAM) that only the chip's met5 joins (design review R11).
-The two routed checks stand in for them on ``build/srp/layout/final.odb``.
+Each failing item stands in ``signoff/pending`` as a 'tool:' row, and two routed checks stand in for them on ``build/srp/layout/final.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pending row
+     - Sign-off on run 9
+     - Stand-in
+   * - ``srp:grid:connected/vccd1``, ``srp:grid:connected/vssd1``
+     - 40 pins and shapes of each net cut off from the core grid, the SRAM rings among them
+     - ``make check-supplies``
+   * - ``srp:macros:supply/*``
+     - the ``vccd1`` and ``vssd1`` pins of all eight SRAMs do not reach the grid
+     - ``make check-supplies``, ``make ir-routed``
+   * - ``srp:ir:drop/*``
+     - no analysis, because neither net is one piece
+     - ``make ir-routed``
+   * - ``srp:lvs:opens``
+     - each net extracts as nine pieces, and all devices, signal nets and ports match
+     - ``make check-supplies``
+
 Both add the chip's horizontal met5 straps at the positions of :doc:`integration` (Supplies), with a via at every crossing of a met4 pin of the same net, in their own session only.
 ``make check-supplies`` finds the pieces of each net from the special wiring, block pins and SRAM supply pins of the database.
 Every piece must have a met4 block pin that two or more met5 straps cross, every SRAM ring side must be crossed twice, and with the straps in place every shape and cell of both nets must be connected.
@@ -407,3 +456,83 @@ The placed estimate (``make ir``) uses an assumed activity of 0.1 and is only a 
 The power in that analysis is 57.0 mW, of which 17.0 mW is in the cells and 40 mW in the eight SRAMs.
 The SRAM current is spread over the ring shapes of the SRAM's abstract view, and its internal grid is not modelled, so the figure at an SRAM is an estimate of the drop at its ring.
 Pins of the clock network take their activity from the clock definitions of the functional constraints, at the same frequencies as the workload.
+
+Released layout
+---------------
+
+The released layout is that of run 9, in which ``make signoff THREADS=4`` rebuilt the block from an empty build folder at commit e1b66e0 to GDS and the hand-off views, ran the whole sign-off and then the project's own checks.
+It took 73 minutes, most of it in the DRC deck.
+
+.. list-table:: ``make signoff`` in run 9
+   :header-rows: 1
+
+   * - Part
+     - Input
+     - Result
+   * - Whole sign-off, modes ``func`` and ``shift`` at ss, tt and ff
+     - routed DEF, GDS, synthesized netlist, RTL and bench
+     - SIGNOFF OPEN, 25 checks pass, ``grid``, ``macros``, ``ir`` and ``lvs`` open on their 'tool:' rows only
+   * - ``make ir-routed``, ``make test-ir-routed``
+     - routed database, activity of the sign-off workload
+     - pass (table above), and the test fails on the SRAM ring without feeds
+   * - ``make check-supplies``, ``make test-check-supplies``
+     - routed database
+     - pass with nine pieces on each net, and the test fails on the unpinned ring and on straps at 720 um
+   * - ``make check-floorplan``
+     - first placement and placed design
+     - pass, 3 and 10 checks
+   * - ``make trunk-report``, ``make test-trunk-report``
+     - routed DEF
+     - pass on all three clocks with spacing, and both test copies fail with their own fault
+   * - ``make check-grade``
+     - synthesized netlist
+     - pass
+   * - ``make scan-sim``
+     - routed netlist
+     - pass through all ten chains, with the SRAM chip selects inactive
+   * - ``make reset-sim``
+     - RTL
+     - pass for all four reset cases
+   * - ``make check-bypass``, ``make check-reset-domains``
+     - routed netlist
+     - pass on 8 SRAM wrappers, and on 1,085 cleared or preset registers
+   * - ``make long-stall``
+     - RTL
+     - pass
+   * - ``make prove-pick-bypass``
+     - RTL of the matcher
+     - pass
+
+The following were not run on the released layout.
+
+* The four-state reset simulation ran on the RTL only. It passed on the placed netlist earlier (:doc:`netlist_checks`).
+* The failing-input tests of the floorplan, grade, scan shift, reset simulation, bypass, reset domain and property checks run in CI, on the placed design, the synthesized netlist or the RTL, and not in ``make signoff``.
+* The project's own equivalence run proves the placed netlist in CI. On the routed netlist only sign-off's checks ran, against the synthesized netlist and against the RTL, with ``scan_en`` at 0 and the scan outputs left out.
+* The placed IR estimate (``make ir``) was not run.
+* The views ``srp_pg.v``, ``grade/`` and ``srp_trunk.rpt`` and the checks ``make check-abstract`` and ``make check-timing-model`` came after run 9 and were not part of it.
+
+Sign-off's own notes on run 9 also bound what it judged.
+DRC did not check density and treated the SRAMs as black boxes, as LVS did.
+The crossing check searched ``func`` only and judged structure, leaving Gray coding and data stability to the bench.
+The routing check held nets with a non-default rule to the LEF's spacing, so the trunk report judges the trunk rule.
+Paths that touch the SRAMs, the power and the IR drop rest on the SRAMs' typical-only views and are estimates, and the power leaves out glitches, because the activity comes from a run without cell delays.
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make ci`` runs on every landing and routes nothing.
+It runs sign-off's lock, design, bench, coverage and mutant checks, and the flow through detailed placement with a constraint check of each mode on the placed design.
+It then runs the floorplan and grade checks, the scan shift simulation on the placed netlist, the reset simulation on the RTL, the bypass and reset domain checks on the synthesized netlist and the property check, each with its failing-input test.
+It ends with the equivalence of the placed netlist with the RTL and sign-off's early check on the placed DEF.
+It took 11.1 minutes at commit e1b66e0.
+Everything after placement, the trunk report, the supply stand-ins and the long report stall run are judged only by ``make signoff``.
+
+Known weaknesses
+----------------
+
+* An overflow of 8 or more samples while ``clk_core`` is stopped is not tested. The dropped-sample count crosses to the core as a 3-bit Gray code, so the overload run keeps to 4.
+* The clock trunk meets its rule only after the scripted trunk repair, which in run 9 needed the repairs of the ECO as well (:doc:`implementation`, Clock tree). A run that ends with a failing trunk net fails the trunk report in ``make signoff``.
+* Scan links between clock branches take hold cells, about a third of all hold cells in run 9 (:doc:`implementation`, Scan, and design review R35).
+* Mutant 30 survives the bench, because it changes no output. The property check proves this for window entry 10 only.
+* In run 9 the ECO copied the ``clk_core`` root buffer far into the block, and the port net ahead of the two root buffers is outside the trunk report (Clock trunk report, above).
+* The skew over all ``clk_core`` registers doubled between run 7 and run 9, and its cause was not traced (runs/closure.rst). No limit binds it.
