@@ -123,9 +123,14 @@ $(HANDOFF_DIR)/srp.v: $(FINAL).v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/srp_%.spef: $(FINAL)_%.spef
-	@mkdir -p $(@D)
-	cp $< $@
+# parasitics of the hand-off, extracted by the open router as sign-off extracts them (tools/README.rst)
+VIEW_RC_slow := max
+VIEW_RC_fast := min
+
+$(HANDOFF_DIR)/srp_%.spef: $(call sums,flow/view_parasitics.tcl $(FINAL).def)
+	@mkdir -p $(@D) $(LOG_DIR)
+	VIEW_DEF=$(FINAL).def VIEW_RC=$(VIEW_RC_$*) VIEW_SPEF=$@ openroad -no_init -no_splash -threads $(THREADS) -exit \
+		flow/view_parasitics.tcl > $(LOG_DIR)/view_parasitics_$*.log 2>&1 || { tail -20 $(LOG_DIR)/view_parasitics_$*.log; exit 1; }
 
 $(HANDOFF_DIR)/srp_trunk.rpt: $(REPORTS_DIR)/trunk_nets.rpt
 	@mkdir -p $(@D)
@@ -147,8 +152,10 @@ $(HANDOFF_DIR)/srp_pg.v: $(call sums,flow/write_netlists.tcl $(FLOW_COMMON) $(FI
 	@mkdir -p $(@D)
 	$(LAYOUT) flow/write_netlists.tcl > $(LOG_DIR)/write_netlists.log 2>&1 || { tail -40 $(LOG_DIR)/write_netlists.log; exit 1; }
 
-$(HANDOFF_DIR)/srp_%.lib: $(call sums,flow/timing_model.tcl $(FLOW_COMMON) $(FINAL).odb $(FINAL)_slow.spef $(FINAL)_fast.spef $(wildcard constraints/*.sdc))
-	@mkdir -p $(@D)
+# the writer's own model stays in the layout folder, as it was before the grade's derate went into its delay arcs
+$(HANDOFF_DIR)/srp_%.lib $(LAYOUT_DIR)/model_%.lib: $(call sums,flow/timing_model.tcl flow/model_steps.tcl $(FLOW_COMMON) $(FINAL).odb \
+		$(HANDOFF_DIR)/srp_slow.spef $(HANDOFF_DIR)/srp_fast.spef $(wildcard constraints/*.sdc) $(GRADE_DIR)/summary.txt)
+	@mkdir -p $(HANDOFF_DIR) $(LAYOUT_DIR)
 	SRP_SCAN_FREE=0 SIGNOFF_ROLE=$* MODEL_CORNER=$* $(LAYOUT) flow/timing_model.tcl > $(LOG_DIR)/timing_model_$*.log 2>&1 \
 		|| { tail -40 $(LOG_DIR)/timing_model_$*.log; exit 1; }
 
@@ -389,13 +396,57 @@ $(ROUTED_PICTURE): $(FINAL).def scripts/layout_picture.tcl
 
 routed-picture: $(ROUTED_PICTURE)
 
+# the timing models against the port timing of the last whole sign-off run, which the check reads and never reruns
+# $(call check_timing_model,ROLE=MODEL ...,REPORT,LOG) fails unless every comparison passes
+check_timing_model = python3 scripts/check_timing_model.py $(addprefix --model ,$(1)) \
+	--kit-library slow=$(firstword $(SLOW_LIBERTY_FILES)) --kit-library fast=$(firstword $(FAST_LIBERTY_FILES)) \
+	--netlist $(FINAL).v --signoff $(BUILD)/signoff_full --report $(2) > $(3) 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|NOTE|TIMING MODEL)' $(3); test $$status -eq 0 && grep -q '^TIMING MODEL PASS' $(3)
+
+check-timing-model: $(HANDOFF_DIR)/srp_slow.lib $(HANDOFF_DIR)/srp_fast.lib
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	$(call check_timing_model,slow=$(HANDOFF_DIR)/srp_slow.lib fast=$(HANDOFF_DIR)/srp_fast.lib,$(REPORTS_DIR)/timing_model_check.rpt,$(LOG_DIR)/check_timing_model.log)
+
+# Three bad models, each of which must fail on its own lines alone: the fast model written in a session that holds the
+# slow corner as well, once with the fast corner's derates and once with the constraints as the layout stages read
+# them, which put the slow corner's aging on both, and the slow model as the writer leaves it, before the grade's
+# derate is put into its delay arcs.
+TWO_CORNER_MODEL := $(BUILD)/tests/srp_fast_two_corners.lib
+AGED_MODEL := $(BUILD)/tests/srp_fast_two_corners_aged.lib
+TEST_MODEL_LOG := $(LOG_DIR)/test_check_timing_model
+
+test-check-timing-model: $(HANDOFF_DIR)/srp_slow.lib $(LAYOUT_DIR)/model_slow.lib $(HANDOFF_DIR)/srp_slow.spef \
+		$(HANDOFF_DIR)/srp_fast.spef
+	@mkdir -p $(BUILD)/tests $(LOG_DIR)
+	SRP_SCAN_FREE=0 TEST_DERATES=fast TEST_MODEL=$(TWO_CORNER_MODEL) $(LAYOUT) tests/cases/two_corner_fast_model.tcl \
+		> $(LOG_DIR)/two_corner_fast_model.log 2>&1 || { tail -20 $(LOG_DIR)/two_corner_fast_model.log; exit 1; }
+	if $(call check_timing_model,slow=$(HANDOFF_DIR)/srp_slow.lib fast=$(TWO_CORNER_MODEL),$(BUILD)/tests/two_corner_check.rpt,$(TEST_MODEL_LOG)_two_corners.log); then \
+		echo "the check passed a fast model written with the slow corner loaded"; exit 1; fi
+	grep -q "^FAIL fast minimum period clk_core: model [0-9.]* ns, sign-off's paths [0-9.]* to [0-9.]* ns, beyond 25 ps" \
+		$(TEST_MODEL_LOG)_two_corners.log
+	test $$(grep -c '^FAIL' $(TEST_MODEL_LOG)_two_corners.log) -eq 1
+	SRP_SCAN_FREE=0 TEST_DERATES=layout TEST_MODEL=$(AGED_MODEL) $(LAYOUT) tests/cases/two_corner_fast_model.tcl \
+		> $(LOG_DIR)/two_corner_fast_model_aged.log 2>&1 || { tail -20 $(LOG_DIR)/two_corner_fast_model_aged.log; exit 1; }
+	if $(call check_timing_model,fast=$(AGED_MODEL),$(BUILD)/tests/aged_check.rpt,$(TEST_MODEL_LOG)_aged.log); then \
+		echo "the check passed a fast model with the slow corner's aging"; exit 1; fi
+	grep -q '^FAIL fast hold: [0-9]* arcs, worst +[0-9.]* ps at .* beyond 12 ps' $(TEST_MODEL_LOG)_aged.log
+	grep -q '^FAIL fast setup: [0-9]* arcs, worst +[0-9.]* ps at .* beyond 12 ps' $(TEST_MODEL_LOG)_aged.log
+	grep -q '^FAIL fast minimum period clk_core: ' $(TEST_MODEL_LOG)_aged.log
+	test $$(grep -c '^FAIL' $(TEST_MODEL_LOG)_aged.log) -eq 3
+	if $(call check_timing_model,slow=$(LAYOUT_DIR)/model_slow.lib,$(BUILD)/tests/underated_check.rpt,$(TEST_MODEL_LOG)_underated.log); then \
+		echo "the check passed a slow model without the grade's derate in its delay arcs"; exit 1; fi
+	grep -q '^FAIL slow load slope: [0-9]* tables, worst -[0-9.]* ps at .* beyond 16 ps' $(TEST_MODEL_LOG)_underated.log
+	grep -q '^FAIL slow output_max: ' $(TEST_MODEL_LOG)_underated.log
+	grep -q '^FAIL slow output_min: ' $(TEST_MODEL_LOG)_underated.log
+	test $$(grep -c '^FAIL' $(TEST_MODEL_LOG)_underated.log) -eq 3
+
 # whole sign-off of the routed block with the hand-off views, then the project's own checks
 # Every part runs even where another has failed, and the target fails if any part did.
 signoff:
-	$(MAKE) -k signoff-run check-abstract test-check-abstract check-handoff-sdc test-check-handoff-sdc ir-routed \
-		test-ir-routed check-supplies test-check-supplies check-floorplan trunk-report test-trunk-report check-grade \
-		signoff-scan-sim reset-sim check-bypass check-reset-domains long-stall prove-pick-bypass \
-		BYPASS_NETLIST=$(FINAL).v RESET_DOMAINS_NETLIST=$(FINAL).v
+	$(MAKE) -k signoff-run check-timing-model test-check-timing-model check-abstract test-check-abstract \
+		check-handoff-sdc test-check-handoff-sdc ir-routed test-ir-routed check-supplies test-check-supplies \
+		check-floorplan trunk-report test-trunk-report check-grade signoff-scan-sim reset-sim check-bypass \
+		check-reset-domains long-stall prove-pick-bypass BYPASS_NETLIST=$(FINAL).v RESET_DOMAINS_NETLIST=$(FINAL).v
 
 # a failing trunk report holds back its own hand-off copy, not the sign-off run
 signoff-run: $(filter-out %/srp_trunk.rpt,$(HANDOFF)) $(FINAL).gds
@@ -433,7 +484,7 @@ clean-layout:
 	signoff-bench ci clean-layout cts global_route detail_route fill eco antenna final gds handoff trunk-report \
 	test-trunk-report routed-picture signoff signoff-run signoff-scan-sim signoff-timing \
 	ir-routed test-ir-routed check-supplies test-check-supplies check-abstract test-check-abstract check-handoff-sdc \
-	test-check-handoff-sdc
+	test-check-handoff-sdc check-timing-model test-check-timing-model
 
 # scan shift through every chain, on the placed netlist or the one that SCAN_NETLIST names
 SCAN_NETLIST ?= $(PLACED_NETLIST)

@@ -473,6 +473,86 @@ It compares the outline and its OVERLAP obstruction with the die's L, the obstru
 It compares the setup and hold constraints of each input, the clock-to-output delays of each output and the insertion delay of each clock pin, and it checks that the slow model carries the aging derate and the fast one does not.
 ``make test-check-timing-model`` runs it on a model with a fault put in, and must see it fail.
 
+Timing views
+------------
+
+The hand-off holds one Liberty model of the block for each corner, ``srp_slow.lib`` (ss, 1.60 V, 100 C) and ``srp_fast.lib`` (ff, 1.95 V, -40 C).
+Each is written from the routed layout and the functional constraints in a timing session that holds its own corner alone, because the writer takes the minimum period from the first corner of a session (with both corners loaded, the fast model gives 11.2 ns for ``clk_core`` in place of 4.0 ns).
+A model contains setup and hold arcs for every clocked input, clock-to-output arcs for every output, and for each clock its tree delay, minimum period and pulse width.
+Scan shift has no model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Cell delays, late and early
+     - Wire delays, late and early
+   * - ``srp_slow.lib``
+     - 1.113 and 0.95 (5% variation and 6% aging)
+     - 1.05 and 0.95
+   * - ``srp_fast.lib``
+     - 1.05 and 0.95 (5% variation)
+     - 1.05 and 0.95
+
+The derates are in the models, so the chip must not derate the block's cell again.
+The model writer keeps the derates in the checks but leaves them out of the clock-to-output and clock tree delays, so the flow multiplies those tables afterwards by the grade's cell derate, late into the max arcs and early into the min arcs.
+The wire delays on these paths then take the cell derate as well, which makes the slow model's late clock-to-output arcs up to 14 ps long (0.22 ns of wire delay on ``scan_out[4]``, the most of any output path, at 1.113 in place of 1.05).
+
+The models and the SPEF files of the hand-off come from one extraction of the routed DEF by the open router, with the kit's rules for the corner (max at the slow corner, min at the fast one) and the kit's contact resistances of 9.3, 4.5, 3.41, 3.41 and 0.38 ohm per cut from mcon to via4.
+That is the extraction that sign-off runs, and its SPEF equals sign-off's apart from the date line.
+The router's own extraction, which the layout stages use, differs from it by up to 10% on single nets, and models timed with it missed sign-off by up to 0.23 ns on the setup of the scan ports at the slow corner.
+
+The models leave the ports' drivers and loads to the chip.
+Every input, the clock ports included, is modelled with an ideal drive, so the chip's timer adds its own driver's delay and transition, and the tables take the transition at the pin.
+Each output arc is a table over the load, which the chip's timer looks up at its own load plus the pin's capacitance.
+Every output is driven by its own ``sky130_fd_sc_hd__buf_1``, and the table follows that cell's delay at some of the cell's load points, between which the timer interpolates.
+The minimum period of a clock pin is the period that the worst path between two of its registers needs, uncertainty included.
+The resets and ``test_mode`` have setup arcs against each clock that they reach, while the block's own timing bounds them to 13.333 ns without clock latency and checks no hold on them, so the chip must time them by its own constraints.
+
+Sign-off's port timing agrees with the models within the tolerances below, which are the sums of what legitimately differs between the two at a port.
+Each part was measured on the layout and sign-off run of run 9 (commit e1b66e0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Setup and hold
+     - Clock to output
+   * - Clock port's driving cell into the pin's lumped load, against the timer's delay into the routed net, and the transition that follows
+     - 5 ps
+     - 5 ps
+   * - Data port's driving cell, likewise
+     - 1 ps
+     -
+   * - Bilinear lookup between the tables' clock transitions, at the 0.33 ns of ``clk_core``
+     - 2.5 ps (points 0.22 and 0.63 ns)
+     - 6.3 ps (points 0 and 0.63 ns)
+   * - Wires derated as cells in the slow model
+     -
+     - 14 ps
+   * - Early and late reference pin arrival, split from sign-off's mean
+     - 3 ps
+     - 3 ps
+   * - Rounding of the tables and of sign-off's figures
+     - 0.5 ps
+     - 0.5 ps
+   * - Tolerance
+     - 12 ps
+     - 29 ps
+
+The lookup parts follow from the curvature of each table along the clock transition, the driving cell parts from sign-off's path reports, and the split from a timing session with sign-off's parasitics, since sign-off reports no port path of ``clk_core`` at the slow corner.
+At the fast corner, where cells and wires take the same derate, the models agree within 4 ps.
+
+Away from sign-off's load, a clock-to-output table must change with the load as its driver cell does.
+Between sign-off's load and four times that load the check allows 16 ps against the driver's range over its input transitions.
+Of these, 15 ps are for the writer's load points, since the driver's own table departs from straight lines between the points that the writer keeps by up to 12.8 ps over that span (``rpt_data[28]``, slow corner), and 0.5 ps is for rounding.
+The models agree within 4.8 ps.
+
+A clock's minimum period must lie between the bounds that sign-off's setup slacks give, within 25 ps.
+The model is written with an ideal drive on the clock port, while sign-off's driving cell gives ``clk_core`` a transition of 0.33 ns at the slow corner.
+By the model's own clock tree tables that moves the latest sink by 164 ps and the earliest by 140 ps, so a launch and a capture register can move apart by up to 24 ps, and 0.5 ps is for rounding.
+Where sign-off's table shows the worst path between two registers, the models are within 3.2 ps of it.
+
 What the chip provides
 ----------------------
 

@@ -361,7 +361,8 @@ The project's own scripts cover what it does not measure:
 * the clock trunk report (``make trunk-report``),
 * the hand-off abstract, GDS and supply netlist (``make check-abstract``) and the hand-off constraints (``make check-handoff-sdc``),
 * the supply connectivity and the static IR drop of the routed block (``make check-supplies`` and ``make ir-routed``),
-* the matcher's pick-stage bypass at window entry 10 (``make prove-pick-bypass``, above).
+* the matcher's pick-stage bypass at window entry 10 (``make prove-pick-bypass``, above),
+* the timing models of the hand-off against sign-off's port timing (``make check-timing-model``, below).
 
 Each of them is run once on a deliberately bad input by a ``test-`` target of the same name, which must see it fail.
 The block is flat, one level with no hardened partition, so flat timing across a hierarchy does not apply.
@@ -456,6 +457,205 @@ The placed estimate (``make ir``) uses an assumed activity of 0.1 and is only a 
 The power in that analysis is 57.0 mW, of which 17.0 mW is in the cells and 40 mW in the eight SRAMs.
 The SRAM current is spread over the ring shapes of the SRAM's abstract view, and its internal grid is not modelled, so the figure at an SRAM is an estimate of the drop at its ring.
 Pins of the clock network take their activity from the clock definitions of the functional constraints, at the same frequencies as the workload.
+
+Timing models
+-------------
+
+``make check-timing-model`` compares the two Liberty models of the hand-off with the port timing of the last whole sign-off run, which it reads from ``build/srp/signoff_full`` and never reruns.
+The slow model is compared with sign-off's ss corner and the fast one with its ff corner, in mode ``func`` alone, because the models are written from the functional constraints.
+It runs in ``make signoff`` after the sign-off run, and not in CI.
+
+From sign-off's table of endpoints the check takes, for each input, the worst setup and hold slack of the paths that start at it, and for each output its output setup and hold slack.
+With the effective constraints of the same table it turns each slack into the figure that the model's arc gives, counted from the clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Sign-off's figure
+   * - Setup
+     - T - U\ :sub:`setup` - D\ :sub:`max` - L\ :sub:`late` - slack
+   * - Hold
+     - L\ :sub:`early` + D\ :sub:`min` - U\ :sub:`hold` - slack
+   * - Clock to output, max
+     - T + L\ :sub:`late` - U\ :sub:`setup` - D\ :sub:`max` - slack
+   * - Clock to output, min
+     - slack + L\ :sub:`early` + U\ :sub:`hold` - D\ :sub:`min`
+
+T is the period of the port's clock, U its uncertainty, D the port's input or output delay and L the arrival of the clock at the delay's reference pin.
+For a ``-max`` delay the timer counts from the reference pin's late arrival and for a ``-min`` delay from its early one, and no clock reconvergence credit is given on these paths.
+Sign-off's table gives only the mean of the two, so the check splits it, with the clock port's driving cell derated as a wire and the tree as cells, and compares the split with every reference pin arrival in sign-off's path reports.
+
+The model's tables are looked up at the transitions and loads that sign-off puts on the ports.
+At an input that is the transition of ``sky130_fd_sc_hd__buf_4`` into the pin's capacitance, and at an output the pin's capacitance plus 20 fF.
+The timer adds to a port's arrival only the load's share of its driving cell's delay, the delay into the load less that into none, and derates it as a wire.
+The check adds the same share to the model's figure, that of the data port less that of the clock port for setup and the other way round for hold, and that of the clock port for clock to output, and compares its computed shares with the port lines of sign-off's path reports.
+
+Sign-off's table keeps one startpoint for each endpoint, so a path from an input can be hidden behind a worse one.
+The input's own rows then bound its figure from below, and the worst slack at every register and macro pin that the input reaches through logic in the routed netlist bounds it from above.
+An arc agrees when it is within the tolerance of the figure from its own rows.
+It is counted within sign-off's bounds when it exceeds that figure by more than the tolerance but not the upper bound.
+Any other arc fails, as does an arc that only the model or only sign-off has.
+The tolerances, 12 ps on setup and hold and 29 ps on clock to output, are derived in :doc:`integration` (Timing views).
+
+Some ports have no compared arc, and the check lists each with its reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Reason
+   * - ``clk_core``, ``clk_adc``, ``clk_apb``
+     - clock ports, whose pulse width and tree arcs have no figure in sign-off's table (the minimum period is compared below)
+   * - ``scan_en``
+     - held at 0 by case analysis in ``func``, no arc on either side
+   * - ``apb_paddr[1:0]``, ``apb_pwdata[31:16]``
+     - unread, no arc on either side
+   * - ``rst_core_n``, ``rst_adc_n``, ``rst_apb_n``, ``test_mode``
+     - bounded by ``set_max_delay -ignore_clock_latency`` with no hold check, which counts no clock arrival, while the model gives them setup arcs against the clocks, and the check only makes sure that neither side has a hold arc
+
+Sign-off times each port at one load, and a chip's timer reads the tables elsewhere as well, so two more comparisons take figures of the same layout that do not depend on that load.
+
+* Load slope. Each clock-to-output table changes from sign-off's load to four times that load by some delay, which is compared with the change of the port's own driver cell between the same loads.
+  The driver is the instance of sign-off's port row, its cell comes from the routed netlist (``sky130_fd_sc_hd__buf_1`` at every output) and its table from the kit's Liberty of the corner, derated as sign-off derates cells, late for the max arcs and early for the min arcs.
+  The driver's input transition is not known to the check, so the driver gives a range, over every input transition up to the 0.75 ns limit on data nets, and the model's change must lie within 16 ps of that range.
+* Minimum period. A path between two registers of one clock needs the period less its setup slack.
+  The worst such path in sign-off's table bounds the clock pin's minimum period from below.
+  Since the table keeps only the worst path at each endpoint, a register-to-register path can hide behind a port path or a crossing, so the period less the worst slack at any endpoint of the clock bounds it from above.
+  Clock gates and SRAMs, which have no sink row, take the clock port that reaches their clock pins through buffers and clock gates in the routed netlist.
+  The model must lie between the bounds within 25 ps, and agrees when it is within 25 ps of the lower one.
+
+The check fails on a missing file, a Liberty group or table row that it cannot read, a table cut short, a port on one side only, a minimum period that is not a single value, and a reference split, driving cell share or load grid that exceeds its part of the tolerance (3 ps, 4 ps and 15 ps).
+It prints a PASS or FAIL line for each corner and comparison and writes ``build/srp/reports/timing_model_check.rpt``, with the model's and sign-off's figure, the bounds and the difference for every arc, every load slope and every clock.
+It takes about 13 s once the models are built.
+
+.. list-table:: Worst differences, model less sign-off, layout and sign-off run of run 9 (commit e1b66e0)
+   :header-rows: 1
+
+   * - Corner
+     - Arc
+     - Models of commit e1b66e0
+     - With the open router's parasitics
+     - And the derates in the delay arcs
+   * - ss
+     - setup
+     - -225 ps (``scan_in[4]``), 82 beyond
+     - -6.0 ps (``scan_in[1]``)
+     - -6.0 ps (``scan_in[1]``)
+   * - ss
+     - hold
+     - +286 ps (``sched_window[47]``), 84 beyond
+     - +9.9 ps (``scan_in[1]``)
+     - +9.9 ps (``scan_in[1]``)
+   * - ss
+     - clock to output, max
+     - -844 ps (``scan_out[7]``), 110 beyond
+     - -816 ps (``scan_out[7]``), 110 beyond
+     - +22.6 ps (``scan_out[4]``)
+   * - ss
+     - clock to output, min
+     - +528 ps (``scan_out[3]``), 110 beyond
+     - +356 ps (``scan_out[7]``), 110 beyond
+     - +8.0 ps (``sched_ready``)
+   * - ff
+     - setup
+     - -75.7 ps (``scan_in[4]``), 27 beyond
+     - -2.1 ps (``scan_in[7]``)
+     - -2.1 ps (``scan_in[7]``)
+   * - ff
+     - hold
+     - +74.6 ps (``scan_in[4]``), 34 beyond
+     - +2.3 ps (``scan_in[7]``)
+     - +2.3 ps (``scan_in[7]``)
+   * - ff
+     - clock to output, max
+     - -202 ps (``scan_out[7]``), 80 beyond
+     - -131 ps (``scan_out[4]``), 110 beyond
+     - +3.7 ps (``rpt_data[26]``)
+   * - ff
+     - clock to output, min
+     - +135 ps (``rpt_data[9]``), 110 beyond
+     - +130 ps (``scan_out[7]``), 110 beyond
+     - +2.3 ps (``scan_out[6]``)
+
+The models of commit e1b66e0 were timed with the router's own parasitics and had no derate in their clock-to-output arcs, so the late arcs were short and the early ones long, by about the grade's derate.
+Each corner has three arcs within sign-off's bounds rather than in agreement: the setup of ``apb_psel`` and the hold of ``apb_penable``, which no row of sign-off's table starts from, and the hold of ``sched_window[47]``, whose worst path ends at ``u_window.ready`` behind ``sched_window[46]``.
+Reading the split with sign-off's path reports, the mean arrival differs from its early and late halves by 0.1 ns at ``clk_adc`` and 0.33 ns at ``clk_core`` at the slow corner, so the mean alone would have put every setup and hold figure off by that much.
+
+.. list-table:: Load slopes and minimum periods of the hand-off models and of a fast model written with both corners loaded, layout and sign-off run of run 9
+   :header-rows: 1
+
+   * - Corner
+     - Comparison
+     - Models
+     - Fast model with both corners
+   * - ss
+     - load slope, worst
+     - +4.8 ps (``rpt_data[6]`` fall, max arc)
+     -
+   * - ss
+     - load grid, worst
+     - 12.8 ps (``rpt_data[28]``)
+     -
+   * - ss
+     - ``clk_core`` period
+     - 12.035 ns, bounds 12.034 and 12.034, agrees
+     -
+   * - ss
+     - ``clk_adc`` period
+     - 6.722 ns, bounds 6.720 and 41.80, agrees
+     -
+   * - ss
+     - ``clk_apb`` period
+     - 5.553 ns, bounds 3.308 and 30.35
+     -
+   * - ff
+     - load slope, worst
+     - +2.3 ps (``rpt_data[10]`` fall, max arc)
+     - +1.9 ps (``rpt_data[35]`` fall, max arc)
+   * - ff
+     - load grid, worst
+     - 9.7 ps (``rpt_data[10]``)
+     - 9.2 ps (``rpt_data[35]``)
+   * - ff
+     - ``clk_core`` period
+     - 4.007 ns, bounds 3.795 and 8.820
+     - 11.219 ns, fails
+   * - ff
+     - ``clk_adc`` period
+     - 3.136 ns, bounds 3.133 and 38.23, agrees
+     - 6.451 ns
+   * - ff
+     - ``clk_apb`` period
+     - 2.431 ns, bounds 1.797 and 27.85
+     - 5.325 ns
+
+``make test-check-timing-model`` checks three bad models, and each must fail on its expected lines and no others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad model
+     - Expected failures
+     - Seen
+   * - The fast model written in a session that holds both corners, each with its own libraries and parasitics (``tests/cases/two_corner_fast_model.tcl``), with the fast corner's derates
+     - ``clk_core`` minimum period
+     - 11.219 ns against at most 8.820 ns
+   * - The same, with the constraints read as the layout stages read them, which put the slow corner's aging on both corners
+     - setup, hold, ``clk_core`` minimum period
+     - 117 setup arcs by up to 68 ps, 128 hold arcs by up to 205 ps, 12.036 ns
+   * - The slow model as the writer leaves it, before the grade's derate is put into its delay arcs
+     - load slope, clock to output max and min
+     - 440 tables by up to -114 ps (``scan_out[7]``), clock to output by up to -816 and +356 ps
+
+The model written with both corners loaded agrees with sign-off within 2 ps at every port arc and with its drivers within 1.9 ps along the load.
+The writer takes the minimum period from the first corner of the session, with the derates of the constraints (11.219 ns with the fast derates, 12.036 ns with the slow ones, against 12.035 ns in the slow model), and it looks the fast corner's delays up at the slow library's load and transition points, so that its tables differ from the fast model's by at most 7 ps wherever both are defined.
+The minimum periods of ``clk_adc`` (6.451 ns) and ``clk_apb`` (5.325 ns) in that model are wrong as well but lie within the wide upper bounds of those clocks, whose endpoints' worst rows are port paths and crossings.
+The test takes about 50 s.
+
+Not checked: the shift mode, the output transition tables, the clock tree and pulse width arcs of the clock pins, and the arcs of the resets and ``test_mode``.
+Sign-off's pulse-width rows give a slack at each clock pin, but the model's widths (1.79 ns high at ``clk_core`` at the ss corner) exceed the half period less sign-off's worst slack there (1.34 ns) by more than the check can account for, so they are not compared.
+The minimum periods of ``clk_adc`` and ``clk_apb`` are only bounded, and the load slope does not cover the wire between a driver and its port, whose resistance neither the model nor the comparison includes.
 
 Released layout
 ---------------
