@@ -398,7 +398,7 @@ routed-picture: $(ROUTED_PICTURE)
 
 # the timing models against the port timing of the last whole sign-off run, which the check reads and never reruns
 # $(call check_timing_model,ROLE=MODEL ...,REPORT,LOG) fails unless every comparison passes
-check_timing_model = python3 scripts/check_timing_model.py $(addprefix --model ,$(1)) \
+check_timing_model = $(or $(PYTHON_EXE),python3) scripts/check_timing_model.py $(addprefix --model ,$(1)) \
 	--kit-library slow=$(firstword $(SLOW_LIBERTY_FILES)) --kit-library fast=$(firstword $(FAST_LIBERTY_FILES)) \
 	--netlist $(FINAL).v --signoff $(BUILD)/signoff_full --report $(2) > $(3) 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL|NOTE|TIMING MODEL)' $(3); test $$status -eq 0 && grep -q '^TIMING MODEL PASS' $(3)
@@ -422,7 +422,7 @@ test-check-timing-model: $(HANDOFF_DIR)/srp_slow.lib $(LAYOUT_DIR)/model_slow.li
 		> $(LOG_DIR)/two_corner_fast_model.log 2>&1 || { tail -20 $(LOG_DIR)/two_corner_fast_model.log; exit 1; }
 	if $(call check_timing_model,slow=$(HANDOFF_DIR)/srp_slow.lib fast=$(TWO_CORNER_MODEL),$(BUILD)/tests/two_corner_check.rpt,$(TEST_MODEL_LOG)_two_corners.log); then \
 		echo "the check passed a fast model written with the slow corner loaded"; exit 1; fi
-	grep -q "^FAIL fast minimum period clk_core: model [0-9.]* ns, sign-off's paths [0-9.]* to [0-9.]* ns, beyond 25 ps" \
+	grep -q "^FAIL fast minimum period clk_core: model [0-9.]* ns, sign-off's paths [0-9.]* to [0-9.]* ns, beyond [0-9.]* ps" \
 		$(TEST_MODEL_LOG)_two_corners.log
 	test $$(grep -c '^FAIL' $(TEST_MODEL_LOG)_two_corners.log) -eq 1
 	SRP_SCAN_FREE=0 TEST_DERATES=layout TEST_MODEL=$(AGED_MODEL) $(LAYOUT) tests/cases/two_corner_fast_model.tcl \
@@ -438,7 +438,8 @@ test-check-timing-model: $(HANDOFF_DIR)/srp_slow.lib $(LAYOUT_DIR)/model_slow.li
 	grep -q '^FAIL slow load slope: [0-9]* tables, worst -[0-9.]* ps at .* beyond 16 ps' $(TEST_MODEL_LOG)_underated.log
 	grep -q '^FAIL slow output_max: ' $(TEST_MODEL_LOG)_underated.log
 	grep -q '^FAIL slow output_min: ' $(TEST_MODEL_LOG)_underated.log
-	test $$(grep -c '^FAIL' $(TEST_MODEL_LOG)_underated.log) -eq 3
+	grep -q '^FAIL slow minimum period clk_core: ' $(TEST_MODEL_LOG)_underated.log
+	test $$(grep -c '^FAIL' $(TEST_MODEL_LOG)_underated.log) -eq 4
 
 # whole sign-off of the routed block with the hand-off views, then the project's own checks
 # Every part runs even where another has failed, and the target fails if any part did.

@@ -548,9 +548,9 @@ Between sign-off's load and four times that load the check allows 16 ps against 
 Of these, 15 ps are for the writer's load points, since the driver's own table departs from straight lines between the points that the writer keeps by up to 12.8 ps over that span (``rpt_data[28]``, slow corner), and 0.5 ps is for rounding.
 The models agree within 4.8 ps.
 
-A clock's minimum period must lie between the bounds that sign-off's setup slacks give, within 25 ps.
-The model is written with an ideal drive on the clock port, while sign-off's driving cell gives ``clk_core`` a transition of 0.33 ns at the slow corner.
-By the model's own clock tree tables that moves the latest sink by 164 ps and the earliest by 140 ps, so a launch and a capture register can move apart by up to 24 ps, and 0.5 ps is for rounding.
+A clock's minimum period must lie between the bounds that sign-off's setup slacks give, within a tolerance that the check computes for each clock and corner.
+The model gives a single minimum period for every transition at the clock pin up to the end of its tables (0.75 ns), and the file does not say at which transition the writer took it, while sign-off takes the transition of its driving cell (0.33 ns for ``clk_core`` at the slow corner).
+Over that range a launch and a capture register can move apart by at most the difference between the shifts of the model's latest and earliest sinks, which its ``max_clock_tree_path`` and ``min_clock_tree_path`` tables give, and 0.5 ps is added for rounding.
 Where sign-off's table shows the worst path between two registers, the models are within 3.2 ps of it.
 
 What the chip provides

@@ -523,7 +523,7 @@ Sign-off times each port at one load, and a chip's timer reads the tables elsewh
   The worst such path in sign-off's table bounds the clock pin's minimum period from below.
   Since the table keeps only the worst path at each endpoint, a register-to-register path can hide behind a port path or a crossing, so the period less the worst slack at any endpoint of the clock bounds it from above.
   Clock gates and SRAMs, which have no sink row, take the clock port that reaches their clock pins through buffers and clock gates in the routed netlist.
-  The model must lie between the bounds within 25 ps, and agrees when it is within 25 ps of the lower one.
+  The model must lie between the bounds within a tolerance computed for each clock and corner from the model's own clock tree tables (see :doc:`integration`, Timing views), and agrees when it is within that tolerance of the lower one.
 
 The check fails on a missing file, a Liberty group or table row that it cannot read, a table cut short, a port on one side only, a minimum period that is not a single value, and a reference split, driving cell share or load grid that exceeds its part of the tolerance (3 ps, 4 ps and 15 ps).
 It prints a PASS or FAIL line for each corner and comparison and writes ``build/srp/reports/timing_model_check.rpt``, with the model's and sign-off's figure, the bounds and the difference for every arc, every load slope and every clock.

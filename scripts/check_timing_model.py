@@ -31,10 +31,13 @@ LOAD_FACTOR = 4
 SLOPE_TOLERANCE_NS = 0.016
 GRID_LIMIT_NS = 0.015
 
-# minimum period against the worst setup slack between registers of the clock, in ps: the clock port's transition
-# 24 (the model is written with an ideal drive, and the 0.33 ns that sign-off's driving cell gives clk_core at the slow
-# corner moves the latest sink by 164 ps and the earliest by 140 ps), rounding 0.5
-PERIOD_TOLERANCE_NS = 0.025
+# minimum period against the worst setup slack between registers of the clock: the model gives one minimum period for
+# every transition at the clock pin up to the end of its tables, and does not say at which transition the writer took
+# it, while sign-off takes the transition of its driving cell. Over that range the launch and capture sinks move apart
+# by at most the difference between the shifts of the model's latest and earliest sinks (max_clock_tree_path and
+# min_clock_tree_path) on the same edge, since the tree is positive unate, which is computed for each clock, plus 0.5 ps
+# of rounding.
+PERIOD_ROUNDING_NS = 0.0005
 
 
 class CheckError(Exception):
@@ -973,6 +976,7 @@ class Period:
         self.port = port
         self.period = period
         self.model = None
+        self.tolerance = None
         self.low = None
         self.high = None
         self.low_path = ""
@@ -985,6 +989,27 @@ class Period:
 # below and the worst row at every endpoint of the clock bounds it from above. Clock gates and SRAMs, which have no
 # sink row, take the clock port that reaches their clock pins in the routed netlist. An endpoint whose clock is not
 # found counts towards every clock's upper bound, and one with no clock pin, such as an antenna diode, towards none.
+def period_tolerance(arcs, where):
+    shifts = {}
+    for arc in arcs:
+        for kind, table in arc.tables.items():
+            if kind not in ("cell_rise", "cell_fall"):
+                continue
+            if table.variables != ["input_net_transition"]:
+                raise CheckError(f"{table.where}: clock tree path not indexed by the input transition alone")
+            ideal = table.lookup({"input_net_transition": 0.0})[0]
+            slowest = table.lookup({"input_net_transition": table.axes[0][-1]})[0]
+            shifts.setdefault((arc.timing_type, kind), []).append(slowest - ideal)
+    spreads = []
+    for kind in ("cell_rise", "cell_fall"):
+        latest = shifts.get(("max_clock_tree_path", kind))
+        earliest = shifts.get(("min_clock_tree_path", kind))
+        if not latest or not earliest:
+            raise CheckError(f"{where}: no max and min clock tree path {kind} tables in the model")
+        spreads.append(max(abs(max(latest) - min(earliest)), abs(min(latest) - max(earliest))))
+    return max(spreads) + PERIOD_ROUNDING_NS
+
+
 def compare_periods(role, signoff, pins, netlist, faults):
     ports = {port: clock for clock, port in signoff.sources.items()}
     clocks = {}
@@ -1013,6 +1038,7 @@ def compare_periods(role, signoff, pins, netlist, faults):
                     raise CheckError(f"{table.where}: minimum period is not a single value")
                 values.append(table.values[0][0])
         row.model = max(values)
+        row.tolerance = period_tolerance(pins[port].arcs, f"{role} {port}")
         for side, check, slack, endpoint, startpoint in signoff.slacks:
             if side != "max" or check == "output setup" or "/" not in endpoint:
                 continue
@@ -1028,9 +1054,9 @@ def compare_periods(role, signoff, pins, netlist, faults):
         if row.low is None or row.high is None:
             faults.append(f"{role} {clock}: no setup row between registers of the clock in sign-off")
             continue
-        if row.model < row.low - PERIOD_TOLERANCE_NS or row.model > row.high + PERIOD_TOLERANCE_NS:
+        if row.model < row.low - row.tolerance or row.model > row.high + row.tolerance:
             row.status = "FAIL"
-        elif row.model <= row.low + PERIOD_TOLERANCE_NS:
+        elif row.model <= row.low + row.tolerance:
             row.status = "agree"
         else:
             row.status = "in bounds"
@@ -1204,10 +1230,10 @@ def main():
                     f"{period.low:.4f} to {period.high:.4f} ns")
             summary.append(f"{text}, {period.status}")
             if period.status == "FAIL":
-                print(f"FAIL {text}, beyond {PERIOD_TOLERANCE_NS * 1000:.0f} ps")
+                print(f"FAIL {text}, beyond {period.tolerance * 1000:.1f} ps")
                 failed = True
             else:
-                print(f"PASS {text}, {period.status}, tolerance {PERIOD_TOLERANCE_NS * 1000:.0f} ps")
+                print(f"PASS {text}, {period.status}, tolerance {period.tolerance * 1000:.1f} ps")
         for fault in faults:
             print(f"FAIL {fault}")
             failed = True
