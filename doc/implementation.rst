@@ -315,7 +315,7 @@ At about 1.3 ns for a complex cell with its wire, 10.4 ns is about eight cells, 
 The scheduler and report ports are therefore registered beside their pins.
 The port budgets and minimum delays are those of :doc:`integration` (Ports and budgets), and they hold in both modes.
 
-On the routed block of run 9 the worst setup slack at the slow corner is +1.30 ns in ``func``, on a path from the matcher to the window intake (``u_acmatch.decode_time`` to ``u_window.ac_hits``), and the worst hold slack is +0.109 ns at the fast corner.
+On the routed block of run 10 the worst setup slack at the slow corner is +1.40 ns in ``func``, on a path from the matcher to the window intake (``u_acmatch.decode_time`` to ``u_window.ac_hits``), and the worst hold slack is +0.094 ns at the fast corner.
 
 Floorplan
 ---------
@@ -333,7 +333,7 @@ The floorplan script computes the outline from the synthesized netlist, counting
 The core height is rounded up to whole steps of ten rows (27.2 um), so a small netlist change leaves the outline and the supply feed points where they are.
 The die area is held to at most 6,830,000 um² by the limits fixed at RTL freeze.
 
-.. list-table:: Outline of run 9
+.. list-table:: Outline of run 10
    :header-rows: 1
 
    * - Quantity
@@ -367,7 +367,7 @@ The die area is held to at most 6,830,000 um² by the limits fixed at RTL freeze
      - 580,074 um² of standard cells
      - 45.3%
    * - Utilization, routed block
-     - 598,787 um² of standard cells, the clock tree and hold cells included
+     - 600,020 um² of standard cells, the clock tree and hold cells included
      - 45.6%
 
 Sign-off reports 38.2% for the routed block because it divides by the core's bounding box (6,763,236 um²) and not by the L.
@@ -404,7 +404,7 @@ The angle table and the report queue are N, which puts the angle table's read po
 Every macro keeps a channel of at least 30 um to the core edge and 60 um to its neighbors, and no cell lies within 2 um of a macro.
 The pulse list's middle channel is one edge pitch wider, 73.4 um between the rows, because all four read ports send their data out through its one mouth towards the matcher (runs/closure.rst).
 The top edge of every macro lies 0.8 um above a multiple of 6.9 um, which keeps the macro's met3 and met4 pin tracks clear.
-In run 9 the pulse list takes 1,426.5 x 906.4 um of the 1,172.3 um high long arm.
+In run 10 the pulse list takes 1,426.5 x 906.4 um of the 1,172.3 um high long arm.
 It leaves 155.9 um between its lower row and the notch and 104.6 um between its upper row and the core's top edge.
 In the right arm the angle table and the report queue leave 396.6 um between them.
 
@@ -446,7 +446,7 @@ Each SRAM draws 5 mW in the analysis and is fed at its ring sides, each of which
 
 The placed estimate of the flow (``make ir``) uses the kit's typical corner, an activity of 0.1 and 5 mW for each SRAM, with feeds at the assumed crossings, and fails above 3%.
 Sign-off's IR check refuses the block's nine-piece supply nets, so the routed check of :doc:`verification` (``make ir-routed``), at the power of the sign-off workload, is the binding figure.
-Its figures for run 9, about a tenth of the limit and worst at an SRAM ring, are given in :doc:`verification` (Supply stand-ins), and the chip's share that they leave in :doc:`integration` (Supplies).
+Its figures for run 10, about a tenth of the limit and worst at an SRAM ring, are given in :doc:`verification` (Supply stand-ins), and the chip's share that they leave in :doc:`integration` (Supplies).
 
 Clock tree
 ----------
@@ -466,26 +466,43 @@ The trunk's cells are placed for the rule once the tree is built.
 They are legalized with four free sites on each side, and every one is then moved out of the keep-outs, which are 2 um on both sides of every strap and the strips beside strap pairs that a wide wire cannot cross (runs/clock_trunk.rst).
 A clock gate that drives a single tree buffer has that buffer set against it, so that the short net between them lies within the pins' access reach.
 A leaf driver more than 180 um from one of its sinks is made a ``clkbuf_16``, to hold the clock pin slew at the typical corner.
-In run 9, 254 of the 1,774 trunk cells were moved, 140 buffers were set against their gates and 13 leaf drivers were sized up.
+In run 10, 254 of the 1,774 trunk cells were moved, 140 buffers were set against their gates and 13 leaf drivers were sized up.
 
 After detailed routing, and in each ECO round, the trunk nets that leave the rule or come closer than its spacing to another trunk wire are routed again, up to twelve rounds, and the stage log reports each round.
+A fault that repeats is routed again together with the signal nets near it, or with the neighbouring trunk nets where no signal net is near.
 The router narrows a wide wire where it cannot keep the rule near crowded pins, mostly among the matcher's entry gates, so some trunk nets always fail before the repair.
-In run 9, 19 trunk nets failed after detailed routing and 8 were left after the twelve rounds there.
-The repair of the first ECO round began with 7 and cleared them in four rounds, and a later round cleared one more net.
+In run 10, 19 trunk nets failed after detailed routing and 8 were left after the twelve rounds there.
+The repair of the first ECO round began with 7 and needed eleven rounds to clear them, and that of the second ECO round cleared 5 in one round.
 The trunk therefore meets its rule only because of this repair.
 
 The port budgets count from the mean clock arrival of ``clk_core`` at all its registers.
 Each ECO round repairs the clock nets that come near their slew limit, which brings their registers' clock forward, the scheduler window register's by up to 0.6 ns.
-A clock net whose driver is already a ``clkbuf_16`` gets a copy of its driver, which takes the loads of one half of the net.
+A clock net whose driver is already a ``clkbuf_16`` gets a copy of its driver, which takes the loads of one half of the net and stands halfway to them.
+A copy of a buffer that a clock port drives is placed beside that buffer instead, so that the port net stays a short stub.
 The ECO then measures each of the 132 port registers against the mean at the slow corner and puts a ``clkbuf_4`` ahead of those of a leaf that are more than 0.3 ns early, against sign-off's limit of 0.5 ns.
-In run 9 the ECO repaired 13 clock nets and put 22 delay cells ahead of port registers.
+In run 10 the ECO repaired 15 clock nets and put 21 delay cells ahead of port registers.
 
-One of those repairs copied the ``clk_core`` root buffer.
-The copy (``clk_core_root13560_split1`` in run 9) stands at (1,728.7, 1,705.4) um, about 430 um below the pin, and drives half of the root's loads.
-The ``clk_core`` port net therefore carries about 500 um of default-width wire, mostly on met3 and met4, ahead of both root buffers, which raises the pin capacitance that the chip drives (:doc:`integration`, Clocks).
-The trunk report starts at the root buffers and does not judge that net.
+Two of those repairs copied the ``clk_core`` root buffer, whose net came near its slew limit, and then that copy.
+In run 10 the root is therefore three ``clkbuf_16`` beside the pin, which share the root's loads between them.
 
-.. list-table:: Clock trees of run 9
+.. list-table:: ``clk_core`` root buffers of run 10
+   :header-rows: 1
+
+   * - Instance
+     - Position (um)
+   * - ``clk_core_root13560``
+     - (1,647.3, 2,118.9), fixed
+   * - ``clk_core_root13560_split1``
+     - (1,648.2, 2,116.2)
+   * - ``clk_core_root13560_split1_split1``
+     - (1,648.2, 2,113.4)
+
+The port net joins the three inputs with about 20 um of wire on met1 and met2, which keeps the pin capacitance that the chip drives small (:doc:`integration`, Clocks).
+In run 9 the single copy stood about 430 um into the block, at the end of about 500 um of port net, which commit 10a575a fixed.
+The worst ``clk_core`` register path at the slow corner launches and captures under different root buffers, so its two clock paths share no buffer and its minimum period moves with the transition at the clock pin (:doc:`integration`, Timing views).
+The trunk report starts at the root buffers' outputs.
+
+.. list-table:: Clock trees of run 10
    :header-rows: 1
 
    * - Figure
@@ -493,15 +510,15 @@ The trunk report starts at the root buffers and does not judge that net.
      - ``clk_adc``
      - ``clk_apb``
    * - Trunk nets
-     - 850
+     - 851
      - 19
      - 4
    * - Trunk wire on met3 / met4 (um)
-     - 89,013 / 62,294
+     - 89,476 / 63,434
      - 1,616 / 584
      - 73 / 142
 
-The skew over all ``clk_core`` registers is 1.10 ns at ss, from 3.71 to 4.81 ns, and the worst clock pin slew is 139 ps at the typical corner.
+The skew over all ``clk_core`` registers is 0.96 ns at ss, from 3.56 to 4.52 ns, and the worst clock pin slew is 139 ps at the typical corner.
 The trunk report finds no width or spacing fault on any of the three clocks.
 The insertion delays and the port registers' offsets from the mean at each corner are given in :doc:`integration` (Clocks).
 
@@ -517,7 +534,7 @@ Global routing keeps 5% of met1, 20% of met2 and 10% of met4 in reserve for the 
 Antennas are repaired with diodes after global routing and after each detailed route.
 After the ECO the open router's antenna check, which is the one that sign-off runs, reads the layout once more, and every pin that it finds violated gets a diode beside it before the final views are written.
 That check and the flow's own disagreed on a net into an SRAM data input (``tools/README.rst``).
-In run 9 global routing ended with no overflow, one pin took a diode in the antenna stage, and sign-off found no router violation, no DRC marker and no antenna fault.
+In run 10 global routing ended with no overflow, one pin took a diode in the antenna stage, and sign-off found no router violation, no DRC marker and no antenna fault.
 
 Scan
 ----
@@ -542,10 +559,10 @@ A chain never crosses a clock domain and never ends on the first stage of a sync
      - ``clk_apb``
      - all ``clk_apb`` flops
 
-The lengths of run 9 and the shift time are given in :doc:`integration` (Test and scan).
+The lengths of run 10 and the shift time are given in :doc:`integration` (Test and scan).
 Each domain's flops are cut into bands of equal count from the top of the block down, and each band is walked in strips of ten rows in alternating directions, so that a chain is one compact serpentine.
 Most core flops sit in the matcher window, the Mode S correlator history, the bracket ring and the window table.
 
 Stitching by location ignores the clock tree, so neighbouring flops of a chain often sit on different clock branches, and each link whose capture flop sees the clock later than its launch flop needs hold cells in shift.
-In run 9, 2,518 of the 7,855 hold cells drive a scan input directly (design review R35).
+In run 10, 2,551 of the 8,255 hold cells drive a scan input directly (design review R35).
 A chain order that follows the clock branches, or lockup latches between branches, would remove most of them, and this stays open.

@@ -7,7 +7,7 @@ The ADC's data enter the block on the notch's two inner edges, and the rest of t
 The block uses met1 to met4 only and leaves met5 to the chip, which feeds the block's supplies from its own met5 straps.
 The outline is 3,198.84 x 2,132.48 um with a notch of 1,279.72 x 960.16 um, fixed at RTL freeze (see :doc:`implementation`, Floorplan).
 
-Figures marked run 9 come from the whole sign-off of the released layout, built from an empty build folder (runs/closure.rst).
+Figures marked run 10 come from the whole sign-off of the released layout (:doc:`verification`, Released layout).
 
 Notch and edges
 ---------------
@@ -53,14 +53,14 @@ The chip's LVS will show both nets as one only once its met5 straps and vias are
 
 The chip must run horizontal met5 straps of each net at a pitch of 180 um or less across the whole block, with a via at every crossing of a met5 strap and a met4 pin of the same net, the SRAM ring sides included.
 The block's checks and IR analysis assume ``vccd1`` straps at y = 45 um + k x 180 um above the die's lower edge and ``vssd1`` straps at y = 135 um + k x 180 um, each 1.6 um wide (``feed_pitch`` and ``feed_offset`` in ``flow/settings.tcl``, drawn by ``add_chip_feeds`` in ``flow/common.tcl`` in checking sessions only).
-At these positions run 9 has 332 crossings, and each SRAM ring side is crossed by at least two straps of its net (``make check-supplies``).
+At these positions run 10 has 332 crossings, and each SRAM ring side is crossed by at least two straps of its net (``make check-supplies``).
 Because the ring sides are all longer than two pitches (388 um against 360 um), straps at 180 um at any other offset also cross each side at least twice, but the block's IR figures below hold for the assumed positions.
 
 The static drop limit is 3% of the supply on each net, 54 mV at 1.80 V, and it is shared between the block and the chip because their drops add.
 The block's share is its drop from the met5 crossings to its cells and SRAM rings, measured by ``make ir-routed`` on the routed layout.
 The chip's share is the rest, and it covers everything from the chip's supply down to each via onto the block's met4, the met5 straps included.
 
-.. list-table:: Static IR drop shares, run 9 (estimate)
+.. list-table:: Static IR drop shares, run 10 (estimate)
    :header-rows: 1
 
    * - Net
@@ -87,7 +87,7 @@ Clocks
 The three clocks are mutually asynchronous, and the block's crossings between them need nothing of the chip.
 ``clk_adc`` is the ADC's sample clock, so the chip must deliver it to the ADC and to the block from one source.
 
-.. list-table:: Clock pins and roots, run 9
+.. list-table:: Clock pins and roots, run 10
    :header-rows: 1
 
    * - Clock
@@ -98,28 +98,28 @@ The three clocks are mutually asynchronous, and the block's crossings between th
    * - ``clk_core``
      - 13.333 ns / 50 ns
      - top edge, x 1,647.0 um, met2
-     - one at (1,647.3, 2,118.9) um beside the pin, and its copy at (1,728.7, 1,705.4) um on the same port net
-     - 73.7 fF
+     - three beside the pin on one port net, at (1,647.3, 2,118.9), (1,648.2, 2,116.2) and (1,648.2, 2,113.4) um
+     - 26.0 fF
    * - ``clk_adc``
      - 50 ns / 50 ns
      - notch right edge, y 948.3 um, met3
      - one at (1,292.1, 949.3) um
-     - 10.5 fF
+     - 9.8 fF
    * - ``clk_apb``
      - 40 ns / 50 ns
      - top edge, x 1,573.4 um, met2
      - one at (1,576.4, 2,121.6) um
-     - 9.9 fF
+     - 9.6 fF
 
-The ECO's repair of clock nets near their slew limit copied the ``clk_core`` root buffer into the block (:doc:`implementation`, Clock tree).
-The ``clk_core`` port net therefore carries a long wire and two buffer inputs, which the chip's driver sees as the larger pin capacitance above.
+The ECO's repair of clock nets near their slew limit copied the ``clk_core`` root buffer twice, and both copies stand beside it (:doc:`implementation`, Clock tree).
+The ``clk_core`` port net is a stub of about 20 um to three buffer inputs, which the chip's driver sees as the larger pin capacitance above.
 The chip must drive each clock pin within the clock transition limit of 0.35 ns.
 
 The port budgets below count from the mean clock arrival at all registers of the port's clock.
 The chip must therefore treat each clock pin of the block as a sink with that insertion delay, and balance the registers that it connects to the block's ports against it.
 The Liberty models give each port's timing against the block's clock pin, with the block's clock tree inside them.
 
-.. list-table:: Clock arrival from the clock pin, run 9, the same in both modes (ns)
+.. list-table:: Clock arrival from the clock pin, run 10, the same in both modes (ns)
    :header-rows: 1
 
    * - Clock
@@ -129,19 +129,19 @@ The Liberty models give each port's timing against the block's clock pin, with t
      - Port registers, earliest to latest
    * - ``clk_core``
      - ss, 1.60 V, 100 C
-     - 4.31
-     - 4.40
-     - 4.05 to 4.65
+     - 4.12
+     - 4.20
+     - 3.90 to 4.42
    * - ``clk_core``
      - tt, 1.80 V, 25 C
-     - 2.33
-     - 2.37
-     - 2.20 to 2.52
+     - 2.23
+     - 2.27
+     - 2.12 to 2.40
    * - ``clk_core``
      - ff, 1.95 V, -40 C
-     - 1.55
-     - 1.58
-     - 1.46 to 1.69
+     - 1.49
+     - 1.51
+     - 1.41 to 1.61
    * - ``clk_adc``
      - ss
      - 1.29
@@ -175,8 +175,8 @@ The Liberty models give each port's timing against the block's clock pin, with t
 
 The means over all registers are sign-off's clock arrival figures, over 10,610, 321 and 77 registers.
 The port registers are the 133, 296 and 67 registers that sign-off's port skew check holds near the mean, within 0.5 ns, 1.5 ns and 1.2 ns in mode ``func``, and their figures come from the clock arrival of each register in sign-off's timing tables.
-The timer anchors the budgets on the register nearest the mean, which lay within 0.012 ns of it at each corner.
-The worst port-register offset was 0.34 ns for ``clk_core`` at ss.
+The timer anchors the budgets on the register nearest the mean, which lay within 0.002 ns of it at each corner.
+The worst port-register offset was 0.30 ns for ``clk_core`` at ss.
 
 Resets
 ------
@@ -245,7 +245,7 @@ Test and scan
      - chains below
      - unused
 
-.. list-table:: Scan chains, run 9
+.. list-table:: Scan chains, run 10
    :header-rows: 1
 
    * - Chain
@@ -275,7 +275,7 @@ Shift is timed by ``constraints/srp_shift.sdc``, which runs all three clocks at 
 The scan ports take 40% of the period, 20 ns, outside the block in each direction.
 A load of the longest chain takes 1,327 shifts, 66.4 us at 20 MHz.
 
-.. list-table:: Shift mode, run 9
+.. list-table:: Shift mode, run 10
    :header-rows: 1
 
    * - Figure
@@ -288,16 +288,16 @@ A load of the longest chain takes 1,327 shifts, 66.4 us at 20 MHz.
      - +10.21
    * - Hold slack, whole block (ns)
      - +0.39
-     - +0.22
-     - +0.12
+     - +0.20
+     - +0.09
    * - Setup slack from ``scan_in`` / to ``scan_out`` (ns)
-     - +23.53 / +24.70
-     - +26.12 / +26.52
-     - +26.96 / +27.23
+     - +23.58 / +24.65
+     - +26.15 / +26.47
+     - +26.99 / +27.18
    * - Hold slack from ``scan_in`` / to ``scan_out`` (ns)
-     - +0.82 / +1.30
-     - +0.52 / +0.64
-     - +0.32 / +0.40
+     - +0.88 / +1.30
+     - +0.55 / +0.64
+     - +0.33 / +0.40
 
 The worst shift setup path runs from ``rst_core_n`` through the synchronizer bypass to a clock gate enable, under the 13.333 ns bound of the reset paths.
 
@@ -344,7 +344,7 @@ Every input is timed as driven by ``sky130_fd_sc_hd__buf_4``, and every output a
 
 The same delays hold in the shift mode, where the scan ports take 40% of 50 ns.
 
-.. list-table:: Worst slack at the ports in mode func, run 9 (ns)
+.. list-table:: Worst slack at the ports in mode func, run 10 (ns)
    :header-rows: 1
 
    * - Ports
@@ -358,37 +358,37 @@ The same delays hold in the shift mode, where the scan ports take 40% of 50 ns.
      - +29.01
      - +30.04
      - +30.40
-     - +0.43
+     - +0.44
      - +0.24
-     - +0.12
+     - +0.13
    * - Scheduler inputs
-     - +1.79
-     - +3.89
-     - +4.51
-     - +0.86
-     - +0.54
-     - +0.34
-   * - ``sched_ready``
-     - +2.18
-     - +3.90
-     - +4.51
-     - +1.63
-     - +0.81
-     - +0.49
-   * - ``rpt_ready``
-     - +2.73
-     - +4.55
-     - +5.12
+     - +1.84
+     - +3.92
+     - +4.54
      - +0.84
-     - +0.54
-     - +0.34
+     - +0.53
+     - +0.33
+   * - ``sched_ready``
+     - +1.97
+     - +3.80
+     - +4.43
+     - +1.81
+     - +0.90
+     - +0.56
+   * - ``rpt_ready``
+     - +2.69
+     - +4.59
+     - +5.16
+     - +0.82
+     - +0.53
+     - +0.32
    * - Report outputs
-     - +3.20
-     - +4.75
-     - +5.27
-     - +1.60
-     - +0.80
-     - +0.48
+     - +3.50
+     - +4.90
+     - +5.35
+     - +1.69
+     - +0.84
+     - +0.52
    * - APB inputs
      - +17.40
      - +19.26
@@ -404,16 +404,16 @@ The same delays hold in the shift mode, where the scan ports take 40% of 50 ns.
      - +0.50
      - +0.31
    * - ``scan_in``
-     - +2.63
-     - +5.22
-     - +6.06
-     - +0.82
-     - +0.52
-     - +0.32
+     - +2.68
+     - +5.25
+     - +6.09
+     - +0.88
+     - +0.55
+     - +0.33
    * - ``scan_out``
-     - +3.80
-     - +5.62
-     - +6.33
+     - +3.75
+     - +5.57
+     - +6.28
      - +1.30
      - +0.64
      - +0.40
@@ -496,7 +496,7 @@ Scan shift has no model.
 
 The derates are in the models, so the chip must not derate the block's cell again.
 The model writer keeps the derates in the checks but leaves them out of the clock-to-output and clock tree delays, so the flow multiplies those tables afterwards by the grade's cell derate, late into the max arcs and early into the min arcs.
-The wire delays on these paths then take the cell derate as well, which makes the slow model's late clock-to-output arcs up to 14 ps long (0.22 ns of wire delay on ``scan_out[4]``, the most of any output path, at 1.113 in place of 1.05).
+The wire delays on these paths then take the cell derate as well, which makes the slow model's late clock-to-output arcs up to 14 ps long (in run 9, 0.22 ns of wire delay on ``scan_out[4]``, the most of any output path, at 1.113 in place of 1.05).
 
 The models and the SPEF files of the hand-off come from one extraction of the routed DEF by the open router, with the kit's rules for the corner (max at the slow corner, min at the fast one) and the kit's contact resistances of 9.3, 4.5, 3.41, 3.41 and 0.38 ohm per cut from mcon to via4.
 That is the extraction that sign-off runs, and its SPEF equals sign-off's apart from the date line.
@@ -510,7 +510,7 @@ The minimum period of a clock pin is the period that the worst path between two 
 The resets and ``test_mode`` have setup arcs against each clock that they reach, while the block's own timing bounds them to 13.333 ns without clock latency and checks no hold on them, so the chip must time them by its own constraints.
 
 Sign-off's port timing agrees with the models within the tolerances below, which are the sums of what legitimately differs between the two at a port.
-Each part was measured on the layout and sign-off run of run 9 (commit e1b66e0).
+Each part was measured on the layout and sign-off run of run 9 (commit e1b66e0), and the parts were not measured again on run 10.
 
 .. list-table::
    :header-rows: 1
@@ -524,7 +524,7 @@ Each part was measured on the layout and sign-off run of run 9 (commit e1b66e0).
    * - Data port's driving cell, likewise
      - 1 ps
      -
-   * - Bilinear lookup between the tables' clock transitions, at the 0.33 ns of ``clk_core``
+   * - Bilinear lookup between the tables' clock transitions, at the 0.33 ns of ``clk_core`` in run 9
      - 2.5 ps (points 0.22 and 0.63 ns)
      - 6.3 ps (points 0 and 0.63 ns)
    * - Wires derated as cells in the slow model
@@ -541,17 +541,24 @@ Each part was measured on the layout and sign-off run of run 9 (commit e1b66e0).
      - 29 ps
 
 The lookup parts follow from the curvature of each table along the clock transition, the driving cell parts from sign-off's path reports, and the split from a timing session with sign-off's parasitics, since sign-off reports no port path of ``clk_core`` at the slow corner.
-At the fast corner, where cells and wires take the same derate, the models agree within 4 ps.
+In run 10 the short ``clk_core`` port net gives a lower transition at the pin (below), and the models still agree within these tolerances (:doc:`verification`, Timing models).
+At the fast corner, where cells and wires take the same derate, the models of run 10 agree within 1.6 ps.
 
 Away from sign-off's load, a clock-to-output table must change with the load as its driver cell does.
 Between sign-off's load and four times that load the check allows 16 ps against the driver's range over its input transitions.
-Of these, 15 ps are for the writer's load points, since the driver's own table departs from straight lines between the points that the writer keeps by up to 12.8 ps over that span (``rpt_data[28]``, slow corner), and 0.5 ps is for rounding.
-The models agree within 4.8 ps.
+Of these, 15 ps are for the writer's load points, since the driver's own table departs from straight lines between the points that the writer keeps by up to 12.9 ps over that span in run 10 (``rpt_data[44]``, slow corner), and 0.5 ps is for rounding.
+The models of run 10 agree within 4.2 ps.
 
 A clock's minimum period must lie between the bounds that sign-off's setup slacks give, within a tolerance that the check computes for each clock and corner.
-The model gives a single minimum period for every transition at the clock pin up to the end of its tables (0.75 ns), and the file does not say at which transition the writer took it, while sign-off takes the transition of its driving cell (0.33 ns for ``clk_core`` at the slow corner).
+The model gives a single minimum period for every transition at the clock pin up to the end of its tables (0.75 ns), and the file does not say at which transition the writer took it, while sign-off takes the transition of its driving cell (0.13 ns for ``clk_core`` at the slow corner in run 10).
 Over that range a launch and a capture register can move apart by at most the difference between the shifts of the model's latest and earliest sinks, which its ``max_clock_tree_path`` and ``min_clock_tree_path`` tables give, and 0.5 ps is added for rounding.
-Where sign-off's table shows the worst path between two registers, the models are within 3.2 ps of it.
+In run 10 this gives 57.7 ps for ``clk_core`` at the slow corner and 27.0 ps at the fast corner.
+
+This spread matters for a path whose two registers share no clock buffer.
+The late derate then applies to the whole launch path and the early derate to the whole capture path, so the change of the root buffers' delay with the transition at the pin does not cancel.
+In run 10 the worst ``clk_core`` register path at the slow corner (``u_acmatch.decode_time[1]`` to ``u_window.ac_hits[2]``) launches under ``clk_core_root13560`` and captures under ``clk_core_root13560_split1_split1``.
+The slow model's minimum period for ``clk_core`` is 11.9683 ns against 11.9377 ns for that path in sign-off, 30.6 ps above and within the computed tolerance.
+For ``clk_adc``, whose registers all hang from one root buffer, the models are within 3.2 ps of sign-off.
 
 What the chip provides
 ----------------------

@@ -166,7 +166,7 @@ Each run stops with ``BENCH FAIL`` at a watchdog of 4 ms of simulated time.
      - ``rst_apb_n`` alone during a write in its access phase, then an access whose setup phase is in the first cycle after it, with every report checked throughout, then writes to ``EDGE_THRESH`` and to an angle bin, each cut by ``rst_apb_n`` before every core edge of the access and three more and read in the first cycle after the release (the old or the new value whole, the new one if the write completed)
      - R9, R16
 
-In run 9 the ten runs took 26 s together on the RTL under sign-off, the longest, the matcher run, 5 s.
+In run 10 the ten runs took 27 s together on the RTL under sign-off, the longest, the matcher run, 5 s.
 
 In the APB run, the sweep brings one F1 lookup into the cycle of a write to its bin and six more within three cycles on either side, as counted on the RTL.
 The bench accepts the old or the new angle for all of them, because it cannot tell from the ports in which cycle a lookup falls.
@@ -175,7 +175,7 @@ Sign-off therefore builds the bench with a model of the angle table's macro of t
 It times every access as the kit's model does, and fails the run when the read port reads the word that the other port writes in the same cycle, because the macro's read data is undefined then.
 Accesses before the first cycle in which both ports are idle are not judged, since the wrapper's reset has not yet reached its input registers.
 The other SRAM macros keep the kit's models.
-With this model the ten runs passed in run 9 on the synthesized and on the routed netlist, from all four starts of sign-off's gate-level check.
+With this model the ten runs passed in run 10 on the synthesized and on the routed netlist, from all four starts of sign-off's gate-level check.
 
 In the matcher run, the descriptors after ``AC_EN`` returns to 1 are counted, so that the F1 taken from a full window and the F1 at the edge of the tolerance fall on different window entries.
 
@@ -215,7 +215,7 @@ Its new part needs a FIFO that nobody reads, which only a stopped ``clk_core`` g
 
 The three earlier SPI cases of the matcher run put F2 at the right phases, but their brackets fell in other ring slots.
 
-With these changes the ten runs caught 29 of the 30 mutants over all modules (97%) and all 20 in control logic (100%) in run 9, and reached 98.1% of the RTL's lines (1,326 of 1,351) and 95.2% of its branches (433 of 455).
+With these changes the ten runs caught 29 of the 30 mutants over all modules (97%) and all 20 in control logic (100%) in run 10, and reached 98.1% of the RTL's lines (1,326 of 1,351) and 95.2% of its branches (433 of 455).
 Before them the mutant check gave 27 of 30 (90%) and 19 of 20 (95%).
 
 Mutant 30 cannot be seen at the ports.
@@ -227,7 +227,7 @@ After a clear of the window the bypass points at entry 47 while that entry is em
 Property check
 --------------
 
-``make prove-pick-bypass`` proves the properties of ``formal/srp_acmatch_bypass.sv`` on ``srp_acmatch`` with SymbiYosys and ABC's ``pdr`` engine, in 23 s in run 9.
+``make prove-pick-bypass`` proves the properties of ``formal/srp_acmatch_bypass.sv`` on ``srp_acmatch`` with SymbiYosys and ABC's ``pdr`` engine, in 14 s in run 10.
 They are bound into the module, whose inputs are all free except that ``scan_en`` is held at 0 and the first step is in reset.
 Clocks are free as well (``multiclock on``), and the kit's clock gate cell is modelled as a latch and an AND gate (``formal/sdlclkp.sv``).
 The module's outputs are taken off before the proof, so that only the logic that reaches the properties remains.
@@ -324,7 +324,7 @@ The stimulus runs in this order:
    * - all counters at the end
      - the model's values
 
-In run 9 the run passed on the RTL in about 8 minutes on one thread, build included.
+In run 10 the run passed on the RTL in about 5 minutes on one thread, build included.
 The table freed 2 samples after progress + 2^22, and the window kept at the restart left it 4,097 samples after its close.
 A copy of the RTL whose restart threshold is 2^23 samples fails 20 checks of the run, among them ``sched_ready`` still low at the bound, the three restart counts unchanged and the ten replies behind the backlog reported.
 
@@ -380,8 +380,8 @@ Each spacing fault names the trunk net, the layer, the other net or object, the 
 Spacing to shapes of the same net, and metal that the layout database does not hold, are not checked.
 ``make test-trunk-report`` moves a met3 trunk segment to met2 and, in a second copy, draws a wire of the nearest signal net at the layer's minimum spacing beside the longest met3 trunk segment, and each copy must fail with its own fault.
 
-The report starts at the output of each root buffer.
-The port net ahead of the root buffers is not judged, which matters for ``clk_core`` in run 9, whose port net carries a long default-width wire to the root buffer and its copy (:doc:`implementation`, Clock tree).
+The report starts at the output of each root buffer, and the port net ahead of the root buffers is not judged.
+In run 10 the ``clk_core`` port net is a stub of about 20 um to its three root buffers (:doc:`implementation`, Clock tree).
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -412,7 +412,7 @@ Each failing item stands in ``signoff/pending`` as a 'tool:' row, and two routed
    :header-rows: 1
 
    * - Pending row
-     - Sign-off on run 9
+     - Sign-off on run 10
      - Stand-in
    * - ``srp:grid:connected/vccd1``, ``srp:grid:connected/vssd1``
      - 40 pins and shapes of each net cut off from the core grid, the SRAM rings among them
@@ -438,7 +438,7 @@ Both checks run in ``make signoff`` after the sign-off run, whose activity they 
 At four threads ``make ir-routed`` takes about 12 s and ``make check-supplies`` about 2 s, with their tests as long again.
 The placed estimate (``make ir``) uses an assumed activity of 0.1 and is only a floorplan figure.
 
-.. list-table:: Routed static IR drop, layout and sign-off workload of run 9 (commit e1b66e0)
+.. list-table:: Routed static IR drop, layout and sign-off workload of run 10
    :header-rows: 1
 
    * - Net
@@ -454,7 +454,7 @@ The placed estimate (``make ir``) uses an assumed activity of 0.1 and is only a 
      - ``u_pulse_list.u_bank1_hi.u_macro`` (377.4, 1814.2 um)
      - 1.04 mV at (1483.0, 21.8 um)
 
-The power in that analysis is 57.0 mW, of which 17.0 mW is in the cells and 40 mW in the eight SRAMs.
+The power in that analysis is 57.1 mW, of which 17.1 mW is in the cells and 40 mW in the eight SRAMs.
 The SRAM current is spread over the ring shapes of the SRAM's abstract view, and its internal grid is not modelled, so the figure at an SRAM is an estimate of the drop at its ring.
 Pins of the clock network take their activity from the clock definitions of the functional constraints, at the same frequencies as the workload.
 
@@ -529,60 +529,69 @@ The check fails on a missing file, a Liberty group or table row that it cannot r
 It prints a PASS or FAIL line for each corner and comparison and writes ``build/srp/reports/timing_model_check.rpt``, with the model's and sign-off's figure, the bounds and the difference for every arc, every load slope and every clock.
 It takes about 13 s once the models are built.
 
-.. list-table:: Worst differences, model less sign-off, layout and sign-off run of run 9 (commit e1b66e0)
+.. list-table:: Worst differences, model less sign-off
    :header-rows: 1
 
    * - Corner
      - Arc
-     - Models of commit e1b66e0
-     - With the open router's parasitics
-     - And the derates in the delay arcs
+     - Models of commit e1b66e0, run 9
+     - With the open router's parasitics, run 9
+     - And the derates in the delay arcs, run 9
+     - Hand-off models, run 10
    * - ss
      - setup
      - -225 ps (``scan_in[4]``), 82 beyond
      - -6.0 ps (``scan_in[1]``)
      - -6.0 ps (``scan_in[1]``)
+     - -2.5 ps (``scan_in[1]``)
    * - ss
      - hold
      - +286 ps (``sched_window[47]``), 84 beyond
      - +9.9 ps (``scan_in[1]``)
      - +9.9 ps (``scan_in[1]``)
+     - +5.5 ps (``scan_in[1]``)
    * - ss
      - clock to output, max
      - -844 ps (``scan_out[7]``), 110 beyond
      - -816 ps (``scan_out[7]``), 110 beyond
      - +22.6 ps (``scan_out[4]``)
+     - +20.2 ps (``scan_out[4]``)
    * - ss
      - clock to output, min
      - +528 ps (``scan_out[3]``), 110 beyond
      - +356 ps (``scan_out[7]``), 110 beyond
      - +8.0 ps (``sched_ready``)
+     - -4.0 ps (``scan_out[4]``)
    * - ff
      - setup
      - -75.7 ps (``scan_in[4]``), 27 beyond
      - -2.1 ps (``scan_in[7]``)
      - -2.1 ps (``scan_in[7]``)
+     - -1.1 ps (``scan_in[1]``)
    * - ff
      - hold
      - +74.6 ps (``scan_in[4]``), 34 beyond
      - +2.3 ps (``scan_in[7]``)
      - +2.3 ps (``scan_in[7]``)
+     - +1.1 ps (``scan_in[1]``)
    * - ff
      - clock to output, max
      - -202 ps (``scan_out[7]``), 80 beyond
      - -131 ps (``scan_out[4]``), 110 beyond
      - +3.7 ps (``rpt_data[26]``)
+     - +1.6 ps (``sched_ready``)
    * - ff
      - clock to output, min
      - +135 ps (``rpt_data[9]``), 110 beyond
      - +130 ps (``scan_out[7]``), 110 beyond
      - +2.3 ps (``scan_out[6]``)
+     - -1.1 ps (``rpt_data[14]``)
 
 The models of commit e1b66e0 were timed with the router's own parasitics and had no derate in their clock-to-output arcs, so the late arcs were short and the early ones long, by about the grade's derate.
-Each corner has three arcs within sign-off's bounds rather than in agreement: the setup of ``apb_psel`` and the hold of ``apb_penable``, which no row of sign-off's table starts from, and the hold of ``sched_window[47]``, whose worst path ends at ``u_window.ready`` behind ``sched_window[46]``.
-Reading the split with sign-off's path reports, the mean arrival differs from its early and late halves by 0.1 ns at ``clk_adc`` and 0.33 ns at ``clk_core`` at the slow corner, so the mean alone would have put every setup and hold figure off by that much.
+In run 10 each corner has three arcs within sign-off's bounds rather than in agreement: the setup of ``apb_psel`` and the hold of ``apb_penable``, which no row of sign-off's table starts from, and the hold of ``sched_window[47]``, whose worst path ends at ``u_window.ready`` behind ``sched_window[46]``.
+Reading the split with sign-off's path reports, the mean arrival differs from its early and late halves by 0.1 ns at ``clk_adc`` and 0.32 ns at ``clk_core`` at the slow corner in run 10, so the mean alone would have put every setup and hold figure off by that much.
 
-.. list-table:: Load slopes and minimum periods of the hand-off models and of a fast model written with both corners loaded, layout and sign-off run of run 9
+.. list-table:: Load slopes and minimum periods of the hand-off models and of a fast model written with both corners loaded, layout and sign-off run of run 10
    :header-rows: 1
 
    * - Corner
@@ -591,48 +600,50 @@ Reading the split with sign-off's path reports, the mean arrival differs from it
      - Fast model with both corners
    * - ss
      - load slope, worst
-     - +4.8 ps (``rpt_data[6]`` fall, max arc)
+     - +4.2 ps (``scan_out[4]`` fall, max arc)
      -
    * - ss
      - load grid, worst
-     - 12.8 ps (``rpt_data[28]``)
+     - 12.9 ps (``rpt_data[44]``)
      -
    * - ss
      - ``clk_core`` period
-     - 12.035 ns, bounds 12.034 and 12.034, agrees
+     - 11.968 ns, bounds 11.938 and 11.938, tolerance 57.7 ps, agrees
      -
    * - ss
      - ``clk_adc`` period
-     - 6.722 ns, bounds 6.720 and 41.80, agrees
+     - 6.722 ns, bounds 6.720 and 41.80, tolerance 57.4 ps, agrees
      -
    * - ss
      - ``clk_apb`` period
-     - 5.553 ns, bounds 3.308 and 30.35
+     - 5.553 ns, bounds 3.308 and 30.35, tolerance 57.1 ps
      -
    * - ff
      - load slope, worst
-     - +2.3 ps (``rpt_data[10]`` fall, max arc)
-     - +1.9 ps (``rpt_data[35]`` fall, max arc)
+     - +1.8 ps (``rpt_data[35]`` fall, max arc)
+     - +2.0 ps (``rpt_data[35]`` fall, max arc)
    * - ff
      - load grid, worst
-     - 9.7 ps (``rpt_data[10]``)
-     - 9.2 ps (``rpt_data[35]``)
+     - 9.2 ps (``rpt_data[14]``)
+     - 9.5 ps (``rpt_data[35]``)
    * - ff
      - ``clk_core`` period
-     - 4.007 ns, bounds 3.795 and 8.820
-     - 11.219 ns, fails
+     - 3.977 ns, bounds 3.761 and 8.789, tolerance 27.0 ps
+     - 11.152 ns, fails
    * - ff
      - ``clk_adc`` period
-     - 3.136 ns, bounds 3.133 and 38.23, agrees
+     - 3.136 ns, bounds 3.133 and 38.23, tolerance 25.4 ps, agrees
      - 6.451 ns
    * - ff
      - ``clk_apb`` period
-     - 2.431 ns, bounds 1.797 and 27.85
+     - 2.431 ns, bounds 1.797 and 27.85, tolerance 24.5 ps
      - 5.325 ns
+
+The ``clk_core`` tolerance at the slow corner is wide because the worst register path launches and captures under different root buffers (:doc:`integration`, Timing views).
 
 ``make test-check-timing-model`` checks three bad models, and each must fail on its expected lines and no others.
 
-.. list-table::
+.. list-table:: Bad models, run 10
    :header-rows: 1
 
    * - Bad model
@@ -640,30 +651,34 @@ Reading the split with sign-off's path reports, the mean arrival differs from it
      - Seen
    * - The fast model written in a session that holds both corners, each with its own libraries and parasitics (``tests/cases/two_corner_fast_model.tcl``), with the fast corner's derates
      - ``clk_core`` minimum period
-     - 11.219 ns against at most 8.820 ns
+     - 11.152 ns against at most 8.789 ns
    * - The same, with the constraints read as the layout stages read them, which put the slow corner's aging on both corners
      - setup, hold, ``clk_core`` minimum period
-     - 117 setup arcs by up to 68 ps, 128 hold arcs by up to 205 ps, 12.036 ns
+     - 117 setup arcs by up to 67.1 ps, 128 hold arcs by up to 206.5 ps, 11.968 ns
    * - The slow model as the writer leaves it, before the grade's derate is put into its delay arcs
-     - load slope, clock to output max and min
-     - 440 tables by up to -114 ps (``scan_out[7]``), clock to output by up to -816 and +356 ps
+     - load slope, clock to output max and min, ``clk_core`` minimum period
+     - 440 tables by up to -114 ps (``scan_out[7]``), clock to output by up to -814 and +350 ps, 11.968 ns beyond a tolerance of 0.8 ps
 
-The model written with both corners loaded agrees with sign-off within 2 ps at every port arc and with its drivers within 1.9 ps along the load.
-The writer takes the minimum period from the first corner of the session, with the derates of the constraints (11.219 ns with the fast derates, 12.036 ns with the slow ones, against 12.035 ns in the slow model), and it looks the fast corner's delays up at the slow library's load and transition points, so that its tables differ from the fast model's by at most 7 ps wherever both are defined.
+The writer's own clock tree tables carry no derate, so the tolerance computed from them for the third model is only 0.8 ps, and its minimum period, which the derate step leaves unchanged, falls outside it.
+The model written with both corners loaded agrees with sign-off within 1.4 ps at every port arc and with its drivers within 2.0 ps along the load.
+The writer takes the minimum period from the first corner of the session, with the derates of the constraints (11.152 ns with the fast derates and 11.968 ns with the slow ones, the same as the slow model), and it looks the fast corner's delays up at the slow library's load and transition points, so that its tables differ from the fast model's by at most 7 ps wherever both are defined.
 The minimum periods of ``clk_adc`` (6.451 ns) and ``clk_apb`` (5.325 ns) in that model are wrong as well but lie within the wide upper bounds of those clocks, whose endpoints' worst rows are port paths and crossings.
 The test takes about 50 s.
 
 Not checked: the shift mode, the output transition tables, the clock tree and pulse width arcs of the clock pins, and the arcs of the resets and ``test_mode``.
-Sign-off's pulse-width rows give a slack at each clock pin, but the model's widths (1.79 ns high at ``clk_core`` at the ss corner) exceed the half period less sign-off's worst slack there (1.34 ns) by more than the check can account for, so they are not compared.
+Sign-off's pulse-width rows give a slack at each clock pin, but the model's widths (1.84 ns high at ``clk_core`` at the ss corner in run 10) exceed the half period less sign-off's worst slack there (1.27 ns) by more than the check can account for, so they are not compared.
 The minimum periods of ``clk_adc`` and ``clk_apb`` are only bounded, and the load slope does not cover the wire between a driver and its port, whose resistance neither the model nor the comparison includes.
 
 Released layout
 ---------------
 
-The released layout is that of run 9, in which ``make signoff THREADS=4`` rebuilt the block from an empty build folder at commit e1b66e0 to GDS and the hand-off views, ran the whole sign-off and then the project's own checks.
-It took 73 minutes, most of it in the DRC deck.
+The released layout is that of run 10.
+The flow of commit 10a575a built it from a synthesized netlist identical to that of run 9, and ``make signoff THREADS=4`` then wrote the GDS and the hand-off views, ran the whole sign-off and then the project's own checks.
+Run 10 did not start from an empty build folder.
+The sign-off command took 51 minutes, most of it in the LVS and DRC decks.
+The hand-off views were then written again on the same layout with the scripts of commit afe8b0a, and their checks were run on them.
 
-.. list-table:: ``make signoff`` in run 9
+.. list-table:: ``make signoff`` and the hand-off checks in run 10
    :header-rows: 1
 
    * - Part
@@ -702,6 +717,9 @@ It took 73 minutes, most of it in the DRC deck.
    * - ``make prove-pick-bypass``
      - RTL of the matcher
      - pass
+   * - ``make handoff``, then ``make check-abstract``, ``make check-handoff-sdc``, ``make check-timing-model`` and their tests, scripts of commit afe8b0a
+     - hand-off views, routed DEF and sign-off's timing tables
+     - pass, and every bad input of the tests fails on its expected lines
 
 The following were not run on the released layout.
 
@@ -709,9 +727,8 @@ The following were not run on the released layout.
 * The failing-input tests of the floorplan, grade, scan shift, reset simulation, bypass, reset domain and property checks run in CI, on the placed design, the synthesized netlist or the RTL, and not in ``make signoff``.
 * The project's own equivalence run proves the placed netlist in CI. On the routed netlist only sign-off's checks ran, against the synthesized netlist and against the RTL, with ``scan_en`` at 0 and the scan outputs left out.
 * The placed IR estimate (``make ir``) was not run.
-* The views ``srp_pg.v``, ``grade/`` and ``srp_trunk.rpt`` and the checks ``make check-abstract`` and ``make check-timing-model`` came after run 9 and were not part of it.
 
-Sign-off's own notes on run 9 also bound what it judged.
+Sign-off's own notes on run 10 also bound what it judged.
 DRC did not check density and treated the SRAMs as black boxes, as LVS did.
 The crossing check searched ``func`` only and judged structure, leaving Gray coding and data stability to the bench.
 The routing check held nets with a non-default rule to the LEF's spacing, so the trunk report judges the trunk rule.
@@ -731,8 +748,7 @@ Known weaknesses
 ----------------
 
 * An overflow of 8 or more samples while ``clk_core`` is stopped is not tested. The dropped-sample count crosses to the core as a 3-bit Gray code, so the overload run keeps to 4.
-* The clock trunk meets its rule only after the scripted trunk repair, which in run 9 needed the repairs of the ECO as well (:doc:`implementation`, Clock tree). A run that ends with a failing trunk net fails the trunk report in ``make signoff``.
-* Scan links between clock branches take hold cells, about a third of all hold cells in run 9 (:doc:`implementation`, Scan, and design review R35).
+* The clock trunk meets its rule only after the scripted trunk repair, which in run 10 needed the repairs of the ECO as well (:doc:`implementation`, Clock tree). A run that ends with a failing trunk net fails the trunk report in ``make signoff``.
+* Scan links between clock branches take hold cells, about a third of all hold cells in run 10 (:doc:`implementation`, Scan, and design review R35).
 * Mutant 30 survives the bench, because it changes no output. The property check proves this for window entry 10 only.
-* In run 9 the ECO copied the ``clk_core`` root buffer far into the block, and the port net ahead of the two root buffers is outside the trunk report (Clock trunk report, above).
-* The skew over all ``clk_core`` registers doubled between run 7 and run 9, and its cause was not traced (runs/closure.rst). No limit binds it.
+* The skew over all ``clk_core`` registers is 0.96 ns in run 10, against 1.10 ns in run 9 and 0.55 ns in run 7, and its cause was not traced (runs/closure.rst). No limit binds it.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean build at the commit named, except run 8, which started from the placed design of run 7.
+Each row is one run of the flow from a clean build at the commit named, except run 8, which started from the placed design of run 7, and run 10, which reran every layout stage on the synthesized netlist of run 9.
 Slack is at the slow corner (ss, 1.60 V, 100 C) in mode ``func`` with the long-life derate, ideal clocks and placement parasitics until the clock tree exists.
 Area is the standard-cell area without the SRAMs (1.926 mm²), and utilization is taken on the L-shaped core.
 Figures that rest on the SRAMs' typical-only views are estimates.
@@ -109,6 +109,16 @@ Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 (deck), 0 (router)
      - 0.599 (45.6%)
      - :doc:`closure`
+   * - 10
+     - 10a575a
+     - routed, GDS, whole sign-off in both modes, hand-off views and their checks (afe8b0a)
+     - +1.40 (ss), +4.43 (ff)
+     - 0
+     - +0.386 (ss), +0.094 (ff)
+     - 0
+     - 0 (deck), 0 (router)
+     - 0.600 (45.6%)
+     - :doc:`release`
 
 The layout flow's wire estimates are fitted to the sign-off extraction and held against it in :doc:`wire_estimates`.
 
