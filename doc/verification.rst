@@ -672,8 +672,10 @@ The minimum periods of ``clk_adc`` and ``clk_apb`` are only bounded, and the loa
 Released layout
 ---------------
 
-The released layout is that of run 10.
-The flow of commit 10a575a built it from a synthesized netlist identical to that of run 9, and ``make signoff THREADS=4`` then wrote the GDS and the hand-off views, ran the whole sign-off and then the project's own checks.
+The released layout is that of run 10, which run 11, the release run, repeated from a clean checkout of commit a2768e8 with an empty build folder (``make signoff THREADS=4 SIGNOFF_ARGS=--record``, 74 minutes).
+Run 11's synthesized netlist and final DEF are byte for byte run 10's, its sign-off figures are run 10's, and every project check and every test of a check in ``make signoff`` passed in it, the hand-off checks included.
+The figures below are named by run 10, where they were first read, and hold for run 11.
+The flow of commit 10a575a built run 10 from a synthesized netlist identical to that of run 9, and ``make signoff THREADS=4`` then wrote the GDS and the hand-off views, ran the whole sign-off and then the project's own checks.
 Run 10 did not start from an empty build folder.
 The sign-off command took 51 minutes, most of it in the LVS and DRC decks.
 The hand-off views were then written again on the same layout with the scripts of commit afe8b0a, and their checks were run on them.

@@ -3,7 +3,7 @@ Release 1.0
 
 Run 10 is ``make signoff THREADS=4`` on the flow of commit 10a575a, which reran every layout stage on the synthesized netlist of run 9, with the hand-off views and their checks of commit afe8b0a run on the same layout afterwards.
 It ended in SIGNOFF OPEN, with only the grid, macro supply, IR drop and LVS rows of design review R11 open, and every one of the project's own checks passed.
-The release run repeats it from a clean checkout, and its verdict is given at the end.
+The release run, run 11, repeated it from a clean checkout (Release run, below).
 
 Clock root
 ----------
@@ -94,8 +94,27 @@ The slow model's minimum period for ``clk_core`` (11.968 ns) lies 30.6 ps above 
 The check's period tolerance was a fixed 25 ps taken from run 9, where launch and capture shared the root.
 It is now computed for each clock and corner from the model's own clock tree tables over their transition range, 57.7 ps for ``clk_core`` at the slow corner.
 
+Release run
+-----------
+
+Run 11 is ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` on a clean clone of commit a2768e8 with an empty build folder and the locked limits beside the checkout, so that the lock check compared them.
+It took 74 minutes, of which the sign-off command took about 54, most of them in the DRC and LVS decks.
+Its synthesized netlist and its final DEF are byte for byte those of run 10, and every figure of its sign-off report equals run 10's, apart from the time of the RTL simulation.
+``make`` ended with status 0, so every project check and every test of a check passed.
+The sign-off report ends::
+
+   OPEN  grid         5 of 7 items passed, 256 s
+   OPEN  macros       12 of 15 items passed, 525 s
+   OPEN  ir           0 of 2 items passed, 592 s
+   OPEN  lvs          11 of 12 items passed, 1738 s
+   PASS  drc          3 of 3 items passed, 3216 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF OPEN srp (not signed off): 25 passed; open: macros, grid, ir, lvs; not applicable: frozen, rebuilt, levels, faults, record
+
+The record check is not applicable in a run that writes ``runs/signoff.csv``, and the file now holds this run's figures.
+Commit a2768e8 is release 1.0 and carries the annotated tag ``v1.0``.
+
 Not checked
 -----------
 
-The release run is the only run of the hand-off checks from a clean checkout.
 The shift mode's timing is not modelled, and the models' pulse widths and output transitions are not compared with sign-off.

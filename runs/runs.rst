@@ -119,7 +119,17 @@ Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 (deck), 0 (router)
      - 0.600 (45.6%)
      - :doc:`release`
+   * - 11
+     - a2768e8
+     - release run: routed, GDS, hand-off views, whole sign-off in both modes and every project check, from a clean checkout, recorded
+     - +1.40 (ss), +4.43 (ff)
+     - 0
+     - +0.386 (ss), +0.094 (ff)
+     - 0
+     - 0 (deck), 0 (router)
+     - 0.600 (45.6%)
+     - :doc:`release`
 
 The layout flow's wire estimates are fitted to the sign-off extraction and held against it in :doc:`wire_estimates`.
 
-``runs/signoff.csv`` holds the main figures of run 9 as sign-off wrote them with ``make signoff SIGNOFF_ARGS=--record``, and later whole runs are compared with it. It held run 7's before.
+``runs/signoff.csv`` holds the main figures of run 11, the release run, as sign-off wrote them with ``make signoff SIGNOFF_ARGS=--record``, and later whole runs are compared with it. It held run 9's before.
