@@ -441,13 +441,24 @@ test-check-timing-model: $(HANDOFF_DIR)/srp_slow.lib $(LAYOUT_DIR)/model_slow.li
 	grep -q '^FAIL slow minimum period clk_core: ' $(TEST_MODEL_LOG)_underated.log
 	test $$(grep -c '^FAIL' $(TEST_MODEL_LOG)_underated.log) -eq 4
 
+# clock arrival at every clock pin of the final layout, cell by cell, at each corner with the hand-off extraction
+TRACE_LIBS_slow = $(SLOW_LIBERTY_FILES)
+TRACE_LIBS_fast = $(FAST_LIBERTY_FILES)
+clock-trace: $(REPORTS_DIR)/clock_trace_slow.rpt $(REPORTS_DIR)/clock_trace_fast.rpt
+
+$(REPORTS_DIR)/clock_trace_%.rpt: $(FINAL).odb $(HANDOFF_DIR)/srp_%.spef scripts/clock_trace.tcl
+	TRACE_ODB=$(FINAL).odb TRACE_LIBS="$(TRACE_LIBS_$*)" TRACE_SPEF=$(HANDOFF_DIR)/srp_$*.spef \
+		TRACE_SDC=constraints/srp_func.sdc TRACE_ROLE=$* TRACE_OUT=$(REPORTS_DIR)/clock_trace_$* \
+		$(TIMER) scripts/clock_trace.tcl > $(LOG_DIR)/clock_trace_$*.log 2>&1 || { tail -20 $(LOG_DIR)/clock_trace_$*.log; exit 1; }
+	grep -h 'spread' $@
+
 # whole sign-off of the routed block with the hand-off views, then the project's own checks
 # Every part runs even where another has failed, and the target fails if any part did.
 signoff:
 	$(MAKE) -k signoff-run check-timing-model test-check-timing-model check-abstract test-check-abstract \
 		check-handoff-sdc test-check-handoff-sdc ir-routed test-ir-routed check-supplies test-check-supplies \
 		check-floorplan trunk-report test-trunk-report check-grade signoff-scan-sim reset-sim check-bypass \
-		check-reset-domains long-stall prove-pick-bypass BYPASS_NETLIST=$(FINAL).v RESET_DOMAINS_NETLIST=$(FINAL).v
+		check-reset-domains long-stall prove-pick-bypass clock-trace BYPASS_NETLIST=$(FINAL).v RESET_DOMAINS_NETLIST=$(FINAL).v
 
 # a failing trunk report holds back its own hand-off copy, not the sign-off run
 signoff-run: $(filter-out %/srp_trunk.rpt,$(HANDOFF)) $(FINAL).gds
@@ -485,7 +496,7 @@ clean-layout:
 	signoff-bench ci clean-layout cts global_route detail_route fill eco antenna final gds handoff trunk-report \
 	test-trunk-report routed-picture signoff signoff-run signoff-scan-sim signoff-timing \
 	ir-routed test-ir-routed check-supplies test-check-supplies check-abstract test-check-abstract check-handoff-sdc \
-	test-check-handoff-sdc check-timing-model test-check-timing-model
+	test-check-handoff-sdc check-timing-model test-check-timing-model clock-trace
 
 # scan shift through every chain, on the placed netlist or the one that SCAN_NETLIST names
 SCAN_NETLIST ?= $(PLACED_NETLIST)
