@@ -441,6 +441,35 @@ test-check-timing-model: $(HANDOFF_DIR)/srp_slow.lib $(LAYOUT_DIR)/model_slow.li
 	grep -q '^FAIL slow minimum period clk_core: ' $(TEST_MODEL_LOG)_underated.log
 	test $$(grep -c '^FAIL' $(TEST_MODEL_LOG)_underated.log) -eq 4
 
+# hold slack at ff of each repair stage's view of the final layout against sign-off's extraction, endpoint by endpoint,
+# and the hold margins that follow from it
+# It reads the layout and sign-off's ff extraction as they stand and never rebuilds them, so a missing file fails it.
+HOLD_DIR ?= $(BUILD)/hold_margins
+HOLD_SIGNOFF_SPEF ?= $(BUILD)/signoff_full/parasitics/ff_n40C_1v95.spef
+HOLD_VIEWS := signoff:func:fast signoff:shift:fast \
+	$(foreach view,placement global_route extraction,$(view):flow:slow $(view):flow:fast $(view):func:fast $(view):shift:fast)
+HOLD_TABLES := $(foreach entry,$(HOLD_VIEWS),$(HOLD_DIR)/$(subst :,_,$(entry)).tsv)
+
+hold-margins:
+	@mkdir -p $(HOLD_DIR)
+	for entry in $(HOLD_VIEWS); do \
+		set -- $$(echo $$entry | tr : ' '); name=$(HOLD_DIR)/$$1_$$2_$$3; \
+		SIGNOFF_ROLE=$$3 HOLD_VIEW=$$1 HOLD_MODE=$$2 HOLD_STAGE=final HOLD_SPEF=$(HOLD_SIGNOFF_SPEF) HOLD_TSV=$$name.tsv \
+			$(LAYOUT) scripts/hold_estimate_error.tcl > $$name.log 2>&1 || { tail -20 $$name.log; exit 1; }; \
+	done
+	python3 scripts/hold_estimate_error.py $(HOLD_TABLES) > $(HOLD_DIR)/hold_margins.rpt \
+		|| { cat $(HOLD_DIR)/hold_margins.rpt; exit 1; }
+	cat $(HOLD_DIR)/hold_margins.rpt
+
+# a sign-off table cut short, from the tables of the last make hold-margins
+test-hold-margins:
+	@mkdir -p $(BUILD)/tests
+	head -n 1000 $(HOLD_DIR)/signoff_func_fast.tsv > $(BUILD)/tests/hold_signoff_cut.tsv
+	if python3 scripts/hold_estimate_error.py $(BUILD)/tests/hold_signoff_cut.tsv $(HOLD_DIR)/placement_flow_slow.tsv \
+		> $(BUILD)/tests/hold_margins.rpt 2> $(BUILD)/tests/hold_margins.err; then \
+		echo "the hold margin script passed a sign-off table cut short"; exit 1; fi
+	grep -q 'hold_signoff_cut.tsv: no end line, so the file is cut short' $(BUILD)/tests/hold_margins.err
+
 # clock arrival at every clock pin of the final layout, cell by cell, at each corner with the hand-off extraction
 TRACE_LIBS_slow = $(SLOW_LIBERTY_FILES)
 TRACE_LIBS_fast = $(FAST_LIBERTY_FILES)
@@ -458,7 +487,8 @@ signoff:
 	$(MAKE) -k signoff-run check-timing-model test-check-timing-model check-abstract test-check-abstract \
 		check-handoff-sdc test-check-handoff-sdc ir-routed test-ir-routed check-supplies test-check-supplies \
 		check-floorplan trunk-report test-trunk-report check-grade signoff-scan-sim reset-sim check-bypass \
-		check-reset-domains long-stall prove-pick-bypass clock-trace BYPASS_NETLIST=$(FINAL).v RESET_DOMAINS_NETLIST=$(FINAL).v
+		check-reset-domains long-stall prove-pick-bypass clock-trace hold-margins test-hold-margins \
+		BYPASS_NETLIST=$(FINAL).v RESET_DOMAINS_NETLIST=$(FINAL).v
 
 # a failing trunk report holds back its own hand-off copy, not the sign-off run
 signoff-run: $(filter-out %/srp_trunk.rpt,$(HANDOFF)) $(FINAL).gds
@@ -496,7 +526,7 @@ clean-layout:
 	signoff-bench ci clean-layout cts global_route detail_route fill eco antenna final gds handoff trunk-report \
 	test-trunk-report routed-picture signoff signoff-run signoff-scan-sim signoff-timing \
 	ir-routed test-ir-routed check-supplies test-check-supplies check-abstract test-check-abstract check-handoff-sdc \
-	test-check-handoff-sdc check-timing-model test-check-timing-model clock-trace
+	test-check-handoff-sdc check-timing-model test-check-timing-model clock-trace hold-margins test-hold-margins
 
 # scan shift through every chain, on the placed netlist or the one that SCAN_NETLIST names
 SCAN_NETLIST ?= $(PLACED_NETLIST)

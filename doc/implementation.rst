@@ -536,6 +536,81 @@ After the ECO the open router's antenna check, which is the one that sign-off ru
 That check and the flow's own disagreed on a net into an SRAM data input (``tools/README.rst``).
 In run 10 global routing ended with no overflow, one pin took a diode in the antenna stage, and sign-off found no router violation, no DRC marker and no antenna fault.
 
+Hold margins
+------------
+
+Hold is repaired three times, each time on the stage's own view of the wires: after the clock tree on the placement estimate, after global routing on the global-route estimate, and in each ECO round on the router's extraction.
+Each repair times both corners in one session, in which the SDC reads the slow corner's derate (Timing budget) for both, and pads every endpoint whose hold slack at the fast corner is below the stage's margin.
+The margin is on top of the 50 ps hold uncertainty, which stays in the SDC.
+It covers the error of the stage's view against sign-off, which times each corner alone with its own extraction and derate and holds ``scan_en`` in each mode.
+
+The error was measured on the release layout (run 11, commit a2768e8) with ``make hold-margins``.
+Every view times the one final netlist, so that the cells added between the stages do not enter the comparison.
+The global-route view routes the final placement again with the stage's layer adjustments, once every signal wire has been removed in the session, because the global router leaves nets that already have wires as they are.
+The error of an endpoint is its slack in the stage's view less its slack in sign-off's, so a positive error is a stage that saw more slack than sign-off.
+Only endpoints with less than 0.3 ns of sign-off slack in either mode count, since repair works on those alone (12,669 of 23,696).
+Sign-off's view, timed again in the flow's timer from sign-off's ff extraction, agrees with sign-off's own reports at all but 8 of these endpoints within 1 ps, and at those 8 it is up to 12 ps lower.
+
+.. list-table:: Hold error at ff of each repair stage, release layout (ns)
+   :header-rows: 1
+
+   * - Stage
+     - View of the wires
+     - Median
+     - 99%
+     - 99.9%
+     - Largest
+     - Margin, run 11
+     - Margin from the error
+   * - Clock tree
+     - placement estimate
+     - -0.008
+     - +0.019
+     - +0.050
+     - +0.100
+     - 0.1
+     - 0.055
+   * - Global route
+     - global-route estimate
+     - +0.005
+     - +0.036
+     - +0.059
+     - +0.106
+     - 0.1
+     - 0.060
+   * - ECO
+     - router's extraction
+     - -0.015
+     - +0.007
+     - +0.009
+     - +0.012
+     - 0.05
+     - 0.015
+
+``func`` and ``shift`` give the same figures.
+A margin is the error that covers 99.9% of the counted endpoints, or the largest error where that lies within 10 ps of it, rounded up to 5 ps.
+The clock-tree and global-route stages take the 99.9% figure, because a later repair on better wires follows each of them, and of the 12 endpoints beyond it at each stage, 7 and 8 are scan inputs of ``u_acmatch.fetched_time``.
+The ECO takes its largest error, because no repair follows it.
+The clock-tree and global-route stages share ``hold_margin``, which 0.06 ns covers for both.
+The flow has used these margins since release 1.1.
+
+The largest errors at the clock-tree stage are in the capture clock.
+At ``u_acmatch.fetched_time[23]`` (SCD) the capture clock arrives 0.129 ns earlier in the placement estimate than in sign-off and the launch clock 0.033 ns earlier, which gives an error of +0.100 ns.
+The trunk nets on the capture side carry 20% to 30% less capacitance in the estimate than after routing, 0.105 pF against 0.149 pF on ``clkbuf_1_0_0_clk_core_root13550`` for example.
+Launch and capture hang from different ``clk_core`` root buffers, so the path has no common clock path and nothing of the error cancels.
+Such paths are 1% of the counted endpoints, but 57% of the 1% with the largest error at this stage.
+
+At the global-route stage the largest errors are in the data path.
+At ``u_acmatch.fetched_time[16]`` (SCD) the data arrives 0.086 ns later in the global-route estimate, through seven hold cells whose short nets the global routes give 40% to 100% more capacitance than the routed wires.
+
+The slow corner's derate makes every stage's view pessimistic on most endpoints, by 19 to 21 ps on average, because its late cell derate of 1.113 lengthens the capture clock beyond the common path.
+The fast corner's derate in the same sessions (``SIGNOFF_ROLE=fast``) raises the errors at 99.9% to +0.131, +0.146 and +0.086 ns, and the largest to +0.182, +0.194 and +0.093 ns.
+The slow derate weighs most on the long unshared capture clocks, which are where the estimates are optimistic.
+With the fast derate the margins would be 0.135, 0.15 and 0.09 ns, which aim a typical endpoint 0.06 to 0.08 ns further above sign-off's limit.
+The sessions therefore keep the slow corner's derate for both corners.
+With the fast derate the ECO's remaining error is clock arrival on the trunk, whose nets have 53 kohm of resistance in all in the router's extraction against 83 kohm in sign-off's.
+Sign-off's cut resistances (3.41 ohm for each via2 and via3 cut) bring the router's figure to 73 kohm, but the largest error only to +0.083 ns, and the rest of the difference was not traced.
+
 Scan
 ----
 

@@ -118,7 +118,9 @@ set leaf_reach 180.0
 
 # timing repair
 set setup_margin 0.0
-set hold_margin 0.1
+# the hold margins cover the error of each stage's estimate against sign-off's extracted hold at ff, measured endpoint
+# by endpoint on the release 1.0 layout (doc/implementation.rst, Hold margins)
+set hold_margin 0.06
 
 # global route
 # met3 keeps no reserve, because the via stacks of the met4 straps take its tracks at every rail of a strap column,
@@ -147,7 +149,7 @@ set physical_masters {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd
 # margins for the repair on extracted wires, where the estimate's error is gone
 set eco_rounds 3
 set eco_setup_margin 0.05
-set eco_hold_margin 0.05
+set eco_hold_margin 0.015
 set eco_slew_margin 3
 set eco_clock_slew_margin 0.02
 # port registers of clk_core, whose clock must arrive near the mean of all its registers; sign-off allows 0.5 ns
