@@ -549,9 +549,29 @@ proc repair_trunk_routes {route_options} {
         lappend repeated $fault
       }
     }
-    set neighbours [expr {[llength $repeated] ? [trunk_fault_neighbours $repeated] : {}}]
-    if {[llength $repeated] && [llength $neighbours] == 0} {
-      set neighbours [trunk_fault_neighbours $repeated 1]
+    # a repeated spacing fault lies against another trunk wire, which is routed again with it
+    set spacing {}
+    set width {}
+    foreach fault $repeated {
+      set full 1
+      foreach piece [lindex $fault 1] {
+        lassign $piece layer_name x0 y0 x1 y1
+        if {![dict exists $::trunk_ndr_width $layer_name] || min($x1 - $x0, $y1 - $y0) < [dbu [dict get $::trunk_ndr_width $layer_name]]} {
+          set full 0
+        }
+      }
+      if {$full} {
+        lappend spacing $fault
+      } else {
+        lappend width $fault
+      }
+    }
+    set neighbours [expr {[llength $width] ? [trunk_fault_neighbours $width] : {}}]
+    if {[llength $width] && [llength $neighbours] == 0} {
+      set neighbours [trunk_fault_neighbours $width 1]
+    }
+    if {[llength $spacing]} {
+      set neighbours [lsort -unique [concat $neighbours [trunk_fault_neighbours $spacing 1]]]
     }
     puts "trunk repair round $round: [llength $neighbours] neighbouring nets routed again with [llength $repeated] repeated failures"
     foreach net $neighbours {

@@ -54,21 +54,137 @@ report_cts -out_file $reports_dir/cts.rpt
 # trunk rule
 # a clock gate that drives the trunk sees its wide wires, so it gets the strongest size of its kind
 create_ndr -name $trunk_ndr_name -width $trunk_ndr_width -spacing $trunk_ndr_spacing
-set trunk_report [open $reports_dir/cts_trunk_nets.rpt w]
-foreach clock $clock_ports {
-  set nets [clock_trunk_nets $clock]
-  foreach net $nets {
-    assign_ndr -ndr $trunk_ndr_name -net [$net getName]
-    puts $trunk_report "$clock [$net getName]"
-    set driver [[$net getFirstOutput] getInst]
-    set master_name [[$driver getMaster] getName]
-    if {[regexp {dlclkp_[0-9]+$} $master_name]} {
-      replace_cell [$driver getName] [regsub {_[0-9]+$} $master_name _4]
+proc assign_trunk_rule {} {
+  set report [open $::reports_dir/cts_trunk_nets.rpt w]
+  foreach clock $::clock_ports {
+    set nets [clock_trunk_nets $clock]
+    foreach net $nets {
+      assign_ndr -ndr $::trunk_ndr_name -net [$net getName]
+      puts $report "$clock [$net getName]"
+      set driver [[$net getFirstOutput] getInst]
+      set master_name [[$driver getMaster] getName]
+      if {[regexp {dlclkp_[0-9]+$} $master_name]} {
+        replace_cell [$driver getName] [regsub {_[0-9]+$} $master_name _4]
+      }
+    }
+    puts "$clock: [llength $nets] trunk nets"
+  }
+  close $report
+}
+assign_trunk_rule
+
+# tree slew guard
+# The placement estimate reads the slew of trunk nets low against the extracted routes, worst on the nets from the
+# single buffer below a clock gate to the gate's leaf drivers, which cross the interleaved registers of the matcher's
+# entries, and the routed block may only size clock buffers up. So such a net above clock_estimate_slew is split here,
+# the copy halfway to the loads that it takes, and a gate or the root above it gets a buffer of its own, the root's
+# halfway along its net.
+proc estimated_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
     }
   }
-  puts "$clock: [llength $nets] trunk nets"
+  return $worst
 }
-close $trunk_report
+
+# the single buffer that a clock gate drives, whose net reaches the gate's leaves
+proc gate_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  if {$input eq "NULL" || [$input getFirstOutput] eq "NULL"} {
+    return 0
+  }
+  set master_name [[[[$input getFirstOutput] getInst] getMaster] getName]
+  return [expr {[llength [lmap pattern $::clock_gate_masters {expr {[string match $pattern $master_name] ? 1 : [continue]}}]] > 0}]
+}
+
+proc split_clock_net {net} {
+  set block [ord::get_db_block]
+  set driver [[$net getFirstOutput] getInst]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] < 2} {
+    return 0
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $loads]
+  set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+  set index 1
+  while {[$block findInst [$driver getName]_split$index] ne "NULL" || [$block findNet [$net getName]_split$index] ne "NULL"} {
+    incr index
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split$index]
+  lassign [$driver getLocation] x y
+  set x [expr {($x + [tcl::mathop::+ {*}[lmap load $moved {lindex $load 1}]] / [llength $moved]) / 2}]
+  set y [expr {($y + [tcl::mathop::+ {*}[lmap load $moved {lindex $load 2}]] / [llength $moved]) / 2}]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  set copy_net [odb::dbNet_create $block [$net getName]_split$index]
+  $copy_net setSigType CLOCK
+  foreach iterm [$driver getITerms] {
+    set pin_net [$iterm getNet]
+    if {$pin_net ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [expr {$pin_net eq $net ? $copy_net : $pin_net}]
+    }
+  }
+  foreach load $moved {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  return 1
+}
+
+set strongest [lindex $clock_buffers end]
+set root_names [lmap root $roots {get_full_name $root}]
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  set mended 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0 || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {![clock_tree_cell $driver] || [estimated_slew $net] <= $clock_estimate_slew} {
+      continue
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[lsearch -exact $root_names [$driver getName]] >= 0} {
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+      lassign [$driver getLocation] x0 y0
+      set x [expr {($x0 + [tcl::mathop::+ {*}[lmap inst $loads {lindex [$inst getLocation] 0}]] / [llength $loads]) / 2}]
+      set y [expr {($y0 + [tcl::mathop::+ {*}[lmap inst $loads {lindex [$inst getLocation] 1}]] / [llength $loads]) / 2}]
+      unset_dont_touch [get_cells [$driver getName]]
+      set buffer [insert_buffer -net [$net getName] -buffer_cell $strongest -location [list [microns $x] [microns $y]] \
+        -buffer_name [$driver getName]_repeater -net_name [$net getName]_repeater]
+      set_dont_touch [get_cells [$driver getName]]
+      [driven_net [$block findInst [get_full_name $buffer]]] setSigType CLOCK
+      incr mended
+    } elseif {[llength [lmap pattern $clock_gate_masters {expr {[string match $pattern $master_name] ? 1 : [continue]}}]]} {
+      lassign [$driver getLocation] x y
+      set buffer [insert_buffer -net [$net getName] -buffer_cell $strongest -location [list [microns $x] [microns $y]] \
+        -buffer_name tree_guard -net_name tree_guard]
+      [driven_net [$block findInst [get_full_name $buffer]]] setSigType CLOCK
+      incr mended
+    } elseif {$master_name eq $strongest && [gate_buffer $driver]} {
+      incr mended [split_clock_net $net]
+    }
+  }
+  puts "tree slew guard, round $round: $mended clock nets mended"
+  if {$mended == 0} {
+    break
+  }
+  detailed_placement
+}
+assign_trunk_rule
 keep_trunk_layers
 
 # supply straps on the strap layer, outside the srams

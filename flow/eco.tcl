@@ -27,92 +27,37 @@ proc tight_clock_nets {} {
   return [lsort -unique $nets]
 }
 
-# the buffers that the clock ports drive
-proc clock_root_cell {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isInputSignal] && $net ne "NULL" && [llength [$net getBTerms]] > 0} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# repair_design leaves clock nets alone, so a clock buffer that drives too much wire is made the strongest of the
-# tree's buffers, and if it is that already it gets a copy of itself, which takes over the loads of one half of the
-# net, split across its longer side, and stands halfway to them; either way the tree keeps its depth
-proc repair_clock_net {net} {
-  set block [ord::get_db_block]
+# A clock buffer near its slew limit on the extracted wires is sized up, which copies and moves nothing. A gate, a
+# root or a strongest buffer there is a fault of the tree stage, and it is reported and left as built.
+proc repairable_clock_net {net} {
   set output [$net getFirstOutput]
   if {$output eq "NULL"} {
     return 0
   }
   set driver [$output getInst]
   set master_name [[$driver getMaster] getName]
-  if {![clock_tree_cell $driver] || [lsearch -glob $::clock_gate_masters $master_name] >= 0} {
-    return 0
-  }
-  set strongest [lindex $::clock_buffers end]
-  if {$master_name ne $strongest} {
-    replace_cell [$driver getName] $strongest
-    return 1
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend loads [list $iterm $x $y]
-    }
-  }
-  if {[llength $loads] < 2} {
-    return 0
-  }
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $loads]
-  set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
-  set index 1
-  while {[$block findInst [$driver getName]_split$index] ne "NULL" || [$block findNet [$net getName]_split$index] ne "NULL"} {
-    incr index
-  }
-  set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split$index]
-  lassign [$driver getLocation] x y
-  # a root buffer's copy stays beside it, so that the clock port's net remains a short stub
-  if {![clock_root_cell $driver]} {
-    set x [expr {($x + [tcl::mathop::+ {*}[lmap load $moved {lindex $load 1}]] / [llength $moved]) / 2}]
-    set y [expr {($y + [tcl::mathop::+ {*}[lmap load $moved {lindex $load 2}]] / [llength $moved]) / 2}]
-  }
-  $copy setLocation $x $y
-  $copy setPlacementStatus PLACED
-  set copy_net [odb::dbNet_create $block [$net getName]_split$index]
-  $copy_net setSigType CLOCK
+  set buffer [expr {[lsearch -exact $::clock_buffers $master_name] >= 0}]
   foreach iterm [$driver getITerms] {
-    set pin_net [$iterm getNet]
-    if {$pin_net ne "NULL"} {
-      [$copy findITerm [[$iterm getMTerm] getName]] connect [expr {$pin_net eq $net ? $copy_net : $pin_net}]
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] > 0} {
+      set buffer 0
     }
   }
-  foreach load $moved {
-    set iterm [lindex $load 0]
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    $copy_net setNonDefaultRule $rule
-  }
-  if {[clock_root_cell $copy]} {
-    set_dont_touch [get_cells [$copy getName]]
+  if {!$buffer || $master_name eq [lindex $::clock_buffers end]} {
+    puts "tree fault: [$net getName] from [$driver getName] ($master_name) is near its slew limit"
+    return 0
   }
   return 1
 }
 
+proc repair_clock_net {net} {
+  replace_cell [[[$net getFirstOutput] getInst] getName] [lindex $::clock_buffers end]
+  return 1
+}
+
 # port registers against the mean clock arrival
-# The port budgets count from the mean arrival of clk_core at its registers. The repair of clock nets near their slew
-# limit makes their registers see the clock earlier, by up to 0.6 ns for the window register of the scheduler port, so
-# a port register that sees the clock too early gets a delay cell ahead of its clock pin, shared by the port registers
-# of its leaf.
+# The port budgets count from the mean arrival of clk_core at its registers. A clock buffer sized up here makes its
+# registers see the clock earlier, so a port register that sees the clock too early gets a delay cell ahead of its
+# clock pin, shared by the port registers of its leaf.
 proc clock_sink_pins {clock_port} {
   set frontier [list [[[ord::get_db_block] findBTerm $clock_port] getNet]]
   set sinks {}
@@ -207,6 +152,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set early [early_port_registers]
   set misses [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min] + [electrical_violations]}]
   puts "eco round $round: $misses timing and electrical misses, [llength $clock_nets] clock nets near their slew limit"
+  set clock_nets [lmap net $clock_nets {expr {[repairable_clock_net $net] ? $net : [continue]}}]
   if {$misses == 0 && [llength $clock_nets] == 0 && [llength $early] == 0} {
     break
   }
@@ -221,7 +167,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     incr repaired [repair_clock_net $net]
   }
   puts "eco round $round: $repaired clock nets repaired"
-  # the repaired clock nets bring some port registers' clock forward
+  # the sized clock buffers may bring some port registers' clock forward
   for {set pass 1} {$pass <= 3} {incr pass} {
     set early [early_port_registers]
     if {[llength $early] == 0} {

@@ -97,10 +97,15 @@ set clock_root_cell sky130_fd_sc_hd__clkbuf_16
 set clock_root_inset 12.0
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_gate_masters {sky130_fd_sc_hd__sdlclkp_* sky130_fd_sc_hd__dlclkp_*}
-set clock_max_skew 0.5
+# the tree builder spends what -max_skew leaves on timing, and 0.5 ns gave 0.36 ns of tree skew and 0.52 ns routed
+set clock_max_skew 0.2
 set clock_max_slew 0.27
-# the tree's own wires are sized for this slew, so that the trunk keeps the 0.35 ns limit once it takes the wide rule
-set clock_wire_slew 0.22
+# the tree's own wires are sized for this slew, so that the trunk keeps the 0.35 ns limit once it takes the wide rule,
+# and 0.18 ns rather than 0.22 ns leaves the extracted trunk nets further below it
+set clock_wire_slew 0.18
+# slew of a tree net in the placement estimate above which the tree stage mends a net that sizing cannot: the 0.35 ns
+# limit less the 0.02 ns margin of the routed block, over the 1.39 by which the estimate read such nets low at worst
+set clock_estimate_slew 0.24
 
 # trunk cells
 # a wide met4 wire keeps its spacing and half its width (0.9 um) from a strap, and the pin must lie within 2 um of
