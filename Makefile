@@ -63,7 +63,7 @@ $(LAYOUT_DIR)/global_place.odb: $(call sums,flow/global_place.tcl $(FLOW_COMMON)
 $(LAYOUT_DIR)/scan_stitch.odb: $(call sums,flow/scan_stitch.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/global_place.odb)
 $(LAYOUT_DIR)/repair_design.odb: $(call sums,flow/repair_design.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/scan_stitch.odb)
 $(LAYOUT_DIR)/detail_place.odb: $(call sums,flow/detail_place.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/repair_design.odb)
-$(LAYOUT_DIR)/cts.odb: $(call sums,flow/cts.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/detail_place.odb)
+$(LAYOUT_DIR)/cts.odb: $(call sums,flow/cts.tcl flow/scan_order.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/detail_place.odb)
 $(LAYOUT_DIR)/global_route.odb: $(call sums,flow/global_route.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/cts.odb)
 $(LAYOUT_DIR)/detail_route.odb: $(call sums,flow/detail_route.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/global_route.odb)
 $(LAYOUT_DIR)/fill.odb: $(call sums,flow/fill.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/detail_route.odb)
@@ -494,8 +494,9 @@ signoff:
 signoff-run: $(filter-out %/srp_trunk.rpt,$(HANDOFF)) $(FINAL).gds
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff_full $(SIGNOFF_ARGS)
 
+# the clock tree stage restitches the chains, so the routed netlist takes that stage's chain report
 signoff-scan-sim: $(FINAL).v
-	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL).v
+	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL).v SCAN_CHAINS=$(REPORTS_DIR)/cts_scan_chains.rpt
 
 # timing, slew and clocks of the routed block, between layouts
 signoff-timing: $(FINAL).def

@@ -130,6 +130,25 @@ proc scan_master_name {master_name} {
   return ""
 }
 
+# the first stage of srp_sync and srp_reset_sync drives only the second stage, whose name differs in the stage number
+proc is_synchronizer_input {inst} {
+  set name [$inst getName]
+  if {![regexp {(^|[./])stage1(\W|$)} $name]} {
+    return 0
+  }
+  set second [regsub {(^|[./])stage1(\W|$)} $name {\1stage2\2}]
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getName] eq $second && [[$iterm getMTerm] getName] eq "D"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc microns {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }

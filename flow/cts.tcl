@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
 
 load_timing_stage detail_place
 set_wire_values
@@ -186,6 +187,13 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 assign_trunk_rule
 keep_trunk_layers
+
+# scan chains along the tree
+# the new links lose the buffers that the stitch's nets had, so they are repaired here, and the cells that the repair
+# adds are legalized with the tree cells below
+restitch_scan_chains $reports_dir/cts_scan_chains.rpt $reports_dir/cts_scan_links.rpt
+estimate_parasitics -placement
+repair_design
 
 # supply straps on the strap layer, outside the srams
 proc supply_straps {} {

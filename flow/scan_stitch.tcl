@@ -27,25 +27,6 @@ proc output_net {inst pin_name} {
   return $net
 }
 
-# the first stage of srp_sync and srp_reset_sync drives only the second stage, whose name differs in the stage number
-proc is_synchronizer_input {inst} {
-  set name [$inst getName]
-  if {![regexp {(^|[./])stage1(\W|$)} $name]} {
-    return 0
-  }
-  set second [regsub {(^|[./])stage1(\W|$)} $name {\1stage2\2}]
-  set net [[$inst findITerm Q] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getInst] getName] eq $second && [[$iterm getMTerm] getName] eq "D"} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # remove the cells that held a scan output low before stitching
 proc remove_dead_driver {net} {
   if {[llength [$net getBTerms]] > 0} {
