@@ -487,7 +487,7 @@ signoff:
 	$(MAKE) -k signoff-run check-timing-model test-check-timing-model check-abstract test-check-abstract \
 		check-handoff-sdc test-check-handoff-sdc ir-routed test-ir-routed check-supplies test-check-supplies \
 		check-floorplan trunk-report test-trunk-report check-grade signoff-scan-sim reset-sim check-bypass \
-		check-reset-domains long-stall prove-pick-bypass clock-trace hold-margins test-hold-margins \
+		check-reset-domains long-stall prove-pick-bypass clock-trace hold-margins test-hold-margins test-scan-order \
 		BYPASS_NETLIST=$(FINAL).v RESET_DOMAINS_NETLIST=$(FINAL).v
 
 # a failing trunk report holds back its own hand-off copy, not the sign-off run
@@ -527,7 +527,8 @@ clean-layout:
 	signoff-bench ci clean-layout cts global_route detail_route fill eco antenna final gds handoff trunk-report \
 	test-trunk-report routed-picture signoff signoff-run signoff-scan-sim signoff-timing \
 	ir-routed test-ir-routed check-supplies test-check-supplies check-abstract test-check-abstract check-handoff-sdc \
-	test-check-handoff-sdc check-timing-model test-check-timing-model clock-trace hold-margins test-hold-margins
+	test-check-handoff-sdc check-timing-model test-check-timing-model clock-trace hold-margins test-hold-margins \
+	test-scan-order
 
 # scan shift through every chain, on the placed netlist or the one that SCAN_NETLIST names
 SCAN_NETLIST ?= $(PLACED_NETLIST)
@@ -545,6 +546,13 @@ test-scan-sim: $(SCAN_NETLIST) $(LAYOUT_DIR)/scan_stitch.odb
 	grep -q '^FAIL chain 0:' $(BUILD)/tests/scan_sim/scan_sim.log
 	grep -q '^FAIL chain 1:' $(BUILD)/tests/scan_sim/scan_sim.log
 	test `grep -c '^PASS chain' $(BUILD)/tests/scan_sim/scan_sim.log` -eq 8
+
+# the restitch of the clock tree stage must refuse a chain with a net that feeds two scan inputs
+test-scan-order: $(LAYOUT_DIR)/cts.odb
+	@mkdir -p $(BUILD)/tests/scan_order
+	if SCAN_TEST_DIR=$(BUILD)/tests/scan_order $(LAYOUT) tests/cases/branch_scan_chain.tcl \
+		> $(LOG_DIR)/branch_scan_chain.log 2>&1; then echo "the restitch passed a branching chain"; exit 1; fi
+	grep -q 'scan chain 4: net .* reaches 2 scan inputs' $(LOG_DIR)/branch_scan_chain.log
 
 # control outputs known during and after every reset, in a four-state run of the RTL or of RESET_SOURCES
 RESET_SOURCES ?= $(DESIGN_SOURCES)
