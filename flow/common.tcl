@@ -544,8 +544,9 @@ proc trunk_fault_neighbours {faults {with_trunks 0}} {
 # rounds of trunk repair
 # A net that leaves the trunk rule is routed again with a new seed while its failing pieces are blocked on their own
 # layer, so that the router has to take another way there. A net that fails again is routed together with the nets
-# whose wires crowd its failing pieces, since those hold the tracks that a wide wire needs there. The blockages are
-# removed before the stage saves its layout.
+# whose wires crowd its failing pieces, since those hold the tracks that a wide wire needs there. Each round's
+# blockages are removed once it has routed, because blockages kept from round to round crowded the pins of other trunk
+# nets and made the repair diverge.
 proc repair_trunk_routes {route_options} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -621,10 +622,11 @@ proc repair_trunk_routes {route_options} {
       repair_antennas $::diode_cell -ratio_margin $::antenna_margin
       detailed_route {*}$route_options -or_seed [expr {$::route_seed + $round}]
     }
+    foreach blockage $blockages {
+      odb::dbObstruction_destroy $blockage
+    }
+    set blockages {}
     set faults [trunk_route_faults]
-  }
-  foreach blockage $blockages {
-    odb::dbObstruction_destroy $blockage
   }
   puts "trunk repair: [llength $faults] trunk nets leave the rule"
 }

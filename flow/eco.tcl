@@ -153,8 +153,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set misses [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min] + [electrical_violations]}]
   puts "eco round $round: $misses timing and electrical misses, [llength $clock_nets] clock nets near their slew limit"
   set clock_nets [lmap net $clock_nets {expr {[repairable_clock_net $net] ? $net : [continue]}}]
-  if {$misses == 0 && [llength $clock_nets] == 0 && [llength $early] == 0} {
+  set trunk_faults [llength [trunk_route_faults]]
+  if {$misses == 0 && [llength $clock_nets] == 0 && [llength $early] == 0 && $trunk_faults == 0} {
     break
+  }
+  if {$trunk_faults > 0} {
+    puts "eco round $round: $trunk_faults trunk nets leave the rule"
   }
   foreach inst [[ord::get_db_block] getInsts] {
     if {[lsearch -exact $fill_masters [[$inst getMaster] getName]] >= 0} {

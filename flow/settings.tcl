@@ -152,7 +152,7 @@ set physical_masters {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd
 
 # eco
 # margins for the repair on extracted wires, where the estimate's error is gone
-set eco_rounds 3
+set eco_rounds 4
 set eco_setup_margin 0.05
 set eco_hold_margin 0.015
 set eco_slew_margin 3
