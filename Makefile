@@ -470,6 +470,12 @@ test-hold-margins:
 		echo "the hold margin script passed a sign-off table cut short"; exit 1; fi
 	grep -q 'hold_signoff_cut.tsv: no end line, so the file is cut short' $(BUILD)/tests/hold_margins.err
 
+# hold cells of the final layout by the pin they mend
+hold-cells: $(FINAL).odb scripts/hold_cells.tcl
+	HOLD_CELLS_ODB=$(FINAL).odb HOLD_CELLS_REPORT=$(REPORTS_DIR)/hold_cells.rpt $(TIMER) scripts/hold_cells.tcl \
+		> $(LOG_DIR)/hold_cells.log 2>&1 || { tail -20 $(LOG_DIR)/hold_cells.log; exit 1; }
+	cat $(REPORTS_DIR)/hold_cells.rpt
+
 # clock arrival at every clock pin of the final layout, cell by cell, at each corner with the hand-off extraction
 TRACE_LIBS_slow = $(SLOW_LIBERTY_FILES)
 TRACE_LIBS_fast = $(FAST_LIBERTY_FILES)
@@ -487,7 +493,7 @@ signoff:
 	$(MAKE) -k signoff-run check-timing-model test-check-timing-model check-abstract test-check-abstract \
 		check-handoff-sdc test-check-handoff-sdc ir-routed test-ir-routed check-supplies test-check-supplies \
 		check-floorplan trunk-report test-trunk-report check-grade signoff-scan-sim reset-sim check-bypass \
-		check-reset-domains long-stall prove-pick-bypass clock-trace hold-margins test-hold-margins test-scan-order \
+		check-reset-domains long-stall prove-pick-bypass clock-trace hold-cells hold-margins test-hold-margins test-scan-order \
 		BYPASS_NETLIST=$(FINAL).v RESET_DOMAINS_NETLIST=$(FINAL).v
 
 # a failing trunk report holds back its own hand-off copy, not the sign-off run
@@ -527,8 +533,8 @@ clean-layout:
 	signoff-bench ci clean-layout cts global_route detail_route fill eco antenna final gds handoff trunk-report \
 	test-trunk-report routed-picture signoff signoff-run signoff-scan-sim signoff-timing \
 	ir-routed test-ir-routed check-supplies test-check-supplies check-abstract test-check-abstract check-handoff-sdc \
-	test-check-handoff-sdc check-timing-model test-check-timing-model clock-trace hold-margins test-hold-margins \
-	test-scan-order
+	test-check-handoff-sdc check-timing-model test-check-timing-model clock-trace hold-cells hold-margins \
+	test-hold-margins test-scan-order
 
 # scan shift through every chain, on the placed netlist or the one that SCAN_NETLIST names
 SCAN_NETLIST ?= $(PLACED_NETLIST)
