@@ -429,8 +429,8 @@ test-check-timing-model: $(HANDOFF_DIR)/srp_slow.lib $(LAYOUT_DIR)/model_slow.li
 		> $(LOG_DIR)/two_corner_fast_model_aged.log 2>&1 || { tail -20 $(LOG_DIR)/two_corner_fast_model_aged.log; exit 1; }
 	if $(call check_timing_model,fast=$(AGED_MODEL),$(BUILD)/tests/aged_check.rpt,$(TEST_MODEL_LOG)_aged.log); then \
 		echo "the check passed a fast model with the slow corner's aging"; exit 1; fi
-	grep -q '^FAIL fast hold: [0-9]* arcs, worst +[0-9.]* ps at .* beyond 12 ps' $(TEST_MODEL_LOG)_aged.log
-	grep -q '^FAIL fast setup: [0-9]* arcs, worst +[0-9.]* ps at .* beyond 12 ps' $(TEST_MODEL_LOG)_aged.log
+	grep -q '^FAIL fast hold: [0-9]* arcs, worst +[0-9.]* ps at .* beyond 10 ps' $(TEST_MODEL_LOG)_aged.log
+	grep -q '^FAIL fast setup: [0-9]* arcs, worst +[0-9.]* ps at .* beyond 10 ps' $(TEST_MODEL_LOG)_aged.log
 	grep -q '^FAIL fast minimum period clk_core: ' $(TEST_MODEL_LOG)_aged.log
 	test $$(grep -c '^FAIL' $(TEST_MODEL_LOG)_aged.log) -eq 3
 	if $(call check_timing_model,slow=$(LAYOUT_DIR)/model_slow.lib,$(BUILD)/tests/underated_check.rpt,$(TEST_MODEL_LOG)_underated.log); then \
@@ -438,8 +438,7 @@ test-check-timing-model: $(HANDOFF_DIR)/srp_slow.lib $(LAYOUT_DIR)/model_slow.li
 	grep -q '^FAIL slow load slope: [0-9]* tables, worst -[0-9.]* ps at .* beyond 16 ps' $(TEST_MODEL_LOG)_underated.log
 	grep -q '^FAIL slow output_max: ' $(TEST_MODEL_LOG)_underated.log
 	grep -q '^FAIL slow output_min: ' $(TEST_MODEL_LOG)_underated.log
-	grep -q '^FAIL slow minimum period clk_core: ' $(TEST_MODEL_LOG)_underated.log
-	test $$(grep -c '^FAIL' $(TEST_MODEL_LOG)_underated.log) -eq 4
+	test $$(grep -c '^FAIL' $(TEST_MODEL_LOG)_underated.log) -eq 3
 
 # hold slack at ff of each repair stage's view of the final layout against sign-off's extraction, endpoint by endpoint,
 # and the hold margins that follow from it

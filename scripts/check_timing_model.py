@@ -9,15 +9,15 @@ CORNERS = {"slow": "ss_100C_1v60", "fast": "ff_n40C_1v95"}
 MODE = "func"
 
 # tolerances, derived in doc/integration.rst (Timing views), in ps
-# setup and hold: clock port's driving cell 5, data port's 1, lookup along the clock transition 2.5, reference
-# split 3, rounding 0.5
+# setup and hold: clock port's driving cell 5, data port's 1, lookup along the clock transition 2.5, reference pin
+# arrival 0.5, rounding 0.5
 # clock to output: wires derated as cells in the slow model 14, lookup along the clock transition 6.3, clock port's
-# driving cell 5, reference split 3, rounding 0.5
-TOLERANCE_NS = {"setup": 0.012, "hold": 0.012, "output_max": 0.029, "output_min": 0.029}
+# driving cell 5, reference pin arrival 0.5, rounding 0.5
+TOLERANCE_NS = {"setup": 0.010, "hold": 0.010, "output_max": 0.027, "output_min": 0.027}
 
-# sign-off's path reports against the split of the reference pin arrival and against the driving cell's share, each
-# within its part of the tolerances
-REFERENCE_SPLIT_LIMIT_NS = 0.003
+# the reference pin arrivals of sign-off's path reports against each other and against sign-off's mean, and sign-off's
+# path reports against the driving cell's share, each within its part of the tolerances
+REFERENCE_LIMIT_NS = 0.0005
 DRIVE_LIMIT_NS = 0.004
 
 ARC_KINDS = tuple(TOLERANCE_NS)
@@ -688,19 +688,39 @@ def compare_corner(role, model_path, signoff_dir, kit, netlist):
     cell_early = signoff.derate("cell_delay", "early")
 
     # The reference row is the mean of the pin's early and late arrival, and the timer takes the late one for -max
-    # and the early one for -min. The clock port's driving cell is derated as a wire and the tree as cells.
-    split = {}
+    # and the early one for -min. A path report that starts from an input delay shows one of them, and the other
+    # follows from the mean. The split by the derates, with the clock port's driving cell as a wire and the tree as
+    # cells, is kept in the report beside them.
+    derated = {}
     for clock, (pin, mean) in signoff.references.items():
         drive = port_drive(signoff.sources[clock], "rise")[0]
         tree = (mean - drive * (net_late + net_early) / 2) * 2 / (cell_late + cell_early)
-        split[clock] = {"early": drive * net_early + tree * cell_early, "late": drive * net_late + tree * cell_late}
-    split_errors = []
+        derated[clock] = {"early": drive * net_early + tree * cell_early, "late": drive * net_late + tree * cell_late}
+    reported = {}
     for report_name in ("setup.rpt", "hold.rpt"):
         for side, pin, arrival in reference_arrivals(timing_dir / report_name):
             for clock, (reference_pin, _) in signoff.references.items():
                 if reference_pin == pin:
-                    estimate = split[clock]["late" if side == "max" else "early"]
-                    split_errors.append((abs(estimate - arrival), clock, side, arrival, estimate))
+                    reported.setdefault(clock, {}).setdefault("late" if side == "max" else "early", []).append(arrival)
+    split = {}
+    split_errors = []
+    for clock, (pin, mean) in signoff.references.items():
+        sides = reported.get(clock)
+        if not sides:
+            raise CheckError(f"no path report shows the arrival at {clock}'s reference pin {pin}")
+        values = {side: arrivals[0] for side, arrivals in sides.items()}
+        for side, arrivals in sides.items():
+            for arrival in arrivals:
+                split_errors.append((abs(arrival - values[side]), clock, side, arrival, values[side]))
+        if len(values) == 2:
+            both = (values["early"] + values["late"]) / 2
+            split_errors.append((abs(both - mean), clock, "mean", mean, both))
+            split[clock] = values
+        else:
+            (side, value), = values.items()
+            other = "early" if side == "late" else "late"
+            split[clock] = {side: value, other: 2 * mean - value}
+        split[clock]["derated"] = derated[clock]
 
     drive_errors = []
     for report_name in ("setup.rpt", "hold.rpt"):
@@ -1108,25 +1128,23 @@ def main():
 
         lines.append(f"{role} model {models[role]} against sign-off {CORNERS[role]}, mode {MODE}")
         lines.append("")
-        lines.append("reference pin arrival, sign-off's mean split into early and late")
+        lines.append("reference pin arrival, early and late from sign-off's path reports and mean, and split by the derates")
         for clock, (pin, mean) in sorted(signoff.references.items()):
+            derated_split = split[clock]["derated"]
             lines.append(f"  {clock:10} mean {mean:.4f}  early {split[clock]['early']:.4f}  late {split[clock]['late']:.4f}"
-                         f"  {pin}")
+                         f"  by the derates {derated_split['early']:.4f} {derated_split['late']:.4f}  {pin}")
         seen = {}
-        for error, clock, side, arrival, estimate in split_errors:
-            seen[(clock, side)] = max(seen.get((clock, side), (0.0,)), (error, arrival, estimate))
-        for (clock, side), (error, arrival, estimate) in sorted(seen.items()):
-            lines.append(f"  path report {clock} {side}: {arrival:.4f}, split {estimate:.4f}, off by {error * 1000:.1f} ps")
-        worst_split = max((error for error, *_ in split_errors), default=None)
-        if worst_split is None:
-            print(f"FAIL {role} reference split: no path report shows a reference pin arrival")
-            failed = True
-        elif worst_split > REFERENCE_SPLIT_LIMIT_NS:
-            print(f"FAIL {role} reference split: off by {worst_split * 1000:.1f} ps, over "
-                  f"{REFERENCE_SPLIT_LIMIT_NS * 1000:.0f} ps")
+        for error, clock, side, arrival, value in split_errors:
+            seen[(clock, side)] = max(seen.get((clock, side), (0.0,)), (error, arrival, value))
+        for (clock, side), (error, arrival, value) in sorted(seen.items()):
+            lines.append(f"  path report {clock} {side}: {arrival:.4f} against {value:.4f}, off by {error * 1000:.2f} ps")
+        worst_split = max((error for error, *_ in split_errors), default=0.0)
+        if worst_split > REFERENCE_LIMIT_NS:
+            print(f"FAIL {role} reference arrival: path reports off by {worst_split * 1000:.2f} ps, over "
+                  f"{REFERENCE_LIMIT_NS * 1000:.1f} ps")
             failed = True
         else:
-            print(f"PASS {role} reference split: within {worst_split * 1000:.1f} ps of {len(split_errors)} path reports "
+            print(f"PASS {role} reference arrival: {len(split_errors)} path reports agree within {worst_split * 1000:.2f} ps "
                   f"({', '.join(f'{clock} {side}' for clock, side in sorted(seen))})")
         worst_drive = {}
         for error, port, edge, side, delay, computed in drive_errors:
