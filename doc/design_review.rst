@@ -8,6 +8,7 @@ The fix is part of the plan, and :doc:`specification`, :doc:`interface` and :doc
 The last column names the testbench run (``+test=NAME``) or the layout run that covers the finding.
 Findings R25 to R29 came from a second reading of the plan after the first routed layout. Each was run on the design as it then stood, and each held.
 Findings R30 to R41 came from a reading of the ``clk_core`` spine plan (runs/clock_spines.rst) against the specification and the plan alone, before the spine layout was judged. Each was then checked on the spine layout and on the tree builder's layout of run 7, and the spines were not kept.
+Findings R42 to R50 came from a reading of the release 1.1 plan for the clock tree, the scan order and the hold margins against the specification and :doc:`implementation` alone, after the first tree trials (runs/clock_tree_1_1.rst) and before the release layout was built.
 
 .. list-table::
    :header-rows: 1
@@ -191,8 +192,8 @@ Findings R30 to R41 came from a reading of the ``clk_core`` spine plan (runs/clo
    * - R35
      - Scan chains are stitched by location, so neighbouring flops of a chain sit on different clock branches, and every link whose capture flop sees the clock later than its launch flop needs hold padding in shift.
      - moderate
-     - Held on the kept tree: of the 6,154 hold cells of run 7, 2,148 drive a scan input directly. Not fixed in this layout. A chain order that follows the clock branches, or lockup latches between branches, would remove most of them, and it is listed as open.
-     - hold cells of the final layout, README open items
+     - Held on the kept tree: of the 6,154 hold cells of run 7, 2,148 drive a scan input directly, and 2,551 of 8,255 in release 1.0. Fixed in release 1.1: the tree stage restitches the chains along the clock tree before any hold repair (:doc:`implementation`, Scan), and in run 12 one of the 1,212 hold cells drives a scan input.
+     - ``make hold-cells`` and the routed scan shift in ``make signoff``, run 12
    * - R36
      - The front-end group holds the angle table and the pulse-list group both columns of the pulse list, so each group's farthest clock pins lie about 1.2 mm from its tap and its tree is as long as a spine.
      - moderate
@@ -223,3 +224,48 @@ Findings R30 to R41 came from a reading of the ``clk_core`` spine plan (runs/clo
      - minor
      - Not held: ``clk_adc`` is on the notch's inner edge beside the ADC data pins (:doc:`integration`, Notch and edges).
      - floorplan check in CI
+   * - R42
+     - The tree-stage slew guard at 0.25 ns covers the estimate's error at the 99th percentile (1.31 times), not its worst (1.55 times). A net below a matcher gate read at 0.24 ns passes it and extracts at 0.37 ns, over the 0.35 ns limit, and the ECO may no longer copy its buffer.
+     - serious
+     - The guard acts on the nets below a gate's single buffer, where the worst errors lie, with the tree's wires sized for 0.18 ns. In the trials every clock net then extracts below 0.332 ns at ss. A strongest buffer near its limit in the ECO is reported as a tree fault.
+     - clock slew in sign-off's electrical check, release 1.1 run; runs/clock_tree_1_1.rst
+   * - R43
+     - Nothing in the plan mends the ``clk_core`` root net if the tree builder's first level lies far from the root, as in release 1.0, where the root net read 0.335 ns extracted and the ECO copied the root twice.
+     - serious
+     - The guard gives the root a repeater halfway along its net when the net's estimate is over the guard, and the root itself is never copied, moved or sized. In the release 1.1 layout the root drives the tree builder's first buffer 290 um away, below the guard, and the port drives that one root buffer.
+     - tree stage log; one root buffer in the final netlist
+   * - R44
+     - Splits and buffers added after the tree builder has balanced the tree shift whole branches, as the ECO's copies did in release 1.0. The first trial of the guard (0.25 ns, every net) had 0.49 ns of spread against 0.42 ns without it, and a guard at 0.21 ns had 0.64 ns.
+     - serious
+     - The guard acts only on the nets below a gate's single buffer, so the latest branches, the matcher's, move and the rest do not. Its copy stands halfway to the loads it takes. The trials chose it by the routed spread.
+     - clock trace in ``make signoff``; runs/clock_tree_1_1.rst
+   * - R45
+     - The plan lets the ECO size leaf drivers but says nothing of the port registers, whose clock a stronger leaf brings forward, and sign-off allows 0.5 ns from the mean.
+     - moderate
+     - The ECO still measures the 132 port registers against the mean after each repair and puts a delay cell ahead of those more than 0.3 ns early.
+     - port_skew in sign-off's clocks check
+   * - R46
+     - The trunk repair is the only thing that keeps the trunk on its rule, and no trial shows that the gate spreading and the guard reduce the faults that enter it; copies near the matcher's gates add pins in the crowded area.
+     - moderate
+     - Held. Spreading the gates and more trunk padding did not bring the first routing pass to zero (runs/clock_tree_1_1.rst), and copies among the matcher's gates made the repair diverge. The repair stays, with spacing faults rerouted together with the trunk wire they face and each round's blockages removed after it, and the ECO goes on while a trunk net is off the rule. In run 12 the first pass left 15 nets, the repair 5 and the first ECO round none. The first-pass figure stays listed in ``signoff/pending``.
+     - trunk report in ``make signoff``; ``signoff/pending``
+   * - R47
+     - The hold margins were measured on the release 1.0 netlist, whose clock paths split at three root buffers and whose ECO had moved branches by 0.4 ns. The errors of a layout with one root may differ, and the global-route margin equals its measured 99.9% figure with no headroom.
+     - moderate
+     - ``make hold-margins`` runs in ``make signoff`` on every release, and the release 1.1 figures are compared in :doc:`implementation` (Hold margins). Hold at both corners stays at least 0 in sign-off.
+     - hold-margins in ``make signoff``, release 1.1 run
+   * - R48
+     - Ordering scan flops by the clock tree links flops of one leaf that lie far apart in the matcher, whose entries are interleaved, and adds scan wire where the trunk is crowded.
+     - moderate
+     - Held in part: the total link length rose from 213 to 272 mm on the release 1.0 tree, and 401 links exceed 100 um against 132. Shift timing stays closed in sign-off, and the restitched chains shift through the routed netlist.
+     - scan shift of the routed netlist and shift slack in ``make signoff``
+   * - R49
+     - The plan explains the skew by eleven ECO repairs and 0.4 ns, where the implementation records fifteen repairs and 0.6 ns at the scheduler's window register.
+     - minor
+     - Held in part: the plan counted the first ECO round only. The final netlist of release 1.0 holds fourteen copies (the root twice, a first-level buffer and eleven buffers below matcher gates), and the trace gives the arrivals below each root copy; run 7 was rebuilt for comparison (runs/clock_skew_trace.rst).
+     - runs/clock_skew_trace.rst
+   * - R50
+     - With one root, the clock pin capacitance, insertion delays and port register offsets that the chip's integration reads all change, though the plan says only the flow changes.
+     - minor
+     - The hand-off views are written again from the release 1.1 layout and checked against sign-off in ``make signoff``, and :doc:`integration` gives the new clock figures.
+     - check-timing-model and check-abstract in ``make signoff``
