@@ -315,7 +315,7 @@ At about 1.3 ns for a complex cell with its wire, 10.4 ns is about eight cells, 
 The scheduler and report ports are therefore registered beside their pins.
 The port budgets and minimum delays are those of :doc:`integration` (Ports and budgets), and they hold in both modes.
 
-On the routed block of run 10 the worst setup slack at the slow corner is +1.40 ns in ``func``, on a path from the matcher to the window intake (``u_acmatch.decode_time`` to ``u_window.ac_hits``), and the worst hold slack is +0.094 ns at the fast corner.
+On the routed block of run 12 the worst setup slack at the slow corner is +1.66 ns in ``func``, on the scheduler input path from ``sched_valid`` to ``u_window.ready``, and the worst hold slack is +0.062 ns at the fast corner.
 
 Floorplan
 ---------
@@ -446,12 +446,12 @@ Each SRAM draws 5 mW in the analysis and is fed at its ring sides, each of which
 
 The placed estimate of the flow (``make ir``) uses the kit's typical corner, an activity of 0.1 and 5 mW for each SRAM, with feeds at the assumed crossings, and fails above 3%.
 Sign-off's IR check refuses the block's nine-piece supply nets, so the routed check of :doc:`verification` (``make ir-routed``), at the power of the sign-off workload, is the binding figure.
-Its figures for run 10, about a tenth of the limit and worst at an SRAM ring, are given in :doc:`verification` (Supply stand-ins), and the chip's share that they leave in :doc:`integration` (Supplies).
+Its figures for run 12, about a tenth of the limit and worst at an SRAM ring, are given in :doc:`verification` (Supply stand-ins), and the chip's share that they leave in :doc:`integration` (Supplies).
 
 Clock tree
 ----------
 
-Each clock has a ``clkbuf_16`` root buffer 12 um inside its pin, placed and fixed before the tree is built.
+Each clock has a ``clkbuf_16`` root buffer 12 um inside its pin, placed and fixed before the tree is built, and nothing later copies, moves or resizes it.
 The trunk, from the root to the last buffer before the leaf drivers, is routed on met3 and met4 only, at twice the kit's minimum width and spacing (0.6 um and 0.6 um on both layers).
 The trunk rule is written by the grade set-up from the technology LEF, and its tracks are planned together with the met4 straps.
 Leaf nets use the default rule.
@@ -459,50 +459,37 @@ The registers on port paths are kept near the mean clock arrival of their clock,
 
 ``clk_core`` drives 10,610 flops, 172 clock gates and the clock pins of all eight SRAMs, spread over the long arm and the right arm.
 Its tree is built by the tree builder from the root buffer, which balances the gated branches against the free flops and treats the SRAMs' clock pins as sinks of the register tree, each on a leaf of its own.
-The tree builder works to a skew of 0.5 ns and a slew of 0.27 ns, sizes its wires for 0.22 ns, and copies no clock gate.
+The tree builder works to a skew of 0.2 ns and a slew of 0.27 ns, sizes its wires for 0.18 ns, and copies no clock gate.
+It spends on timing whatever skew its bound leaves, and with the 0.5 ns of release 1.0 its tree had 0.36 ns (runs/clock_skew_trace.rst).
 A clock gate that drives trunk wire takes the strongest size of its kind.
+
+The placement estimate reads the slew of trunk nets low against their extracted routes, most of all on the nets from the single buffer below a clock gate to the gate's leaf drivers.
+Below each of the matcher's 48 entry gates such a net reaches five leaf drivers over about 700 um, across the interleaved registers of all entries, and its routed wire is 1.3 to 1.55 times its half perimeter.
+So once the tree is built, each of these nets whose estimated slew exceeds 0.24 ns, the 0.35 ns limit less a 0.02 ns margin over the worst ratio of 1.39 seen on such nets, is split in the tree stage: a copy of its buffer takes the loads of one half of the net and stands halfway to them.
+A gate or a root whose own net exceeds 0.24 ns gets a buffer after it, the root's halfway along its net.
+Only these branches move, and they were among the latest.
+The trials behind these choices are in runs/clock_tree_1_1.rst.
 
 The trunk's cells are placed for the rule once the tree is built.
 They are legalized with four free sites on each side, and every one is then moved out of the keep-outs, which are 2 um on both sides of every strap and the strips beside strap pairs that a wide wire cannot cross (runs/clock_trunk.rst).
 A clock gate that drives a single tree buffer has that buffer set against it, so that the short net between them lies within the pins' access reach.
 A leaf driver more than 180 um from one of its sinks is made a ``clkbuf_16``, to hold the clock pin slew at the typical corner.
-In run 10, 254 of the 1,774 trunk cells were moved, 140 buffers were set against their gates and 13 leaf drivers were sized up.
+In run 12 the guard split 17 nets below matcher gates and gave one gate a buffer of its own, 310 of the 1,966 trunk cells were moved, 140 buffers were set against their gates and 17 leaf drivers were sized up.
 
 After detailed routing, and in each ECO round, the trunk nets that leave the rule or come closer than its spacing to another trunk wire are routed again, up to twelve rounds, and the stage log reports each round.
-A fault that repeats is routed again together with the signal nets near it, or with the neighbouring trunk nets where no signal net is near.
-The router narrows a wide wire where it cannot keep the rule near crowded pins, mostly among the matcher's entry gates, so some trunk nets always fail before the repair.
-In run 10, 19 trunk nets failed after detailed routing and 8 were left after the twelve rounds there.
-The repair of the first ECO round began with 7 and needed eleven rounds to clear them, and that of the second ECO round cleared 5 in one round.
-The trunk therefore meets its rule only because of this repair.
+A fault that repeats is routed again together with the signal nets near it, or with the neighbouring trunk nets where no signal net is near, and a repeated spacing fault always together with the trunk wires it faces.
+The router's first pass leaves some trunk nets off the rule, at pins whose nearest met3 tracks are taken, at the via stacks of strap pairs (design review R38) and among the matcher's entry gates, and three placement trials did not remove them (runs/clock_tree_1_1.rst).
+In run 12, 15 trunk nets failed after the first pass and 5 were left after the twelve rounds there.
+Each round's blockages are removed once it has routed, since blockages kept from round to round made the repair diverge on this layout (15 nets, then 40).
+The repair of the first ECO round cleared the 5, and the ECO goes on with further rounds while any trunk net is off the rule.
 
-The port budgets count from the mean clock arrival of ``clk_core`` at all its registers.
-Each ECO round repairs the clock nets that come near their slew limit, which brings their registers' clock forward, the scheduler window register's by up to 0.6 ns.
-A clock net whose driver is already a ``clkbuf_16`` gets a copy of its driver, which takes the loads of one half of the net and stands halfway to them.
-A copy of a buffer that a clock port drives is placed beside that buffer instead, so that the port net stays a short stub.
-The ECO then measures each of the 132 port registers against the mean at the slow corner and puts a ``clkbuf_4`` ahead of those of a leaf that are more than 0.3 ns early, against sign-off's limit of 0.5 ns.
-In run 10 the ECO repaired 15 clock nets and put 21 delay cells ahead of port registers.
+The ECO sizes up a clock buffer whose net comes within 20 ps of its slew limit on the extracted wires, and copies or moves no clock cell.
+A gate, a root or a ``clkbuf_16`` near its limit there is a fault of the tree stage, and the ECO reports it and leaves it.
+Sizing brings the clock of the buffer's registers forward, so the ECO then measures each of the 132 port registers against the mean at the slow corner and puts a ``clkbuf_4`` ahead of those of a leaf that are more than 0.3 ns early, against sign-off's limit of 0.5 ns.
+In run 12 the ECO sized four clock buffers and needed no delay cell.
+It reported two nets as tree faults, the net of the root's first buffer and that of one matcher gate buffer, which read 0.324 and 0.310 ns in sign-off's extraction at ss.
 
-Two of those repairs copied the ``clk_core`` root buffer, whose net came near its slew limit, and then that copy.
-In run 10 the root is therefore three ``clkbuf_16`` beside the pin, which share the root's loads between them.
-
-.. list-table:: ``clk_core`` root buffers of run 10
-   :header-rows: 1
-
-   * - Instance
-     - Position (um)
-   * - ``clk_core_root13560``
-     - (1,647.3, 2,118.9), fixed
-   * - ``clk_core_root13560_split1``
-     - (1,648.2, 2,116.2)
-   * - ``clk_core_root13560_split1_split1``
-     - (1,648.2, 2,113.4)
-
-The port net joins the three inputs with about 20 um of wire on met1 and met2, which keeps the pin capacitance that the chip drives small (:doc:`integration`, Clocks).
-In run 9 the single copy stood about 430 um into the block, at the end of about 500 um of port net, which commit 10a575a fixed.
-The worst ``clk_core`` register path at the slow corner launches and captures under different root buffers, so its two clock paths share no buffer and its minimum period moves with the transition at the clock pin (:doc:`integration`, Timing views).
-The trunk report starts at the root buffers' outputs.
-
-.. list-table:: Clock trees of run 10
+.. list-table:: Clock trees of run 12
    :header-rows: 1
 
    * - Figure
@@ -510,17 +497,21 @@ The trunk report starts at the root buffers' outputs.
      - ``clk_adc``
      - ``clk_apb``
    * - Trunk nets
-     - 851
+     - 751
      - 19
-     - 4
+     - 6
    * - Trunk wire on met3 / met4 (um)
-     - 89,476 / 63,434
-     - 1,616 / 584
-     - 73 / 142
+     - 101,729 / 70,679
+     - 1,697 / 619
+     - 84 / 229
 
-The skew over all ``clk_core`` registers is 0.96 ns at ss, from 3.56 to 4.52 ns, and the worst clock pin slew is 139 ps at the typical corner.
+Every ``clk_core`` register path shares at least the root buffer, so common-path pessimism removal applies to all of them.
+The skew over all registers is 0.435 ns at ss in sign-off, and the clock trace reads 0.422 ns for ``clk_core``, 0.051 ns for ``clk_adc`` and 0.020 ns for ``clk_apb`` (0.155, 0.023 and 0.018 ns at ff).
+The worst clock pin slew is 120 ps at the typical corner, and the worst clock net slew at ss in sign-off's extraction is 0.327 ns.
 The trunk report finds no width or spacing fault on any of the three clocks.
 The insertion delays and the port registers' offsets from the mean at each corner are given in :doc:`integration` (Clocks).
+
+Release 1.0 had 0.96 ns of skew, because its ECO copied the ``clk_core`` root twice and a first-level buffer once, and the registers below the copies saw the clock 0.4 ns early (runs/clock_skew_trace.rst).
 
 A designed trunk was also built, with one spine for each register group from a driver beside the root buffer to a tap at the centre of the group's clock pins, and the tree builder working below the taps alone.
 It had fewer trunk faults before repair, but its skew over all registers was 2.97 ns against 0.55 ns for the tree builder's trunk of run 7, it failed the port-register skew and lost 0.94 ns of setup slack, because the tree builder no longer balanced the gated branches across the taps and the groups share only the root.
@@ -534,7 +525,7 @@ Global routing keeps 5% of met1, 20% of met2 and 10% of met4 in reserve for the 
 Antennas are repaired with diodes after global routing and after each detailed route.
 After the ECO the open router's antenna check, which is the one that sign-off runs, reads the layout once more, and every pin that it finds violated gets a diode beside it before the final views are written.
 That check and the flow's own disagreed on a net into an SRAM data input (``tools/README.rst``).
-In run 10 global routing ended with no overflow, one pin took a diode in the antenna stage, and sign-off found no router violation, no DRC marker and no antenna fault.
+In run 12 global routing ended with no overflow, no pin needed a diode in the antenna stage, and sign-off found no router violation, no DRC marker and no antenna fault.
 
 Hold margins
 ------------
@@ -594,10 +585,10 @@ The ECO takes its largest error, because no repair follows it.
 The clock-tree and global-route stages share ``hold_margin``, which 0.06 ns covers for both.
 The flow has used these margins since release 1.1.
 
-The largest errors at the clock-tree stage are in the capture clock.
+On release 1.0 the largest errors at the clock-tree stage are in the capture clock.
 At ``u_acmatch.fetched_time[23]`` (SCD) the capture clock arrives 0.129 ns earlier in the placement estimate than in sign-off and the launch clock 0.033 ns earlier, which gives an error of +0.100 ns.
 The trunk nets on the capture side carry 20% to 30% less capacitance in the estimate than after routing, 0.105 pF against 0.149 pF on ``clkbuf_1_0_0_clk_core_root13550`` for example.
-Launch and capture hang from different ``clk_core`` root buffers, so the path has no common clock path and nothing of the error cancels.
+In release 1.0 launch and capture hung from different ``clk_core`` root buffers, so the path had no common clock path and nothing of the error cancelled.
 Such paths are 1% of the counted endpoints, but 57% of the 1% with the largest error at this stage.
 
 At the global-route stage the largest errors are in the data path.
@@ -611,10 +602,49 @@ The sessions therefore keep the slow corner's derate for both corners.
 With the fast derate the ECO's remaining error is clock arrival on the trunk, whose nets have 53 kohm of resistance in all in the router's extraction against 83 kohm in sign-off's.
 Sign-off's cut resistances (3.41 ohm for each via2 and via3 cut) bring the router's figure to 73 kohm, but the largest error only to +0.083 ns, and the rest of the difference was not traced.
 
+``make signoff`` measures the errors again on each layout.
+
+.. list-table:: Hold error at ff on the release 1.1 layout, run 12 (ns)
+   :header-rows: 1
+
+   * - Stage
+     - Median
+     - 99%
+     - 99.9%
+     - Largest
+     - Margin used
+     - Margin from the error
+   * - Clock tree
+     - +0.001
+     - +0.018
+     - +0.045
+     - +0.063
+     - 0.06
+     - 0.045
+   * - Global route
+     - +0.013
+     - +0.037
+     - +0.061
+     - +0.067
+     - 0.06
+     - 0.070
+   * - ECO
+     - +0.003
+     - +0.009
+     - +0.025
+     - +0.043
+     - 0.015
+     - 0.025
+
+On run 12, 13,811 endpoints lie below 0.3 ns of sign-off's hold slack in ``func``.
+The global-route stage's largest error now lies within 10 ps of its 99.9% figure, so its margin by the rule would be 0.07 ns, and the ECO's 99.9% figure has risen to 0.025 ns, above the 0.015 ns that it used.
+The largest ECO errors are on the hold checks of the APB read data outputs, which sign-off passes by 0.29 ns.
+Sign-off's hold stayed at least +0.062 ns at ff in both modes, so the margins were left as they are for this release, and raising them to the 0.07 and 0.025 ns that the rule now gives stays open.
+
 Scan
 ----
 
-All flops become scan flops, swapped for their scan equivalents after the floorplan and stitched by location after global placement.
+All flops become scan flops, swapped for their scan equivalents after the floorplan, stitched by location after global placement and stitched again along the clock tree once the tree is built.
 A chain never crosses a clock domain and never ends on the first stage of a synchronizer.
 ``scan_en`` is buffered as a tree like any other high-fanout net.
 
@@ -634,10 +664,39 @@ A chain never crosses a clock domain and never ends on the first stage of a sync
      - ``clk_apb``
      - all ``clk_apb`` flops
 
-The lengths of run 10 and the shift time are given in :doc:`integration` (Test and scan).
+The lengths of run 12 and the shift time are given in :doc:`integration` (Test and scan).
 Each domain's flops are cut into bands of equal count from the top of the block down, and each band is walked in strips of ten rows in alternating directions, so that a chain is one compact serpentine.
 Most core flops sit in the matcher window, the Mode S correlator history, the bracket ring and the window table.
 
 Stitching by location ignores the clock tree, so neighbouring flops of a chain often sit on different clock branches, and each link whose capture flop sees the clock later than its launch flop needs hold cells in shift.
-In run 10, 2,551 of the 8,255 hold cells drive a scan input directly (design review R35).
-A chain order that follows the clock branches, or lockup latches between branches, would remove most of them, and this stays open.
+In release 1.0, 2,551 of the 8,255 hold cells drove a scan input directly (design review R35).
+The stitch by location stays, so that placement and the repairs before the tree see scan nets of the right length, and the tree stage then restitches the chains before any hold repair (``flow/scan_order.tcl``).
+It orders each clock domain's flops depth first through the built tree, so that consecutive flops share a leaf buffer where they can, then a gate, then a trunk branch, and walks the flops of one leaf by location.
+The order is cut into the domain's chains with their lengths and ports unchanged, a chain still never ends on a synchronizer's first stage, and cells that fed only the old links are removed.
+The restitch traces every chain again and stops on any net that reaches two scan inputs, an inverted link or a flop on no chain (``make test-scan-order``).
+It writes ``cts_scan_chains.rpt``, which the scan shift of the routed netlist reads, and ``cts_scan_links.rpt`` with the links of each chain by the branch they share.
+
+.. list-table:: Scan links by shared clock branch
+   :header-rows: 1
+
+   * - Layout
+     - Same leaf
+     - Same gate
+     - Same trunk branch
+     - Root only
+     - Hold cells, of which on a scan input
+   * - Release 1.0, stitched by location
+     - 4,267
+     - 473
+     - 5,624
+     - 634
+     - 8,255, 2,551
+   * - Run 12, restitched along the tree
+     - 9,828
+     - 843
+     - 318
+     - 9
+     - 1,212, 1
+
+The release 1.0 figures of the first four columns were counted on its own tree.
+The restitched links are longer, 272 against 213 mm in all on the release 1.0 tree, with 401 links over 100 um against 132, most of them between leaves of the matcher's interleaved entries (design review R48).

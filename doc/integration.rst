@@ -7,7 +7,7 @@ The ADC's data enter the block on the notch's two inner edges, and the rest of t
 The block uses met1 to met4 only and leaves met5 to the chip, which feeds the block's supplies from its own met5 straps.
 The outline is 3,198.84 x 2,132.48 um with a notch of 1,279.72 x 960.16 um, fixed at RTL freeze (see :doc:`implementation`, Floorplan).
 
-Figures marked run 10 come from the whole sign-off of the released layout (:doc:`verification`, Released layout).
+Figures marked run 12 come from the whole sign-off of the release 1.1 layout (:doc:`verification`, Released layout), which the release run, run 13, repeated with the same layout; figures marked run 13 come from the release run itself.
 
 Notch and edges
 ---------------
@@ -53,14 +53,14 @@ The chip's LVS will show both nets as one only once its met5 straps and vias are
 
 The chip must run horizontal met5 straps of each net at a pitch of 180 um or less across the whole block, with a via at every crossing of a met5 strap and a met4 pin of the same net, the SRAM ring sides included.
 The block's checks and IR analysis assume ``vccd1`` straps at y = 45 um + k x 180 um above the die's lower edge and ``vssd1`` straps at y = 135 um + k x 180 um, each 1.6 um wide (``feed_pitch`` and ``feed_offset`` in ``flow/settings.tcl``, drawn by ``add_chip_feeds`` in ``flow/common.tcl`` in checking sessions only).
-At these positions run 10 has 332 crossings, and each SRAM ring side is crossed by at least two straps of its net (``make check-supplies``).
+At these positions run 12 has 332 crossings, and each SRAM ring side is crossed by at least two straps of its net (``make check-supplies``).
 Because the ring sides are all longer than two pitches (388 um against 360 um), straps at 180 um at any other offset also cross each side at least twice, but the block's IR figures below hold for the assumed positions.
 
 The static drop limit is 3% of the supply on each net, 54 mV at 1.80 V, and it is shared between the block and the chip because their drops add.
 The block's share is its drop from the met5 crossings to its cells and SRAM rings, measured by ``make ir-routed`` on the routed layout.
 The chip's share is the rest, and it covers everything from the chip's supply down to each via onto the block's met4, the met5 straps included.
 
-.. list-table:: Static IR drop shares, run 10 (estimate)
+.. list-table:: Static IR drop shares, run 12 (estimate)
    :header-rows: 1
 
    * - Net
@@ -87,39 +87,39 @@ Clocks
 The three clocks are mutually asynchronous, and the block's crossings between them need nothing of the chip.
 ``clk_adc`` is the ADC's sample clock, so the chip must deliver it to the ADC and to the block from one source.
 
-.. list-table:: Clock pins and roots, run 10
+.. list-table:: Clock pins and roots, run 12
    :header-rows: 1
 
    * - Clock
      - Period, functional / shift
      - Pin
-     - First buffers (``clkbuf_16``)
+     - Root buffer (``clkbuf_16``)
      - Pin capacitance, slow model
    * - ``clk_core``
      - 13.333 ns / 50 ns
      - top edge, x 1,647.0 um, met2
-     - three beside the pin on one port net, at (1,647.3, 2,118.9), (1,648.2, 2,116.2) and (1,648.2, 2,113.4) um
-     - 26.0 fF
+     - one at (1,647.3, 2,118.9) um
+     - 9.2 fF
    * - ``clk_adc``
      - 50 ns / 50 ns
      - notch right edge, y 948.3 um, met3
      - one at (1,292.1, 949.3) um
-     - 9.8 fF
+     - 9.9 fF
    * - ``clk_apb``
      - 40 ns / 50 ns
      - top edge, x 1,573.4 um, met2
      - one at (1,576.4, 2,121.6) um
      - 9.6 fF
 
-The ECO's repair of clock nets near their slew limit copied the ``clk_core`` root buffer twice, and both copies stand beside it (:doc:`implementation`, Clock tree).
-The ``clk_core`` port net is a stub of about 20 um to three buffer inputs, which the chip's driver sees as the larger pin capacitance above.
+Each clock pin drives one root buffer, which is placed about 12 um inside the pin and fixed before the tree is built, and which no later stage copies, moves or resizes (:doc:`implementation`, Clock tree).
+Each port net is therefore a stub of 12 to 15 um to a single buffer input, and the chip's driver sees about 10 fF at every clock pin.
 The chip must drive each clock pin within the clock transition limit of 0.35 ns.
 
 The port budgets below count from the mean clock arrival at all registers of the port's clock.
 The chip must therefore treat each clock pin of the block as a sink with that insertion delay, and balance the registers that it connects to the block's ports against it.
 The Liberty models give each port's timing against the block's clock pin, with the block's clock tree inside them.
 
-.. list-table:: Clock arrival from the clock pin, run 10, the same in both modes (ns)
+.. list-table:: Clock arrival from the clock pin, run 12, the same in both modes (ns)
    :header-rows: 1
 
    * - Clock
@@ -129,29 +129,29 @@ The Liberty models give each port's timing against the block's clock pin, with t
      - Port registers, earliest to latest
    * - ``clk_core``
      - ss, 1.60 V, 100 C
-     - 4.12
-     - 4.20
-     - 3.90 to 4.42
+     - 4.38
+     - 4.32
+     - 4.28 to 4.46
    * - ``clk_core``
      - tt, 1.80 V, 25 C
-     - 2.23
-     - 2.27
-     - 2.12 to 2.40
+     - 2.37
+     - 2.35
+     - 2.32 to 2.42
    * - ``clk_core``
      - ff, 1.95 V, -40 C
-     - 1.49
-     - 1.51
-     - 1.41 to 1.61
+     - 1.59
+     - 1.58
+     - 1.55 to 1.64
    * - ``clk_adc``
      - ss
-     - 1.29
-     - 1.29
-     - 1.27 to 1.32
+     - 1.30
+     - 1.30
+     - 1.28 to 1.33
    * - ``clk_adc``
      - tt
-     - 0.68
-     - 0.68
-     - 0.67 to 0.70
+     - 0.69
+     - 0.69
+     - 0.68 to 0.71
    * - ``clk_adc``
      - ff
      - 0.46
@@ -159,24 +159,24 @@ The Liberty models give each port's timing against the block's clock pin, with t
      - 0.45 to 0.47
    * - ``clk_apb``
      - ss
-     - 0.92
-     - 0.92
-     - 0.91 to 0.93
+     - 1.12
+     - 1.12
+     - 1.11 to 1.13
    * - ``clk_apb``
      - tt
-     - 0.49
-     - 0.49
-     - 0.48 to 0.49
+     - 0.59
+     - 0.59
+     - 0.58 to 0.60
    * - ``clk_apb``
      - ff
-     - 0.33
-     - 0.33
-     - 0.32 to 0.33
+     - 0.40
+     - 0.40
+     - 0.39 to 0.41
 
 The means over all registers are sign-off's clock arrival figures, over 10,610, 321 and 77 registers.
-The port registers are the 133, 296 and 67 registers that sign-off's port skew check holds near the mean, within 0.5 ns, 1.5 ns and 1.2 ns in mode ``func``, and their figures come from the clock arrival of each register in sign-off's timing tables.
-The timer anchors the budgets on the register nearest the mean, which lay within 0.002 ns of it at each corner.
-The worst port-register offset was 0.30 ns for ``clk_core`` at ss.
+The port registers are the 134, 297 and 66 registers that sign-off's port skew check holds near the mean, within 0.5 ns, 1.5 ns and 1.2 ns in mode ``func``, and their figures come from the clock arrival of each register in sign-off's timing tables.
+The timer anchors the budgets on the register nearest the mean, which lay within 0.005 ns of it at each corner.
+The worst port-register offset was 0.10 ns for ``clk_core`` at ss.
 
 Resets
 ------
@@ -245,25 +245,66 @@ Test and scan
      - chains below
      - unused
 
-.. list-table:: Scan chains, run 10
+.. list-table:: Scan chains, run 12
    :header-rows: 1
 
    * - Chain
-     - Ports
      - Clock
      - Flops
-   * - 0 to 7
-     - ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
+     - First flop, after ``scan_in``
+     - Last flop, before ``scan_out``
+   * - 0
      - ``clk_core``
-     - 1,326 each, 1,327 in chains 3 and 7
+     - 1,326
+     - ``u_modes_dec.u_demod.message_low[70]``
+     - ``u_window.g_entry[7].address_q[19]``
+   * - 1
+     - ``clk_core``
+     - 1,326
+     - ``u_report.u_queue_lo.wr_data_q[3]``
+     - ``u_window.g_entry[7].address_q[17]``
+   * - 2
+     - ``clk_core``
+     - 1,326
+     - ``u_report.u_queue_hi.wr_data_q[28]``
+     - ``u_acmatch.g_entry[20].angle_q[1]``
+   * - 3
+     - ``clk_core``
+     - 1,327
+     - ``u_acmatch.g_entry[20].angle_q[7]``
+     - ``u_acmatch.g_entry[32].amplitude_q[3]``
+   * - 4
+     - ``clk_core``
+     - 1,326
+     - ``u_acmatch.g_entry[32].flags_q[2]``
+     - ``u_frontend.u_ratio.operand_b[12]``
+   * - 5
+     - ``clk_core``
+     - 1,326
+     - ``u_angle_table.u_lo.rw_addr_q[2]``
+     - ``u_frontend.u_ratio.operand_b[14]``
+   * - 6
+     - ``clk_core``
+     - 1,326
+     - ``u_acmatch.g_entry[43].amplitude_q[11]``
+     - ``u_modes_dec.u_preamble.history[67][10]``
+   * - 7
+     - ``clk_core``
+     - 1,327
+     - ``u_modes_dec.u_preamble.history[66][10]``
+     - ``u_regs.rdata[22]``
    * - 8
-     - ``scan_in[8]``, ``scan_out[8]``
      - ``clk_adc``
      - 321
+     - ``u_adc_if.u_core_reset_sync.stage1``
+     - ``u_adc_if.g_entry[2].word[36]``
    * - 9
-     - ``scan_in[9]``, ``scan_out[9]``
      - ``clk_apb``
      - 77
+     - ``u_apb.wdata[10]``
+     - ``u_apb.apb_prdata[20]``
+
+Chain N runs from ``scan_in[N]`` to ``scan_out[N]``.
 
 All 11,008 flops of the block are on the chains, and no chain crosses a clock domain.
 ``scan_en`` drives the test enable of all clock gates, so they are open during shift, and it holds the SRAM chip selects inactive, so shift writes no macro.
@@ -275,7 +316,7 @@ Shift is timed by ``constraints/srp_shift.sdc``, which runs all three clocks at 
 The scan ports take 40% of the period, 20 ns, outside the block in each direction.
 A load of the longest chain takes 1,327 shifts, 66.4 us at 20 MHz.
 
-.. list-table:: Shift mode, run 10
+.. list-table:: Shift mode, run 12
    :header-rows: 1
 
    * - Figure
@@ -283,23 +324,23 @@ A load of the longest chain takes 1,327 shifts, 66.4 us at 20 MHz.
      - tt
      - ff
    * - Setup slack, whole block (ns)
-     - +3.94
-     - +8.57
-     - +10.21
+     - +4.13
+     - +8.63
+     - +10.27
    * - Hold slack, whole block (ns)
-     - +0.39
-     - +0.20
-     - +0.09
+     - +0.31
+     - +0.18
+     - +0.08
    * - Setup slack from ``scan_in`` / to ``scan_out`` (ns)
-     - +23.58 / +24.65
-     - +26.15 / +26.47
-     - +26.99 / +27.18
+     - +24.16 / +25.10
+     - +26.43 / +26.83
+     - +27.16 / +27.43
    * - Hold slack from ``scan_in`` / to ``scan_out`` (ns)
-     - +0.88 / +1.30
-     - +0.55 / +0.64
-     - +0.33 / +0.40
+     - +0.48 / +0.96
+     - +0.38 / +0.46
+     - +0.23 / +0.27
 
-The worst shift setup path runs from ``rst_core_n`` through the synchronizer bypass to a clock gate enable, under the 13.333 ns bound of the reset paths.
+The worst shift setup path runs from ``rst_core_n`` through the synchronizer bypass to the clear pin of a register (``u_pulse_list.u_bank0_hi.wr_en_q``), under the 13.333 ns bound of the reset paths.
 
 Ports and budgets
 -----------------
@@ -344,7 +385,7 @@ Every input is timed as driven by ``sky130_fd_sc_hd__buf_4``, and every output a
 
 The same delays hold in the shift mode, where the scan ports take 40% of 50 ns.
 
-.. list-table:: Worst slack at the ports in mode func, run 10 (ns)
+.. list-table:: Worst slack at the ports in mode func, run 12 (ns)
    :header-rows: 1
 
    * - Ports
@@ -355,68 +396,68 @@ The same delays hold in the shift mode, where the scan ports take 40% of 50 ns.
      - Hold, tt
      - Hold, ff
    * - ADC inputs
-     - +29.01
-     - +30.04
-     - +30.40
-     - +0.44
-     - +0.24
-     - +0.13
-   * - Scheduler inputs
-     - +1.84
-     - +3.92
-     - +4.54
-     - +0.84
-     - +0.53
-     - +0.33
-   * - ``sched_ready``
-     - +1.97
-     - +3.80
-     - +4.43
-     - +1.81
-     - +0.90
-     - +0.56
-   * - ``rpt_ready``
-     - +2.69
-     - +4.59
-     - +5.16
-     - +0.82
-     - +0.53
-     - +0.32
-   * - Report outputs
-     - +3.50
-     - +4.90
-     - +5.35
-     - +1.69
-     - +0.84
-     - +0.52
-   * - APB inputs
-     - +17.40
-     - +19.26
-     - +19.86
-     - +0.45
-     - +0.22
-     - +0.12
-   * - APB outputs
-     - +19.02
-     - +19.93
-     - +20.25
-     - +1.02
-     - +0.50
+     - +29.35
+     - +30.23
+     - +30.51
      - +0.31
+     - +0.18
+     - +0.08
+   * - Scheduler inputs
+     - +1.66
+     - +3.87
+     - +4.49
+     - +0.68
+     - +0.46
+     - +0.28
+   * - ``sched_ready``
+     - +3.42
+     - +4.48
+     - +4.85
+     - +1.40
+     - +0.71
+     - +0.45
+   * - ``rpt_ready``
+     - +2.64
+     - +4.54
+     - +5.13
+     - +0.77
+     - +0.47
+     - +0.27
+   * - Report outputs
+     - +4.38
+     - +5.28
+     - +5.61
+     - +1.18
+     - +0.58
+     - +0.36
+   * - APB inputs
+     - +17.19
+     - +19.09
+     - +19.73
+     - +0.37
+     - +0.19
+     - +0.10
+   * - APB outputs
+     - +19.10
+     - +19.97
+     - +20.26
+     - +1.03
+     - +0.49
+     - +0.30
    * - ``scan_in``
-     - +2.68
-     - +5.25
-     - +6.09
-     - +0.88
-     - +0.55
-     - +0.33
+     - +3.26
+     - +5.53
+     - +6.26
+     - +0.48
+     - +0.38
+     - +0.23
    * - ``scan_out``
-     - +3.75
-     - +5.57
-     - +6.28
-     - +1.30
-     - +0.64
-     - +0.40
+     - +4.20
+     - +5.93
+     - +6.53
+     - +0.96
+     - +0.46
+     - +0.27
 
 These slacks are left over within the block at the budgets above, with the long-life derates of each corner.
 
@@ -477,7 +518,7 @@ Timing views
 ------------
 
 The hand-off holds one Liberty model of the block for each corner, ``srp_slow.lib`` (ss, 1.60 V, 100 C) and ``srp_fast.lib`` (ff, 1.95 V, -40 C).
-Each is written from the routed layout and the functional constraints in a timing session that holds its own corner alone, because the writer takes the minimum period from the first corner of a session (with both corners loaded, the fast model gives 11.2 ns for ``clk_core`` in place of 4.0 ns).
+Each is written from the routed layout and the functional constraints in a timing session that holds its own corner alone, because the writer takes the minimum period from the first corner of a session (with both corners loaded, the fast model of run 12 gives 10.8 ns for ``clk_core`` in place of 3.9 ns).
 A model contains setup and hold arcs for every clocked input, clock-to-output arcs for every output, and for each clock its tree delay, minimum period and pulse width.
 Scan shift has no model.
 
@@ -510,7 +551,8 @@ The minimum period of a clock pin is the period that the worst path between two 
 The resets and ``test_mode`` have setup arcs against each clock that they reach, while the block's own timing bounds them to 13.333 ns without clock latency and checks no hold on them, so the chip must time them by its own constraints.
 
 Sign-off's port timing agrees with the models within the tolerances below, which are the sums of what legitimately differs between the two at a port.
-Each part was measured on the layout and sign-off run of run 9 (commit e1b66e0), and the parts were not measured again on run 10.
+Each part was measured on the layout and sign-off run of run 9 (commit e1b66e0).
+The check measures the driving cell parts and the reference pin arrival again on every run (:doc:`verification`, Timing models), and the other parts were not measured again on runs 12 and 13.
 
 .. list-table::
    :header-rows: 1
@@ -530,35 +572,37 @@ Each part was measured on the layout and sign-off run of run 9 (commit e1b66e0),
    * - Wires derated as cells in the slow model
      -
      - 14 ps
-   * - Early and late reference pin arrival, split from sign-off's mean
-     - 3 ps
-     - 3 ps
+   * - Early and late reference pin arrival, from sign-off's path reports and mean
+     - 0.5 ps
+     - 0.5 ps
    * - Rounding of the tables and of sign-off's figures
      - 0.5 ps
      - 0.5 ps
    * - Tolerance
-     - 12 ps
-     - 29 ps
+     - 10 ps
+     - 27 ps
 
-The lookup parts follow from the curvature of each table along the clock transition, the driving cell parts from sign-off's path reports, and the split from a timing session with sign-off's parasitics, since sign-off reports no port path of ``clk_core`` at the slow corner.
-In run 10 the short ``clk_core`` port net gives a lower transition at the pin (below), and the models still agree within these tolerances (:doc:`verification`, Timing models).
-At the fast corner, where cells and wires take the same derate, the models of run 10 agree within 1.6 ps.
+The lookup parts follow from the curvature of each table along the clock transition and the driving cell parts from sign-off's path reports.
+Sign-off's table gives only the mean of the reference pin's early and late arrival, and every clock's reference pin shows one of the two in sign-off's path reports, so the other follows from the mean to within the rounding of the two figures.
+Until release 1.1 the check split the mean by the derates, taking the clock tree as cells, and gave that split 3 ps.
+On the release 1.1 tree, whose ``clk_core`` path holds more wire under the net derate, that split was 3.5 ps off sign-off's path report in run 12, and ``make check-timing-model`` failed on that step, so the check was mended before the release run (runs/release_1_1.rst).
+In run 13 the driving cell shares stay within 0.6 ps of sign-off's path reports, and the arcs agree within 2.2 ps on setup and hold and 19.6 ps on clock to output at the slow corner, where the single root's short port net gives 0.07 ns of transition at the pin (below).
+At the fast corner, where cells and wires take the same derate, the models of run 13 agree within 1.6 ps.
 
 Away from sign-off's load, a clock-to-output table must change with the load as its driver cell does.
 Between sign-off's load and four times that load the check allows 16 ps against the driver's range over its input transitions.
-Of these, 15 ps are for the writer's load points, since the driver's own table departs from straight lines between the points that the writer keeps by up to 12.9 ps over that span in run 10 (``rpt_data[44]``, slow corner), and 0.5 ps is for rounding.
-The models of run 10 agree within 4.2 ps.
+Of these, 15 ps are for the writer's load points, since the driver's own table departs from straight lines between the points that the writer keeps by up to 12.5 ps over that span in run 12 (``rpt_data[32]``, slow corner), and 0.5 ps is for rounding.
+The models of run 12 agree within 5.4 ps.
 
 A clock's minimum period must lie between the bounds that sign-off's setup slacks give, within a tolerance that the check computes for each clock and corner.
-The model gives a single minimum period for every transition at the clock pin up to the end of its tables (0.75 ns), and the file does not say at which transition the writer took it, while sign-off takes the transition of its driving cell (0.13 ns for ``clk_core`` at the slow corner in run 10).
+The model gives a single minimum period for every transition at the clock pin up to the end of its tables (0.75 ns), and the file does not say at which transition the writer took it, while sign-off takes the transition of its driving cell (0.07 ns for ``clk_core`` at the slow corner in run 12).
 Over that range a launch and a capture register can move apart by at most the difference between the shifts of the model's latest and earliest sinks, which its ``max_clock_tree_path`` and ``min_clock_tree_path`` tables give, and 0.5 ps is added for rounding.
-In run 10 this gives 57.7 ps for ``clk_core`` at the slow corner and 27.0 ps at the fast corner.
+In run 12 this gives 57.2 ps for ``clk_core`` at the slow corner and 24.9 ps at the fast corner.
 
-This spread matters for a path whose two registers share no clock buffer.
-The late derate then applies to the whole launch path and the early derate to the whole capture path, so the change of the root buffers' delay with the transition at the pin does not cancel.
-In run 10 the worst ``clk_core`` register path at the slow corner (``u_acmatch.decode_time[1]`` to ``u_window.ac_hits[2]``) launches under ``clk_core_root13560`` and captures under ``clk_core_root13560_split1_split1``.
-The slow model's minimum period for ``clk_core`` is 11.9683 ns against 11.9377 ns for that path in sign-off, 30.6 ps above and within the computed tolerance.
-For ``clk_adc``, whose registers all hang from one root buffer, the models are within 3.2 ps of sign-off.
+This spread matters for a path whose two registers share no clock buffer, because the late derate then applies to the whole launch path and the early derate to the whole capture path, and the change of the root's delay with the transition at the pin does not cancel.
+Every register of each clock hangs from the clock's one root buffer, so every register path shares at least that buffer.
+In run 12 the worst ``clk_core`` register path at the slow corner runs from ``u_modes_dec.u_preamble.history[0][0]`` to ``u_modes_dec.u_demod.zeros[14]``, and the slow model's minimum period for ``clk_core`` is 11.5840 ns against 11.5836 ns for that path in sign-off, 0.4 ps above.
+For ``clk_adc`` the models are within 4.4 ps of sign-off.
 
 What the chip provides
 ----------------------

@@ -166,7 +166,7 @@ Each run stops with ``BENCH FAIL`` at a watchdog of 4 ms of simulated time.
      - ``rst_apb_n`` alone during a write in its access phase, then an access whose setup phase is in the first cycle after it, with every report checked throughout, then writes to ``EDGE_THRESH`` and to an angle bin, each cut by ``rst_apb_n`` before every core edge of the access and three more and read in the first cycle after the release (the old or the new value whole, the new one if the write completed)
      - R9, R16
 
-In run 10 the ten runs took 27 s together on the RTL under sign-off, the longest, the matcher run, 5 s.
+In run 12 the ten runs took 25 s together on the RTL under sign-off, the longest, the matcher run, 5 s.
 
 In the APB run, the sweep brings one F1 lookup into the cycle of a write to its bin and six more within three cycles on either side, as counted on the RTL.
 The bench accepts the old or the new angle for all of them, because it cannot tell from the ports in which cycle a lookup falls.
@@ -175,7 +175,7 @@ Sign-off therefore builds the bench with a model of the angle table's macro of t
 It times every access as the kit's model does, and fails the run when the read port reads the word that the other port writes in the same cycle, because the macro's read data is undefined then.
 Accesses before the first cycle in which both ports are idle are not judged, since the wrapper's reset has not yet reached its input registers.
 The other SRAM macros keep the kit's models.
-With this model the ten runs passed in run 10 on the synthesized and on the routed netlist, from all four starts of sign-off's gate-level check.
+With this model the ten runs passed in run 12 on the synthesized and on the routed netlist, from all four starts of sign-off's gate-level check.
 
 In the matcher run, the descriptors after ``AC_EN`` returns to 1 are counted, so that the F1 taken from a full window and the F1 at the edge of the tolerance fall on different window entries.
 
@@ -215,7 +215,7 @@ Its new part needs a FIFO that nobody reads, which only a stopped ``clk_core`` g
 
 The three earlier SPI cases of the matcher run put F2 at the right phases, but their brackets fell in other ring slots.
 
-With these changes the ten runs caught 29 of the 30 mutants over all modules (97%) and all 20 in control logic (100%) in run 10, and reached 98.1% of the RTL's lines (1,326 of 1,351) and 95.2% of its branches (433 of 455).
+With these changes the ten runs caught 29 of the 30 mutants over all modules (97%) and all 20 in control logic (100%) in run 12, and reached 98.1% of the RTL's lines (1,326 of 1,351) and 95.2% of its branches (433 of 455).
 Before them the mutant check gave 27 of 30 (90%) and 19 of 20 (95%).
 
 Mutant 30 cannot be seen at the ports.
@@ -227,7 +227,7 @@ After a clear of the window the bypass points at entry 47 while that entry is em
 Property check
 --------------
 
-``make prove-pick-bypass`` proves the properties of ``formal/srp_acmatch_bypass.sv`` on ``srp_acmatch`` with SymbiYosys and ABC's ``pdr`` engine, in 14 s in run 10.
+``make prove-pick-bypass`` proves the properties of ``formal/srp_acmatch_bypass.sv`` on ``srp_acmatch`` with SymbiYosys and ABC's ``pdr`` engine, in 15 s in run 12.
 They are bound into the module, whose inputs are all free except that ``scan_en`` is held at 0 and the first step is in reset.
 Clocks are free as well (``multiclock on``), and the kit's clock gate cell is modelled as a latch and an AND gate (``formal/sdlclkp.sv``).
 The module's outputs are taken off before the proof, so that only the logic that reaches the properties remains.
@@ -324,7 +324,7 @@ The stimulus runs in this order:
    * - all counters at the end
      - the model's values
 
-In run 10 the run passed on the RTL in about 5 minutes on one thread, build included.
+In run 12 the run passed on the RTL in about 7 minutes on one thread, build included.
 The table freed 2 samples after progress + 2^22, and the window kept at the restart left it 4,097 samples after its close.
 A copy of the RTL whose restart threshold is 2^23 samples fails 20 checks of the run, among them ``sched_ready`` still low at the bound, the three restart counts unchanged and the ten replies behind the backlog reported.
 
@@ -362,9 +362,12 @@ The project's own scripts cover what it does not measure:
 * the hand-off abstract, GDS and supply netlist (``make check-abstract``) and the hand-off constraints (``make check-handoff-sdc``),
 * the supply connectivity and the static IR drop of the routed block (``make check-supplies`` and ``make ir-routed``),
 * the matcher's pick-stage bypass at window entry 10 (``make prove-pick-bypass``, above),
-* the timing models of the hand-off against sign-off's port timing (``make check-timing-model``, below).
+* the timing models of the hand-off against sign-off's port timing (``make check-timing-model``, below),
+* the scan restitch of the clock tree stage, which traces every chain again and refuses one that branches (``make test-scan-order``),
+* the error of each layout stage's hold estimate against sign-off's extracted hold (``make hold-margins``, :doc:`implementation`, Hold margins).
 
 Each of them is run once on a deliberately bad input by a ``test-`` target of the same name, which must see it fail.
+``make clock-trace`` and ``make hold-cells`` report the clock arrival at every clock pin by stage and the hold cells by the pin they mend, and judge nothing.
 The block is flat, one level with no hardened partition, so flat timing across a hierarchy does not apply.
 
 Clock trunk report
@@ -380,8 +383,8 @@ Each spacing fault names the trunk net, the layer, the other net or object, the 
 Spacing to shapes of the same net, and metal that the layout database does not hold, are not checked.
 ``make test-trunk-report`` moves a met3 trunk segment to met2 and, in a second copy, draws a wire of the nearest signal net at the layer's minimum spacing beside the longest met3 trunk segment, and each copy must fail with its own fault.
 
-The report starts at the output of each root buffer, and the port net ahead of the root buffers is not judged.
-In run 10 the ``clk_core`` port net is a stub of about 20 um to its three root buffers (:doc:`implementation`, Clock tree).
+The report starts at the output of each root buffer, and the port net ahead of the root buffer is not judged.
+In run 12 each clock's port net is a stub of 12 to 15 um to its one root buffer (:doc:`integration`, Clocks).
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -412,7 +415,7 @@ Each failing item stands in ``signoff/pending`` as a 'tool:' row, and two routed
    :header-rows: 1
 
    * - Pending row
-     - Sign-off on run 10
+     - Sign-off on run 12
      - Stand-in
    * - ``srp:grid:connected/vccd1``, ``srp:grid:connected/vssd1``
      - 40 pins and shapes of each net cut off from the core grid, the SRAM rings among them
@@ -438,7 +441,7 @@ Both checks run in ``make signoff`` after the sign-off run, whose activity they 
 At four threads ``make ir-routed`` takes about 12 s and ``make check-supplies`` about 2 s, with their tests as long again.
 The placed estimate (``make ir``) uses an assumed activity of 0.1 and is only a floorplan figure.
 
-.. list-table:: Routed static IR drop, layout and sign-off workload of run 10
+.. list-table:: Routed static IR drop, layout and sign-off workload of run 12
    :header-rows: 1
 
    * - Net
@@ -448,13 +451,13 @@ The placed estimate (``make ir``) uses an assumed activity of 0.1 and is only a 
    * - ``vccd1``
      - 4.87 mV (0.27%)
      - ``u_pulse_list.u_bank1_hi.u_macro`` (377.4, 1814.2 um)
-     - 2.11 mV at (323.8, 1558.6 um)
+     - 1.85 mV at (486.7, 1558.6 um)
    * - ``vssd1``
      - 4.43 mV (0.25%)
      - ``u_pulse_list.u_bank1_hi.u_macro`` (377.4, 1814.2 um)
-     - 1.04 mV at (1483.0, 21.8 um)
+     - 1.10 mV at (19.6, 1099.2 um)
 
-The power in that analysis is 57.1 mW, of which 17.1 mW is in the cells and 40 mW in the eight SRAMs.
+The power in that analysis is 56.9 mW, of which 16.9 mW is in the cells and 40 mW in the eight SRAMs.
 The SRAM current is spread over the ring shapes of the SRAM's abstract view, and its internal grid is not modelled, so the figure at an SRAM is an estimate of the drop at its ring.
 Pins of the clock network take their activity from the clock definitions of the functional constraints, at the same frequencies as the workload.
 
@@ -484,7 +487,8 @@ With the effective constraints of the same table it turns each slack into the fi
 
 T is the period of the port's clock, U its uncertainty, D the port's input or output delay and L the arrival of the clock at the delay's reference pin.
 For a ``-max`` delay the timer counts from the reference pin's late arrival and for a ``-min`` delay from its early one, and no clock reconvergence credit is given on these paths.
-Sign-off's table gives only the mean of the two, so the check splits it, with the clock port's driving cell derated as a wire and the tree as cells, and compares the split with every reference pin arrival in sign-off's path reports.
+Sign-off's table gives only the mean of the two, and its path reports show one of them for every clock's reference pin, so the check takes that one from the reports and the other from the mean, and fails a clock whose reference pin no path report shows.
+It also splits the mean by the derates, with the clock port's driving cell as a wire and the tree as cells, and reports that split beside the exact figures.
 
 The model's tables are looked up at the transitions and loads that sign-off puts on the ports.
 At an input that is the transition of ``sky130_fd_sc_hd__buf_4`` into the pin's capacitance, and at an output the pin's capacitance plus 20 fF.
@@ -496,7 +500,7 @@ The input's own rows then bound its figure from below, and the worst slack at ev
 An arc agrees when it is within the tolerance of the figure from its own rows.
 It is counted within sign-off's bounds when it exceeds that figure by more than the tolerance but not the upper bound.
 Any other arc fails, as does an arc that only the model or only sign-off has.
-The tolerances, 12 ps on setup and hold and 29 ps on clock to output, are derived in :doc:`integration` (Timing views).
+The tolerances, 10 ps on setup and hold and 27 ps on clock to output, are derived in :doc:`integration` (Timing views).
 
 Some ports have no compared arc, and the check lists each with its reason.
 
@@ -525,7 +529,7 @@ Sign-off times each port at one load, and a chip's timer reads the tables elsewh
   Clock gates and SRAMs, which have no sink row, take the clock port that reaches their clock pins through buffers and clock gates in the routed netlist.
   The model must lie between the bounds within a tolerance computed for each clock and corner from the model's own clock tree tables (see :doc:`integration`, Timing views), and agrees when it is within that tolerance of the lower one.
 
-The check fails on a missing file, a Liberty group or table row that it cannot read, a table cut short, a port on one side only, a minimum period that is not a single value, and a reference split, driving cell share or load grid that exceeds its part of the tolerance (3 ps, 4 ps and 15 ps).
+The check fails on a missing file, a Liberty group or table row that it cannot read, a table cut short, a port on one side only, a minimum period that is not a single value, and reference pin arrivals, a driving cell share or a load grid that exceed their part of the tolerance (0.5 ps, 4 ps and 15 ps).
 It prints a PASS or FAIL line for each corner and comparison and writes ``build/srp/reports/timing_model_check.rpt``, with the model's and sign-off's figure, the bounds and the difference for every arc, every load slope and every clock.
 It takes about 13 s once the models are built.
 
@@ -537,61 +541,63 @@ It takes about 13 s once the models are built.
      - Models of commit e1b66e0, run 9
      - With the open router's parasitics, run 9
      - And the derates in the delay arcs, run 9
-     - Hand-off models, run 10
+     - Hand-off models, run 13
    * - ss
      - setup
      - -225 ps (``scan_in[4]``), 82 beyond
      - -6.0 ps (``scan_in[1]``)
      - -6.0 ps (``scan_in[1]``)
-     - -2.5 ps (``scan_in[1]``)
+     - +2.2 ps (``sched_window[44]``)
    * - ss
      - hold
      - +286 ps (``sched_window[47]``), 84 beyond
      - +9.9 ps (``scan_in[1]``)
      - +9.9 ps (``scan_in[1]``)
-     - +5.5 ps (``scan_in[1]``)
+     - +1.8 ps (``scan_in[0]``)
    * - ss
      - clock to output, max
      - -844 ps (``scan_out[7]``), 110 beyond
      - -816 ps (``scan_out[7]``), 110 beyond
      - +22.6 ps (``scan_out[4]``)
-     - +20.2 ps (``scan_out[4]``)
+     - +19.6 ps (``scan_out[0]``)
    * - ss
      - clock to output, min
      - +528 ps (``scan_out[3]``), 110 beyond
      - +356 ps (``scan_out[7]``), 110 beyond
      - +8.0 ps (``sched_ready``)
-     - -4.0 ps (``scan_out[4]``)
+     - -3.8 ps (``scan_out[4]``)
    * - ff
      - setup
      - -75.7 ps (``scan_in[4]``), 27 beyond
      - -2.1 ps (``scan_in[7]``)
      - -2.1 ps (``scan_in[7]``)
-     - -1.1 ps (``scan_in[1]``)
+     - +1.1 ps (``sched_window[44]``)
    * - ff
      - hold
      - +74.6 ps (``scan_in[4]``), 34 beyond
      - +2.3 ps (``scan_in[7]``)
      - +2.3 ps (``scan_in[7]``)
-     - +1.1 ps (``scan_in[1]``)
+     - -0.7 ps (``sched_window[33]``)
    * - ff
      - clock to output, max
      - -202 ps (``scan_out[7]``), 80 beyond
      - -131 ps (``scan_out[4]``), 110 beyond
      - +3.7 ps (``rpt_data[26]``)
-     - +1.6 ps (``sched_ready``)
+     - +1.6 ps (``apb_prdata[22]``)
    * - ff
      - clock to output, min
      - +135 ps (``rpt_data[9]``), 110 beyond
      - +130 ps (``scan_out[7]``), 110 beyond
      - +2.3 ps (``scan_out[6]``)
-     - -1.1 ps (``rpt_data[14]``)
+     - -1.1 ps (``rpt_data[49]``)
 
 The models of commit e1b66e0 were timed with the router's own parasitics and had no derate in their clock-to-output arcs, so the late arcs were short and the early ones long, by about the grade's derate.
-In run 10 each corner has three arcs within sign-off's bounds rather than in agreement: the setup of ``apb_psel`` and the hold of ``apb_penable``, which no row of sign-off's table starts from, and the hold of ``sched_window[47]``, whose worst path ends at ``u_window.ready`` behind ``sched_window[46]``.
-Reading the split with sign-off's path reports, the mean arrival differs from its early and late halves by 0.1 ns at ``clk_adc`` and 0.32 ns at ``clk_core`` at the slow corner in run 10, so the mean alone would have put every setup and hold figure off by that much.
+In run 13 each corner has four arcs within sign-off's bounds rather than in agreement: the setup of ``apb_psel`` and the hold of ``apb_penable``, which no row of sign-off's table starts from, and the setup of two ``sched_window`` inputs at the slow corner and of one ``sched_window`` input and ``sched_valid`` at the fast corner, whose worst paths are hidden behind another input's at their endpoints.
+The mean arrival differs from its early and late halves by 0.10 ns at ``clk_adc`` and 0.34 ns at ``clk_core`` at the slow corner in run 13, so the mean alone would have put every setup and hold figure off by that much.
+In run 12 the check still split the mean by the derates, and for ``clk_core`` at the slow corner the split was 3.5 ps off sign-off's path report (4.7198 against 4.7163 ns), over the 3 ps it was given, so the check failed on that step alone and was mended before run 13 (Released layout).
+With the exact arrivals the setup and hold arcs agree within 2.2 ps at the slow corner, against 5.7 ps with the split.
 
-.. list-table:: Load slopes and minimum periods of the hand-off models and of a fast model written with both corners loaded, layout and sign-off run of run 10
+.. list-table:: Load slopes and minimum periods of the hand-off models and of a fast model written with both corners loaded, run 13
    :header-rows: 1
 
    * - Corner
@@ -600,87 +606,92 @@ Reading the split with sign-off's path reports, the mean arrival differs from it
      - Fast model with both corners
    * - ss
      - load slope, worst
-     - +4.2 ps (``scan_out[4]`` fall, max arc)
+     - +5.4 ps (``scan_out[4]`` fall, max arc)
      -
    * - ss
      - load grid, worst
-     - 12.9 ps (``rpt_data[44]``)
+     - 12.5 ps (``rpt_data[32]``)
      -
    * - ss
      - ``clk_core`` period
-     - 11.968 ns, bounds 11.938 and 11.938, tolerance 57.7 ps, agrees
+     - 11.584 ns, bounds 11.584 and 11.675, tolerance 57.2 ps, agrees
      -
    * - ss
      - ``clk_adc`` period
-     - 6.722 ns, bounds 6.720 and 41.80, tolerance 57.4 ps, agrees
+     - 6.713 ns, bounds 6.709 and 43.54, tolerance 57.3 ps, agrees
      -
    * - ss
      - ``clk_apb`` period
-     - 5.553 ns, bounds 3.308 and 30.35, tolerance 57.1 ps
+     - 5.789 ns, bounds 3.362 and 33.24, tolerance 57.1 ps
      -
    * - ff
      - load slope, worst
-     - +1.8 ps (``rpt_data[35]`` fall, max arc)
-     - +2.0 ps (``rpt_data[35]`` fall, max arc)
+     - +1.8 ps (``rpt_data[8]`` fall, max arc)
+     - +1.9 ps (``rpt_data[8]`` fall, max arc)
    * - ff
      - load grid, worst
-     - 9.2 ps (``rpt_data[14]``)
-     - 9.5 ps (``rpt_data[35]``)
+     - 9.1 ps (``rpt_data[8]``)
+     - 9.8 ps (``rpt_data[8]``)
    * - ff
      - ``clk_core`` period
-     - 3.977 ns, bounds 3.761 and 8.789, tolerance 27.0 ps
-     - 11.152 ns, fails
+     - 3.865 ns, bounds 3.716 and 8.843, tolerance 24.9 ps
+     - 10.796 ns, fails
    * - ff
      - ``clk_adc`` period
-     - 3.136 ns, bounds 3.133 and 38.23, tolerance 25.4 ps, agrees
-     - 6.451 ns
+     - 3.118 ns, bounds 3.114 and 38.85, tolerance 25.3 ps, agrees
+     - 6.434 ns
    * - ff
      - ``clk_apb`` period
-     - 2.431 ns, bounds 1.797 and 27.85, tolerance 24.5 ps
-     - 5.325 ns
+     - 2.557 ns, bounds 1.812 and 28.75, tolerance 24.6 ps
+     - 5.546 ns
 
-The ``clk_core`` tolerance at the slow corner is wide because the worst register path launches and captures under different root buffers (:doc:`integration`, Timing views).
+The ``clk_core`` tolerance at the slow corner covers every transition at the clock pin up to 0.75 ns, while sign-off applies 0.07 ns, and every ``clk_core`` register path shares the root buffer, so the model agrees with sign-off's worst register path within 0.4 ps (:doc:`integration`, Timing views).
 
 ``make test-check-timing-model`` checks three bad models, and each must fail on its expected lines and no others.
 
-.. list-table:: Bad models, run 10
+.. list-table:: Bad models
    :header-rows: 1
 
    * - Bad model
      - Expected failures
-     - Seen
+     - Seen in run 13
+     - Seen in run 10
    * - The fast model written in a session that holds both corners, each with its own libraries and parasitics (``tests/cases/two_corner_fast_model.tcl``), with the fast corner's derates
      - ``clk_core`` minimum period
+     - 10.796 ns against at most 8.843 ns
      - 11.152 ns against at most 8.789 ns
    * - The same, with the constraints read as the layout stages read them, which put the slow corner's aging on both corners
      - setup, hold, ``clk_core`` minimum period
+     - 120 setup arcs by up to +272.1 ps, 128 hold arcs by up to +96.7 ps, 11.584 ns against at most 8.843 ns
      - 117 setup arcs by up to 67.1 ps, 128 hold arcs by up to 206.5 ps, 11.968 ns
    * - The slow model as the writer leaves it, before the grade's derate is put into its delay arcs
-     - load slope, clock to output max and min, ``clk_core`` minimum period
+     - load slope, clock to output max and min (run 10: also the ``clk_core`` minimum period)
+     - 440 tables by up to -116.5 ps (``scan_out[7]``), clock to output by up to -805.8 and +352.1 ps
      - 440 tables by up to -114 ps (``scan_out[7]``), clock to output by up to -814 and +350 ps, 11.968 ns beyond a tolerance of 0.8 ps
 
-The writer's own clock tree tables carry no derate, so the tolerance computed from them for the third model is only 0.8 ps, and its minimum period, which the derate step leaves unchanged, falls outside it.
-The model written with both corners loaded agrees with sign-off within 1.4 ps at every port arc and with its drivers within 2.0 ps along the load.
-The writer takes the minimum period from the first corner of the session, with the derates of the constraints (11.152 ns with the fast derates and 11.968 ns with the slow ones, the same as the slow model), and it looks the fast corner's delays up at the slow library's load and transition points, so that its tables differ from the fast model's by at most 7 ps wherever both are defined.
-The minimum periods of ``clk_adc`` (6.451 ns) and ``clk_apb`` (5.325 ns) in that model are wrong as well but lie within the wide upper bounds of those clocks, whose endpoints' worst rows are port paths and crossings.
+In run 12 the first bad model failed on its minimum period as expected, but the check's split failed with it, so the test saw two failures where it expects one and stopped before the other two models; in run 13 each failed on its expected lines.
+The writer's own clock tree tables carry no derate, so the tolerance computed from them for the third model is under 1 ps.
+In run 10 its minimum period, which the derate step leaves unchanged, lay 30.6 ps from sign-off's worst register path and fell outside it, while in run 13 it lies 0.4 ps from it, so the test no longer expects that line.
+The model written with both corners loaded agrees with sign-off within 1.3 ps at every port arc and with its drivers within 1.9 ps along the load in run 12.
+The writer takes the minimum period from the first corner of the session, with the derates of the constraints (10.796 ns with the fast derates in run 12, and 11.968 ns with the slow ones in run 10, the same as the slow model then), and it looks the fast corner's delays up at the slow library's load and transition points, so that its tables differ from the fast model's by at most 8 ps wherever both are defined.
+The minimum periods of ``clk_adc`` (6.434 ns) and ``clk_apb`` (5.546 ns) in that model are wrong as well but lie within the wide upper bounds of those clocks, whose endpoints' worst rows are port paths and crossings.
 The test takes about 50 s.
 
 Not checked: the shift mode, the output transition tables, the clock tree and pulse width arcs of the clock pins, and the arcs of the resets and ``test_mode``.
-Sign-off's pulse-width rows give a slack at each clock pin, but the model's widths (1.84 ns high at ``clk_core`` at the ss corner in run 10) exceed the half period less sign-off's worst slack there (1.27 ns) by more than the check can account for, so they are not compared.
+Sign-off's pulse-width rows give a slack at each clock pin, but the model's widths (1.76 ns high at ``clk_core`` at the ss corner in run 12) exceed the half period less sign-off's worst slack there (1.12 ns) by more than the check can account for, so they are not compared.
 The minimum periods of ``clk_adc`` and ``clk_apb`` are only bounded, and the load slope does not cover the wire between a driver and its port, whose resistance neither the model nor the comparison includes.
 
 Released layout
 ---------------
 
-The released layout is that of run 10, which run 11, the release run, repeated from a clean checkout of commit a2768e8 with an empty build folder (``make signoff THREADS=4 SIGNOFF_ARGS=--record``, 74 minutes).
-Run 11's synthesized netlist and final DEF are byte for byte run 10's, its sign-off figures are run 10's, and every project check and every test of a check in ``make signoff`` passed in it, the hand-off checks included.
-The figures below are named by run 10, where they were first read, and hold for run 11.
-The flow of commit 10a575a built run 10 from a synthesized netlist identical to that of run 9, and ``make signoff THREADS=4`` then wrote the GDS and the hand-off views, ran the whole sign-off and then the project's own checks.
-Run 10 did not start from an empty build folder.
-The sign-off command took 51 minutes, most of it in the LVS and DRC decks.
-The hand-off views were then written again on the same layout with the scripts of commit afe8b0a, and their checks were run on them.
+The released layout is that of run 12, the first whole run of the release 1.1 flow: ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` from a clean checkout of commit 0e64eaa with an empty build folder, which took 79 minutes.
+It synthesized the RTL again (35,761 cells, 11,008 registers, as in release 1.0), rebuilt every layout stage, the GDS and the hand-off views, ran the whole sign-off and then the project's own checks.
+The sign-off command took about 56 minutes, most of it in the DRC and LVS decks.
+``make`` ended with status 2, because the timing-model check failed on its own reference split, and its test with it; every other project check and test of a check passed.
+The check was mended (Timing models), and run 13, the release run, is the same command from a clean checkout of commit 12ee810.
+It took 80 minutes, rebuilt the same layout (its final DEF equal to run 12's byte for byte) and gave the same sign-off figures, and ``make`` ended with status 0, every project check and every test of a check passing.
 
-.. list-table:: ``make signoff`` and the hand-off checks in run 10
+.. list-table:: ``make signoff`` and the hand-off checks in run 13
    :header-rows: 1
 
    * - Part
@@ -705,7 +716,7 @@ The hand-off views were then written again on the same layout with the scripts o
      - synthesized netlist
      - pass
    * - ``make scan-sim``
-     - routed netlist
+     - routed netlist, with the chains of the clock tree stage (``cts_scan_chains.rpt``)
      - pass through all ten chains, with the SRAM chip selects inactive
    * - ``make reset-sim``
      - RTL
@@ -719,9 +730,29 @@ The hand-off views were then written again on the same layout with the scripts o
    * - ``make prove-pick-bypass``
      - RTL of the matcher
      - pass
-   * - ``make handoff``, then ``make check-abstract``, ``make check-handoff-sdc``, ``make check-timing-model`` and their tests, scripts of commit afe8b0a
-     - hand-off views, routed DEF and sign-off's timing tables
+   * - ``make handoff``, then ``make check-abstract``, ``make check-handoff-sdc`` and their tests
+     - hand-off views and routed DEF
      - pass, and every bad input of the tests fails on its expected lines
+   * - ``make check-timing-model``
+     - hand-off models and sign-off's timing tables
+     - pass, with the reference pin arrivals taken from sign-off's path reports (within 0.02 ps of them), and every arc within 2.2 ps on setup and hold and 19.6 ps on clock to output at the slow corner and within 1.6 ps at the fast corner (Timing models)
+   * - ``make test-check-timing-model``
+     - bad models
+     - each of the three bad models fails on its expected lines and no others (Timing models)
+   * - ``make clock-trace``
+     - final layout, hand-off extraction
+     - ``clk_core`` spread 0.422 ns at ss and 0.155 ns at ff, ``clk_adc`` 0.051 ns and ``clk_apb`` 0.020 ns at ss
+   * - ``make hold-cells``
+     - final layout
+     - 1,212 hold cells, 1 on a scan input, 573 on data inputs, 43 on SRAM pins, 465 ahead of another hold cell
+   * - ``make hold-margins``, ``make test-hold-margins``
+     - final layout, sign-off's ff extraction
+     - margins by the rule of :doc:`implementation` (Hold margins) 0.045, 0.07 and 0.025 ns for the clock tree, global route and ECO stages, and the test fails on a sign-off table cut short
+   * - ``make test-scan-order``
+     - clock tree stage database
+     - the restitch refuses a chain in which one net reaches two scan inputs
+
+The router's first pass left 15 trunk nets off the rule and the repair after detailed routing left 5, which the ECO's own repair cleared in its first ECO round (:doc:`implementation`, Clock tree).
 
 The following were not run on the released layout.
 
@@ -730,7 +761,7 @@ The following were not run on the released layout.
 * The project's own equivalence run proves the placed netlist in CI. On the routed netlist only sign-off's checks ran, against the synthesized netlist and against the RTL, with ``scan_en`` at 0 and the scan outputs left out.
 * The placed IR estimate (``make ir``) was not run.
 
-Sign-off's own notes on run 10 also bound what it judged.
+Sign-off's own notes on run 13 also bound what it judged.
 DRC did not check density and treated the SRAMs as black boxes, as LVS did.
 The crossing check searched ``func`` only and judged structure, leaving Gray coding and data stability to the bench.
 The routing check held nets with a non-default rule to the LEF's spacing, so the trunk report judges the trunk rule.
@@ -743,14 +774,16 @@ Continuous integration
 It runs sign-off's lock, design, bench, coverage and mutant checks, and the flow through detailed placement with a constraint check of each mode on the placed design.
 It then runs the floorplan and grade checks, the scan shift simulation on the placed netlist, the reset simulation on the RTL, the bypass and reset domain checks on the synthesized netlist and the property check, each with its failing-input test.
 It ends with the equivalence of the placed netlist with the RTL and sign-off's early check on the placed DEF.
-It took 11.1 minutes at commit e1b66e0.
+It took 12.6 minutes at commit 12ee810, beside a whole sign-off run.
 Everything after placement, the trunk report, the supply stand-ins and the long report stall run are judged only by ``make signoff``.
 
 Known weaknesses
 ----------------
 
 * An overflow of 8 or more samples while ``clk_core`` is stopped is not tested. The dropped-sample count crosses to the core as a 3-bit Gray code, so the overload run keeps to 4.
-* The clock trunk meets its rule only after the scripted trunk repair, which in run 10 needed the repairs of the ECO as well (:doc:`implementation`, Clock tree). A run that ends with a failing trunk net fails the trunk report in ``make signoff``.
-* Scan links between clock branches take hold cells, about a third of all hold cells in run 10 (:doc:`implementation`, Scan, and design review R35).
+* The clock trunk meets its rule only after the scripted trunk repair, which in run 12 needed the ECO's repair as well (:doc:`implementation`, Clock tree). A run that ends with a failing trunk net fails the trunk report in ``make signoff``. Two clock nets lie within the ECO's 20 ps margin of the slew limit in the router's extraction, and the ECO may only size clock buffers.
+* The timing-model check failed in run 12 on its own step, the split of sign-off's mean reference pin arrival for ``clk_core`` at the slow corner, which missed sign-off's path report by 3.5 ps against its 3 ps part, while every arc agreed within its tolerance. It now takes the arrival from sign-off's path reports, and a clock whose reference pin no path report shows would fail it (Timing models).
+* The hold margins of the flow were derived on the release 1.0 netlist. Measured again on run 12, the rule gives 0.07 ns for the global-route stage and 0.025 ns for the ECO, above the 0.06 and 0.015 ns in use, while sign-off's hold slack is +0.062 ns at ff (:doc:`implementation`, Hold margins).
+* Scan chains follow the clock tree, which lengthens their links among the matcher's interleaved entries (design review R48). In run 12 one of the 1,212 hold cells drives a scan input, against 2,551 of 8,255 in release 1.0.
 * Mutant 30 survives the bench, because it changes no output. The property check proves this for window entry 10 only.
-* The skew over all ``clk_core`` registers is 0.96 ns in run 10, against 1.10 ns in run 9 and 0.55 ns in run 7, and its cause was not traced (runs/closure.rst). No limit binds it.
+* No limit binds the skew over all ``clk_core`` registers. It is 0.44 ns at ss in run 12, against 0.96 ns in release 1.0, whose cause is traced in runs/clock_skew_trace.rst.

@@ -126,6 +126,23 @@ pin of its net and from the nearest met4 strap:
   via stacks of design review R38,
 * narrowed met3 and met4 pieces of 3 to 15 um among the matcher's entry gates and their buffers.
 
+The release layout (run 12) shows the same kinds.
+Of the 15 nets that its first pass leaves off the rule, 9 narrow to 0.3 um on met3 within 2 um of a strap and 14 to
+150 um from any pin of their own, 5 reach a pin by a met1 or met2 leg longer than 2 um, and 3 narrow in the middle
+of a route among the matcher's gates, two nets having faults of two kinds.
+The router reports its own narrowing near pins, 13 times in the stage (``DRT-9919``):
+
+.. code-block:: text
+
+   [WARNING DRT-9919] 50.9 um of wire of 10 nets could not keep their non-default rule away from pins and are written as taper.
+   clk_adc_root13551                 met2 0.14 x 2.86 um  at the CLK pin of u_adc_if.g_entry[1].u_entry_gate.u_gate
+   clknet_0__00509_                  met3 0.30 x 0.99 um  27 um from its pins, 0.35 um from a strap
+   clknet_0__00543_                  met3 3.06 x 0.30 um  95 um from its pins, 0.74 um from a strap
+   clknet_leaf_0_clk_core_root13550  met4 0.30 x 1.66 um  7 um from the CLK pin of u_acmatch.g_entry[39].u_entry_gate.u_gate
+
+The strap crossings are the largest share, so the next step is in the grid rather than the placement: a trunk needs
+met3 tracks clear of the via stacks where it crosses a strap pair.
+
 Three placements around those pins were tried: the clock gates apart on a 20 um lattice before the tree (t2, 17 nets
 against 18), eight sites of padding around every trunk cell (c2, 27 against 29), and the gates apart on a 30 um lattice
 after the tree (B4, 12 against 17; G6a, 17).

@@ -112,7 +112,7 @@ The sign-off report ends::
    SIGNOFF OPEN srp (not signed off): 25 passed; open: macros, grid, ir, lvs; not applicable: frozen, rebuilt, levels, faults, record
 
 The record check is not applicable in a run that writes ``runs/signoff.csv``, and the file now holds this run's figures.
-Commit a2768e8 is release 1.0 and carries the annotated tag ``v1.0``.
+Release 1.0 is commit a2768e8. The repository holds no tag for it, so a release is named by its commit.
 
 Not checked
 -----------

@@ -129,7 +129,27 @@ Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 (deck), 0 (router)
      - 0.600 (45.6%)
      - :doc:`release`
+   * - 12
+     - 0e64eaa
+     - release 1.1 flow (one root, slew guard, scan chains along the tree, measured hold margins): whole sign-off and every project check from a clean checkout, recorded; the timing-model check failed on its own reference split
+     - +1.66 (ss), +4.49 (ff)
+     - 0
+     - +0.270 (ss), +0.062 (ff)
+     - 0
+     - 0 (deck), 0 (router)
+     - 0.568 (45.1%)
+     - :doc:`release_1_1`
+   * - 13
+     - 12ee810
+     - release 1.1 run: the same from a clean checkout with the timing-model check mended, recorded
+     - +1.66 (ss), +4.49 (ff)
+     - 0
+     - +0.270 (ss), +0.062 (ff)
+     - 0
+     - 0 (deck), 0 (router)
+     - 0.568 (45.1%)
+     - :doc:`release_1_1`
 
 The layout flow's wire estimates are fitted to the sign-off extraction and held against it in :doc:`wire_estimates`.
 
-``runs/signoff.csv`` holds the main figures of run 11, the release run, as sign-off wrote them with ``make signoff SIGNOFF_ARGS=--record``, and later whole runs are compared with it. It held run 9's before.
+``runs/signoff.csv`` holds the main figures of run 13, the release 1.1 run, as sign-off wrote them with ``make signoff SIGNOFF_ARGS=--record``, and later whole runs are compared with it. It held run 11's before.

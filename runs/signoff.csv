@@ -2,16 +2,16 @@ name,figure,value
 srp,bench_dropped_samples,0
 srp,bench_frontend_samples_per_kcycle,333.34
 srp,bench_sample_rate_ksps,20000
-srp,cell_area_um2,600020
+srp,cell_area_um2,567649
 srp,core_area_um2,6.76324e+06
 srp,die_area_um2,6.82146e+06
-srp,excepted_endpoints,7688
+srp,excepted_endpoints,7694
 srp,exceptions,9
-srp,hold_slack_ns,0.093812
+srp,hold_slack_ns,0.06186
 srp,max_delays_ns,13.333
 srp,period_ns,13.333
-srp,power_mw,84.6937
-srp,setup_slack_ns,1.3953
+srp,power_mw,84.4884
+srp,setup_slack_ns,1.65854
 srp,synth_cells,35761
-srp,timed_endpoints,47486
-srp,wire_length_um,2.82501e+06
+srp,timed_endpoints,47488
+srp,wire_length_um,2.83446e+06
