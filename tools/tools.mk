@@ -38,6 +38,17 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/sources.f $(DESIGN_SOURCES) $(wildcard constraint
 	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/wns.rpt $(SYNTH_DIR)/tns.rpt
 
+# synthesis of the ECO's patched copy, with the release's script, constraints and settings
+ECO_SYNTH_DIR ?= build/srp_eco/synth
+ECO_SYNTH_NETLIST ?= $(ECO_SYNTH_DIR)/srp.v
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/sources.f $(wildcard constraints/*.sdc) tools/synth.tcl $(GRADE_DIR)/summary.txt
+	SRP_SCAN_FREE=0 gatesyn --run-record $(ECO_SYNTH_DIR)/run.json tools/synth.tcl -sources $(ECO_SYNTH_DIR)/sources.f \
+		-sdc $(SYNTH_SDC) -grade $(GRADE_DIR) -out $(ECO_SYNTH_DIR) -netlist $@ -threads $(THREADS) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(ECO_SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	if grep -n 'SDC-002' $(ECO_SYNTH_DIR)/synth.log; then rm -f $@; exit 1; fi
+	cat $(ECO_SYNTH_DIR)/wns.rpt $(ECO_SYNTH_DIR)/tns.rpt
+
 # cell count of each unit, from a build that keeps the units as modules
 $(UNITS_DIR)/unit_cells.txt: $(SYNTH_DIR)/sources.f $(DESIGN_SOURCES) $(wildcard constraints/*.sdc) tools/synth.tcl $(GRADE_DIR)/summary.txt scripts/unit_cells.tcl
 	mkdir -p $(UNITS_DIR)
@@ -80,5 +91,7 @@ reset_simulation = mkdir -p $(2) && \
 # one run of the RTL bench outside sign-off: $(call bench_simulation,SOURCES,PLUSARGS,LOG,SECONDS)
 BENCH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
 
-bench_simulation = timeout $(4) $(SIMULATE) --threads 1 --seed 1 $(KIT_MODELS) -I tb --timescale 1ns/1ps \
+BENCH_INCLUDE ?= tb
+
+bench_simulation = timeout $(4) $(SIMULATE) --threads 1 --seed 1 $(KIT_MODELS) -I $(BENCH_INCLUDE) --timescale 1ns/1ps \
 	$(1) $(BENCH_SOURCES) --top srp_tb $(2) > $(3) 2>&1
