@@ -12,6 +12,7 @@ The block, ``srp_top``, is hardened on sky130hd at a core clock of 75 MHz with e
    specification
    interface
    implementation
+   eco
    integration
    design_review
    verification

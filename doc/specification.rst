@@ -30,6 +30,13 @@ The ADC delivers a sample on every rising edge of ``clk_adc``: Σ on ``adc_sum``
 The ADC interface writes each sample into an 8-word sample FIFO.
 A sample that finds the FIFO full is dropped and counted (``CNT_DROPPED``).
 
+The ADC side counts dropped samples in a 16-bit Gray code, which the core reads through a two-flop synchronizer and adds to ``CNT_DROPPED`` one sample per ``clk_core`` cycle.
+Drops that the core has not yet counted are pending.
+Up to 65,535 pending drops are counted exactly, which covers 3.3 ms of samples at 20 MSPS with ``clk_core`` stopped.
+Once ``clk_core`` runs again, ``CNT_DROPPED`` has counted N pending drops within N + 4 ``clk_core`` cycles.
+With 65,536 or more pending drops, ``CNT_DROPPED`` falls short of the true count by a multiple of 65,536.
+Release 1.1 carried this count in 3 bits, so there 8 or more pending drops lost a multiple of 8.
+
 The first sample captured after ``rst_adc_n`` rises is the one presented at the third rising edge of ``clk_adc`` after that rise.
 The same holds after ``rst_core_n`` rises, counted in ``clk_adc`` edges, because the ADC side writes nothing while it sees the core in reset.
 Both hold for a reset that is low for at least five ``clk_adc`` cycles (250 ns).
@@ -312,6 +319,7 @@ Core reset (``rst_core_n``) alone.
 Every register of the core domain returns to its reset value: registers, counters, the sample counter, the window table, the pulse list, the matcher, the decoder and the report queue.
 The angle table keeps its contents.
 The ADC side stops writing while it sees the core reset, and the FIFO pointers and the dropped-sample count are cleared on both sides before the core reads the FIFO again.
+Drops still pending when the core reset starts are lost with ``CNT_DROPPED``, and nothing is dropped while the ADC side sees the core reset, so after it ``CNT_DROPPED`` counts from 0 exactly.
 APB accesses complete at once with ``apb_pslverr`` and no effect while the APB side sees the core in reset.
 Because that level reaches the APB side through a two-flop synchronizer, an access that starts within two ``clk_apb`` cycles after the core leaves reset may still end with ``apb_pslverr``.
 After a pulse too short for the APB side to see before the release, this lasts until the APB side has seen it.
@@ -321,6 +329,7 @@ The core acts only on an access that the APB side starts after it has seen the e
 
 ADC reset (``rst_adc_n``) alone.
 The ADC side stops writing and keeps its pointers, so the core never sees a pointer jump.
+It keeps its dropped-sample count too, so drops pending when the ADC reset starts are still counted, and nothing is dropped during the reset.
 While the core sees the ADC in reset, it discards the samples left in the FIFO and holds the signal path cleared: the front end, the pulse list, the matcher, the decoder and the window table.
 Samples that the front end took before it saw the reset count as samples.
 This restart lasts from the first core cycle in which the core sees the reset until the core has seen its release, as :doc:`interface` (Resets) gives in cycles.

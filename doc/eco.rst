@@ -1,0 +1,153 @@
+Release 1.2 ECO: dropped-sample count
+=====================================
+
+Release 1.2 widens the count of dropped samples that crosses from ``clk_adc`` to ``clk_core`` from 3 to 16 bits, so that ``CNT_DROPPED`` stays exact for up to 65,535 samples dropped while ``clk_core`` is stopped (:doc:`specification`, Sample intake).
+In release 1.1 the count was carried in 3 bits, and 8 or more drops that the core had not yet counted lost a multiple of 8.
+The change is made as a functional ECO on the routed release 1.1 database.
+The release's RTL, testbench, constraints and layout scripts stay as they are, so ``make`` still rebuilds that database, and the change is a patch that is applied to a copy.
+
+Logic change
+------------
+
+The patch (``eco/rtl_dropped_count.patch``) touches ``srp_adc_if`` alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Release 1.1
+     - Release 1.2
+   * - ``drop_gray``
+     - ``clk_adc``
+     - 3-bit Gray count of drops
+     - 16-bit Gray count of drops
+   * - ``g_drop_sync[i].u_sync``
+     - ``clk_core``
+     - 3 two-flop synchronizers
+     - 16 two-flop synchronizers
+   * - ``drop_seen``
+     - ``clk_core``
+     - 3-bit binary count of drops already counted
+     - 16-bit binary count of drops already counted
+
+The ADC side decodes ``drop_gray`` to binary by a prefix parity, adds one on a drop and encodes the sum again.
+The core side compares the synchronized Gray count with the Gray code of ``drop_seen`` and raises ``dropped_inc`` while they differ and the core is not held by a reset.
+Each ``dropped_inc`` adds one to ``drop_seen`` and to ``CNT_DROPPED``.
+The comparison is made in Gray code, which is equal exactly when the binary counts are, so the core needs no 16-bit decode.
+A pending count of 65,536 or more wraps, which gives the loss stated in :doc:`specification`.
+No other register, port or memory changes.
+
+Crossing
+--------
+
+``drop_gray`` changes in at most one bit per ``clk_adc`` cycle, and only on a drop, so each ``clk_core`` sample of the synchronizers sees either the old or the new count.
+The paths from ``drop_gray`` to the first synchronizer stage fall under the crossing bound of ``constraints/srp_crossings.sdc`` (13.333 ns, one ``clk_core`` period, clock latency ignored).
+The bits therefore settle within 13.333 ns of each other, well inside the 50 ns ``clk_adc`` period, so no sample can mix two counts.
+The sign-off crossing table names the registers by their base name (``u_adc_if.drop_gray``), which covers all 16 bits.
+
+Resets
+------
+
+A core reset clears ``drop_seen`` and the synchronizers asynchronously, and the ADC side clears ``drop_gray`` while it sees the core's stretch, as it did with 3 bits.
+Drops still pending when the core reset starts are lost with ``CNT_DROPPED``, which the core reset clears as well.
+No sample is written or dropped while the ADC side sees the core reset, so the count starts again from 0 on both sides.
+An ADC reset leaves ``drop_gray`` as it is and stops the writes, so no drop is lost and none is added during the reset, and the core goes on counting pending drops.
+
+Implementation
+--------------
+
+The ECO runs on the routed release 1.1 database (``build/srp/layout/final.odb``) in stages, each a script in ``eco/`` that saves its database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - What it does
+   * - Synthesis
+     - ``tools/synth.tcl``
+     - synthesizes the patched copy with the release's script and constraints
+   * - Cones
+     - ``eco/cones.py``
+     - finds every register input, clock-gate enable, macro input and output whose function changed, and lists the gates of the patched netlist behind it
+   * - Import
+     - ``eco/import.tcl``
+     - adds the new flops as scan flops and the listed gates, reconnects the changed pins and removes the gates that no longer drive anything
+   * - Placement
+     - ``eco/place.tcl``
+     - places the new cells with every release cell locked
+   * - Scan and clock
+     - ``eco/scan_clock.tcl``
+     - clocks each new flop from an existing leaf net and stitches it into a chain of its clock
+   * - Routing
+     - ``eco/route.tcl``
+     - routes the changed nets again, globally and then in detail
+   * - Repair
+     - ``eco/repair.tcl``
+     - repairs slew, setup and hold on the extracted wires, sizing only new cells and adding buffers
+   * - Antennas and final views
+     - ``flow/antenna.tcl``, ``flow/final.tcl``
+     - the release's own antenna and final stages, run in the ECO's folder
+
+Cones.
+Synthesis of the patched RTL builds the whole netlist afresh, so gate and net names of the two netlists do not match and only the registers keep their names.
+``eco/cones.py`` therefore compares functions, not structure.
+It simulates the release and the patched netlists on the same random values of their shared start points (register outputs by name, input ports, macro outputs), 4,096 patterns at once.
+An end point of the patched netlist is changed if its values differ from the release's, if it reads a register that the release lacks, or if its register is new.
+Its cone is taken from the patched netlist down to start points, or down to a net whose values and start points equal those of a release end point, which the layout already holds as the net on that pin.
+Of several such pins the one with the nearest name is taken, so that, for example, the new flops of ``drop_seen`` take their reset from the net of ``drop_seen[2]``.
+The random values make this a filter, not a proof: sign-off's equivalence check proves the final netlist against the resynthesized patched RTL.
+
+Placement.
+The fill is removed, each new cell starts at the mean location of the placed cells it connects to, and the placer legalizes the new cells with every release cell locked.
+Every release cell then gets its own status back.
+
+Scan and clock.
+Each new flop is a sink of an existing leaf net of its clock, so the tree gains sinks and no branch, and no trunk net is touched.
+The leaf is the nearest one whose clock arrives within 50 ps of the arrival at a release register of the same name but for its bit indexes (``drop_seen[2]`` for ``drop_seen[9]``), with the window doubled until one is found, and it must have fewer sinks than the fullest leaf of the design (22).
+This keeps the new flops' clock with that of the registers they exchange data with.
+Each new flop enters a chain of its clock just ahead of a nearby flop of that chain, never ahead of the first, so chain count, ports and ends stay, and a longer chain counts as 10 um further away per flop to keep the chains balanced.
+The stage traces every chain again and writes the chain report that the scan shift simulation reads.
+
+Routing.
+The global router follows changes of connection only within its own session.
+The routing stage therefore removes the wires of every net that an earlier stage changed, takes each such net off one of its pins and puts it back after ``global_route -start_incremental``, and routes them with ``-end_incremental`` and the release's detailed routing, antenna and trunk repair.
+
+Repair.
+Slew, setup and hold are repaired in rounds on extracted wires at both corners, as in the release's ECO stage, but every release cell is marked do-not-touch and locked, so the repair only sizes new cells and adds buffers.
+The hold margin is 0.025 ns, the measured error of the extracted estimate against sign-off at ff for this stage (:doc:`implementation`, Hold margins).
+The setup margin is 0.5 ns, because the imported counters run through carry chains of single-strength cells, which only the new cells can be sized to speed up.
+
+Frozen layout
+-------------
+
+The ECO's sign-off configuration (``signoff/srp_eco.toml``) includes the locked limits unchanged, and its ``[frozen]`` table starts from the rebuilt release 1.1 layout.
+It keeps ports, pins, pin order, outline, placement and clock tree.
+Its exceptions are the 27 gates and buffers that the import removes (the next-state logic of ``drop_gray[2:0]`` and ``drop_seen[2:0]`` and the enable of ``CNT_DROPPED``'s clock gate), which placement counts as removed, and the 52 new flops, which the clock tree counts as added sinks.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bound
+   * - ``frozen``
+     - passes
+   * - ``cells_moved``
+     - 0
+   * - ``cells_added``
+     - at most twice the estimate, 446
+   * - ``nets_rerouted``
+     - recorded
+   * - Release 1.1 targets
+     - every one still met on the ECO layout: setup and hold in both modes, slew, port budgets, DRC, antennas, trunk report, IR stand-in, outline, throughput
+   * - Bench
+     - every release run and the patch's runs pass on the patched RTL and on the ECO netlist, with coverage and mutants within the locked limits
+   * - Scan and resets
+     - shift through every chain of the ECO netlist, four-state reset run, reset-domain runs with the new count
+
+The estimate of the change, 223 cells, was taken from the cone report of ``eco/cones.py`` before the layout stages first ran: 52 flops and 171 gates of the patched netlist.
+It leaves out the buffers and hold cells that the repair adds.
