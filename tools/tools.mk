@@ -88,6 +88,15 @@ reset_simulation = mkdir -p $(2) && \
 		$(1) tb/srp_reset_tb.sv --top srp_reset_tb > $(2)/reset_sim.log 2>&1; \
 	python3 scripts/check_sim_log.py $(2)/reset_sim.log $$? 'RESET SIM' 'reset all' 'reset core' 'reset adc' 'reset apb'; }
 
+# unit run of the ADC interface's dropped-sample count: $(call adc_if_simulation,RTL_FOLDER,BENCH,FOLDER)
+ADC_IF_ITEMS := running 'drops 12' 'drops 65535' 'drops 65541' 'core reset' 'drops 10' 'adc reset' 'drops 9'
+
+adc_if_simulation = mkdir -p $(3) && \
+	{ timeout $(SIMULATION_SECONDS) $(SIMULATE) --threads 1 --seed 1 $(KIT_MODELS) \
+		$(addprefix $(1)/,srp_sync.sv srp_reset_sync.sv srp_reset_stretch.sv srp_clock_gate.sv srp_adc_if.sv) $(2) \
+		--top srp_adc_if_tb > $(3)/adc_if_sim.log 2>&1; \
+	python3 scripts/check_sim_log.py $(3)/adc_if_sim.log $$? 'DROP COUNT' $(ADC_IF_ITEMS); }
+
 # one run of the RTL bench outside sign-off: $(call bench_simulation,SOURCES,PLUSARGS,LOG,SECONDS)
 BENCH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
 
