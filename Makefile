@@ -258,8 +258,10 @@ test-check-floorplan: $(PLACED_DEF)
 	grep -q '^FAIL macro orientation' $(LOG_DIR)/test_check_floorplan.log
 
 # grade settings as the timer reads them, in both modes and at both corners
-check-grade: $(SYNTH_NETLIST)
-	tclsh scripts/check_grade.tcl -timer "$(TIMER)" -netlist $(SYNTH_NETLIST)
+GRADE_NETLIST ?= $(SYNTH_NETLIST)
+
+check-grade: $(GRADE_NETLIST)
+	tclsh scripts/check_grade.tcl -timer "$(TIMER)" -netlist $(GRADE_NETLIST)
 
 test-check-grade: $(SYNTH_NETLIST)
 	tclsh scripts/test_check_grade.tcl -timer "$(TIMER)" -netlist $(SYNTH_NETLIST)
@@ -486,26 +488,174 @@ $(REPORTS_DIR)/clock_trace_%.rpt: $(FINAL).odb $(HANDOFF_DIR)/srp_%.spef scripts
 		$(TIMER) scripts/clock_trace.tcl > $(LOG_DIR)/clock_trace_$*.log 2>&1 || { tail -20 $(LOG_DIR)/clock_trace_$*.log; exit 1; }
 	grep -h 'spread' $@
 
+# release 1.2: the functional ECO on the release 1.1 database (doc/eco.rst)
+# The release's RTL and bench are patched in a copy, which is synthesized with the release's script. The changed
+# cones go into the routed release database stage by stage, and the release's own antenna, final, view and check
+# rules then run on the ECO's folder through a second make, which takes the ECO database as built.
+ECO_BUILD := build/srp_eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_LAYOUT_DIR := $(ECO_BUILD)/layout
+ECO_REPORTS_DIR := $(ECO_BUILD)/reports
+ECO_LOG_DIR := $(ECO_BUILD)/logs
+ECO_PATCHES := eco/rtl_dropped_count.patch eco/tb_dropped_count.patch
+ECO_TESTS := drop_stopped
+ECO_SOURCES := $(addprefix $(ECO_SRC)/,$(DESIGN_SOURCES))
+ECO_BENCH_SOURCES := $(addprefix $(ECO_SRC)/,$(BENCH_SOURCES))
+ECO_CHANGES := $(ECO_BUILD)/changes.txt
+ECO_PICTURE := doc/images/srp_eco_routed.png
+
+$(ECO_SRC)/patched.txt: $(call sums,$(ECO_PATCHES) $(DESIGN_SOURCES) $(wildcard tb/* model/*))
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	cd $(ECO_SRC) && md5sum rtl/* tb/* model/* > patched.txt
+
+$(ECO_SOURCES) $(ECO_BENCH_SOURCES): $(ECO_SRC)/patched.txt ;
+
+$(ECO_BUILD)/design.json: eco/design_json.py design.json $(ECO_SRC)/patched.txt
+	python3 eco/design_json.py --release design.json --copy $(ECO_SRC) $(addprefix --test ,$(ECO_TESTS)) --out $@
+
+$(ECO_SYNTH_DIR)/sources.f: $(ECO_SRC)/patched.txt
+	@mkdir -p $(@D)
+	printf '%s\n' $(ECO_SOURCES) > $@
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+# end points whose function the patch changes, and the gates behind them
+$(ECO_CHANGES): $(call sums,eco/cones.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST))
+	@mkdir -p $(ECO_REPORTS_DIR)
+	python3 eco/cones.py --release $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) \
+		$(addprefix --liberty ,$(firstword $(LIBERTY_FILES)) $(SRAM_VIEWS)) --changes $@ --report $(ECO_REPORTS_DIR)/eco_cones.rpt
+
+# layout stages of the ECO, each on the database of the one before
+ECO_ENV = RESULTS_DIR=$(ECO_LAYOUT_DIR) REPORTS_DIR=$(ECO_REPORTS_DIR) ECO_START=$(FINAL).odb ECO_CHANGES=$(ECO_CHANGES)
+
+$(ECO_LAYOUT_DIR)/eco_import.odb: $(call sums,eco/import.tcl $(FLOW_COMMON) $(FINAL).odb $(ECO_CHANGES))
+$(ECO_LAYOUT_DIR)/eco_place.odb: $(call sums,eco/place.tcl $(FLOW_COMMON) $(ECO_LAYOUT_DIR)/eco_import.odb)
+$(ECO_LAYOUT_DIR)/eco_scan_clock.odb: $(call sums,eco/scan_clock.tcl flow/scan_order.tcl $(FLOW_COMMON) \
+	$(ECO_LAYOUT_DIR)/eco_place.odb $(ECO_CHANGES))
+$(ECO_LAYOUT_DIR)/eco_route.odb: $(call sums,eco/route.tcl $(FLOW_COMMON) $(ECO_LAYOUT_DIR)/eco_scan_clock.odb)
+
+$(ECO_LAYOUT_DIR)/eco_%.odb:
+	@mkdir -p $(ECO_LAYOUT_DIR) $(ECO_REPORTS_DIR) $(ECO_LOG_DIR)
+	$(ECO_ENV) $(LAYOUT) eco/$*.tcl > $(ECO_LOG_DIR)/$*.log 2>&1 || { tail -40 $(ECO_LOG_DIR)/$*.log; exit 1; }
+	grep -h '^eco ' $(ECO_LOG_DIR)/$*.log
+
+$(ECO_LAYOUT_DIR)/eco.odb $(ECO_LAYOUT_DIR)/eco.def &: $(call sums,eco/repair.tcl $(FLOW_COMMON) $(ECO_LAYOUT_DIR)/eco_route.odb)
+	$(ECO_ENV) $(LAYOUT) eco/repair.tcl > $(ECO_LOG_DIR)/repair.log 2>&1 || { tail -40 $(ECO_LOG_DIR)/repair.log; exit 1; }
+	grep -h '^eco ' $(ECO_LOG_DIR)/repair.log
+	cat $(ECO_REPORTS_DIR)/eco_repair_before.rpt $(ECO_REPORTS_DIR)/eco_repair_after.rpt
+
+eco: $(ECO_LAYOUT_DIR)/eco.odb $(ECO_BUILD)/design.json
+
+# the release's rules on the ECO's folder
+ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=signoff/srp_eco.toml GRADE_NETLIST=$(ECO_SYNTH_NETLIST) \
+	DESIGN_SOURCES="$(ECO_SOURCES)" BENCH_SOURCES="$(ECO_BENCH_SOURCES)" BENCH_INCLUDE=$(ECO_SRC)/tb \
+	SIGNOFF_SCAN_CHAINS=$(ECO_REPORTS_DIR)/eco_scan_chains.rpt ROUTED_PICTURE=$(ECO_PICTURE) \
+	BYPASS_NETLIST=$(ECO_LAYOUT_DIR)/final.v RESET_DOMAINS_NETLIST=$(ECO_LAYOUT_DIR)/final.v \
+	-o $(ECO_LAYOUT_DIR)/eco.odb -o $(ECO_LAYOUT_DIR)/eco.def
+
+eco-final: eco
+	$(ECO_MAKE) final gds handoff
+
+eco-signoff: eco
+	$(ECO_MAKE) -k $(SIGNOFF_CHECKS)
+
+eco-picture: eco
+	$(ECO_MAKE) routed-picture
+
+# the ECO's own figures against the release database: cells of the import, moved cells and the chains
+eco-figures: eco
+	cat $(ECO_REPORTS_DIR)/eco_cones.rpt $(ECO_REPORTS_DIR)/eco_import.rpt | grep -E '^(registers|end points|logic cells|cell estimate|cells|pins)'
+	cat $(ECO_REPORTS_DIR)/eco_scan_chains.rpt
+
+# the frozen exceptions against the cells that this build's import removed and added, and a list without one of them
+check_eco_except = python3 eco/check_except.py --config $(1) --import-report $(ECO_REPORTS_DIR)/eco_import.rpt --changes $(ECO_CHANGES)
+
+check-eco-except: eco
+	$(call check_eco_except,signoff/srp_eco.toml)
+
+test-check-eco-except: eco
+	@mkdir -p $(ECO_BUILD)/tests
+	sed -f tests/cases/eco_except_dropped.sed signoff/srp_eco.toml > $(ECO_BUILD)/tests/srp_eco_dropped.toml
+	if $(call check_eco_except,$(ECO_BUILD)/tests/srp_eco_dropped.toml) > $(ECO_BUILD)/tests/eco_except.log; then \
+		echo "the exception check passed a list without a removed gate"; exit 1; fi
+	grep -q '^FAIL frozen exceptions: 1 faults: _25637_ is not listed' $(ECO_BUILD)/tests/eco_except.log
+
+# the rebuilt release 1.1 layout against run 13's
+RELEASE_DEF_MD5 := 5d8d5d26bd2b34ae9c354a94ffc48858
+
+release-def: $(FINAL).def
+	if [ "`md5sum < $(FINAL).def | cut -d' ' -f1`" = "$(RELEASE_DEF_MD5)" ]; then \
+		echo "PASS the rebuilt release 1.1 DEF equals run 13's"; else echo "FAIL the rebuilt release 1.1 DEF differs from run 13's"; exit 1; fi
+
+# the dropped-sample count at its bound: the bench run of 65,535 and 65,541 drops, too long for the sign-off bench,
+# and the unit run of the ADC interface, each of which must fail on the release RTL
+eco-drop-bound: $(ECO_SRC)/patched.txt
+	@mkdir -p $(ECO_BUILD)/drop_bound
+	$(MAKE) BENCH_SOURCES="$(ECO_BENCH_SOURCES)" BENCH_INCLUDE=$(ECO_SRC)/tb drop-bound-run \
+		DROP_BOUND_SOURCES="$(ECO_SOURCES)" DROP_BOUND_LOG=$(ECO_BUILD)/drop_bound/drop_bound.log
+
+test-eco-drop-bound: $(ECO_SRC)/patched.txt
+	@mkdir -p $(ECO_BUILD)/tests/drop_bound
+	if $(MAKE) BENCH_SOURCES="$(ECO_BENCH_SOURCES)" BENCH_INCLUDE=$(ECO_SRC)/tb drop-bound-run \
+		DROP_BOUND_SOURCES="$(DESIGN_SOURCES)" DROP_BOUND_LOG=$(ECO_BUILD)/tests/drop_bound/drop_bound.log; then \
+		echo "the bound run passed the release RTL"; exit 1; fi
+	grep -q '^BENCH FAIL samples dropped of 65,543 presented with clk_core stopped is 7, expected 65535' \
+		$(ECO_BUILD)/tests/drop_bound/drop_bound.log
+
+drop-bound-run:
+	$(call bench_simulation,$(DROP_BOUND_SOURCES),+test=drop_bound +period_ns=13.333,$(DROP_BOUND_LOG),600); \
+		status=$$?; grep -E '^BENCH' $(DROP_BOUND_LOG) | tail -5; \
+		test $$status -eq 0 && ! grep -q '^BENCH FAIL' $(DROP_BOUND_LOG) && test "`grep '^BENCH' $(DROP_BOUND_LOG) | tail -1`" = "BENCH PASS"
+
+eco-adc-if-sim: $(ECO_SRC)/patched.txt
+	$(call adc_if_simulation,$(ECO_SRC)/rtl,$(ECO_SRC)/tb/srp_adc_if_tb.sv,$(ECO_BUILD)/adc_if_sim)
+
+test-eco-adc-if-sim: $(ECO_SRC)/patched.txt
+	if $(call adc_if_simulation,rtl,$(ECO_SRC)/tb/srp_adc_if_tb.sv,$(ECO_BUILD)/tests/adc_if_sim); then \
+		echo "the unit run passed the release RTL"; exit 1; fi
+	grep -q '^FAIL drops 65535: 65543 presented with clk_core stopped, 8 taken, 7 dropped, 65535 expected' \
+		$(ECO_BUILD)/tests/adc_if_sim/adc_if_sim.log
+
+# sources, bench and the locked limits of the patched copy
+signoff-bench-eco: $(ECO_BUILD)/design.json
+	signoff run signoff/srp_eco.toml --only lock,design,bench --out $(ECO_BUILD)/signoff_bench
+
+.PHONY: eco eco-synth eco-final eco-signoff eco-picture eco-figures release-def signoff-bench-eco signoff-release \
+	eco-drop-bound test-eco-drop-bound drop-bound-run eco-adc-if-sim test-eco-adc-if-sim check-eco-except test-check-eco-except
+
 # whole sign-off of the routed block with the hand-off views, then the project's own checks
-# Every part runs even where another has failed, and the target fails if any part did.
+# Every part runs even where another has failed, and the target fails if any part did. signoff-release judges the
+# release 1.1 layout, and signoff judges release 1.2, the ECO layout, with the release's placement and tree checks.
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_CHECKS := signoff-run check-timing-model test-check-timing-model check-abstract test-check-abstract \
+	check-handoff-sdc test-check-handoff-sdc ir-routed test-ir-routed check-supplies test-check-supplies \
+	trunk-report test-trunk-report check-grade signoff-scan-sim reset-sim check-bypass check-reset-domains long-stall \
+	prove-pick-bypass clock-trace hold-cells hold-margins test-hold-margins
+
+signoff-release:
+	$(MAKE) -k $(SIGNOFF_CHECKS) check-floorplan test-scan-order BYPASS_NETLIST=$(FINAL).v RESET_DOMAINS_NETLIST=$(FINAL).v
+
 signoff:
-	$(MAKE) -k signoff-run check-timing-model test-check-timing-model check-abstract test-check-abstract \
-		check-handoff-sdc test-check-handoff-sdc ir-routed test-ir-routed check-supplies test-check-supplies \
-		check-floorplan trunk-report test-trunk-report check-grade signoff-scan-sim reset-sim check-bypass \
-		check-reset-domains long-stall prove-pick-bypass clock-trace hold-cells hold-margins test-hold-margins test-scan-order \
-		BYPASS_NETLIST=$(FINAL).v RESET_DOMAINS_NETLIST=$(FINAL).v
+	$(MAKE) -k release-def eco-signoff eco-figures check-eco-except test-check-eco-except eco-drop-bound test-eco-drop-bound \
+		eco-adc-if-sim test-eco-adc-if-sim \
+		check-floorplan test-scan-order
 
 # a failing trunk report holds back its own hand-off copy, not the sign-off run
 signoff-run: $(filter-out %/srp_trunk.rpt,$(HANDOFF)) $(FINAL).gds
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff_full $(SIGNOFF_ARGS)
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff_full $(SIGNOFF_ARGS)
 
 # the clock tree stage restitches the chains, so the routed netlist takes that stage's chain report
+SIGNOFF_SCAN_CHAINS ?= $(REPORTS_DIR)/cts_scan_chains.rpt
+
 signoff-scan-sim: $(FINAL).v
-	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL).v SCAN_CHAINS=$(REPORTS_DIR)/cts_scan_chains.rpt
+	$(call scan_simulation,$(FINAL).v,$(SIGNOFF_SCAN_CHAINS),$(BUILD)/scan_sim)
 
 # timing, slew and clocks of the routed block, between layouts
 signoff-timing: $(FINAL).def
-	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks --out $(BUILD)/signoff_timing
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(BUILD)/signoff_timing
 
 # sign-off on the placed design
 early: $(PLACED_DEF)
@@ -519,7 +669,7 @@ signoff-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 
 # what every landing must pass
-ci: signoff-bench place check-floorplan test-check-floorplan check-grade test-check-grade scan-sim test-scan-sim \
+ci: signoff-bench signoff-bench-eco place check-floorplan test-check-floorplan check-grade test-check-grade scan-sim test-scan-sim \
 	reset-sim test-reset-sim check-bypass test-check-bypass check-reset-domains test-check-reset-domains \
 	prove-pick-bypass test-prove-pick-bypass equiv early
 

@@ -9,6 +9,7 @@ The last column names the testbench run (``+test=NAME``) or the layout run that 
 Findings R25 to R29 came from a second reading of the plan after the first routed layout. Each was run on the design as it then stood, and each held.
 Findings R30 to R41 came from a reading of the ``clk_core`` spine plan (runs/clock_spines.rst) against the specification and the plan alone, before the spine layout was judged. Each was then checked on the spine layout and on the tree builder's layout of run 7, and the spines were not kept.
 Findings R42 to R50 came from a reading of the release 1.1 plan for the clock tree, the scan order and the hold margins against the specification and :doc:`implementation` alone, after the first tree trials (runs/clock_tree_1_1.rst) and before the release layout was built.
+Findings R51 to R59 came from a reading of the release 1.2 ECO plan (:doc:`eco`), with its RTL patch and sign-off configuration, against the requirements and the specification alone, after the first ECO trials on the release 1.1 database.
 
 .. list-table::
    :header-rows: 1
@@ -269,3 +270,48 @@ Findings R42 to R50 came from a reading of the release 1.1 plan for the clock tr
      - minor
      - The hand-off views are written again from the release 1.1 layout and checked against sign-off in ``make signoff``, and :doc:`integration` gives the new clock figures.
      - check-timing-model and check-abstract in ``make signoff``
+   * - R51
+     - The leaf rule checked only arrival and sink count. A leaf behind an entry clock gate of the FIFO arrives at the same time as an ungated one, and its gate is closed in every cycle with a drop: ``drop_gray[3]`` there never takes the eighth drop, so ``CNT_DROPPED`` stops at 7, and a synchronizer stage there makes the core count 65,535 for one drop.
+     - serious
+     - The stage searches only the leaves below the clock's root buffer and never passes a clock gate, and the plan now says so.
+     - equivalence of the ECO netlist and the gate-level bench in the ECO's sign-off, ``+test=drop_stopped``
+   * - R52
+     - The ECO's targets (``cells_moved`` 0, ``cells_added`` at most 446) stood in the plan alone, so an ECO that moved a release cell or added 600 passed sign-off.
+     - serious
+     - The ECO's configuration holds them as goals, and records ``cells_resized``, ``cells_removed`` and ``nets_rerouted``.
+     - goals of the ECO's sign-off
+   * - R53
+     - No test or model change was planned, so a stop of ``clk_core`` with 10 drops either failed a release run or was never run, and 65,535 drops, the wrap and each reset alone in mid-drop were never exercised.
+     - serious
+     - The ECO's bench patch adds ``+test=drop_stopped`` (20 samples with ``clk_core`` stopped, and each reset alone with 12 drops pending) to the sign-off bench, ``+test=drop_bound`` (65,535 and 65,541 drops) and a unit bench of ``srp_adc_if`` (12, 65,535 and 65,541 drops, each reset alone with 65,535 pending). Each fails on the release RTL. The reference model does not predict the sample counts, which the bench computes, so it needs no change.
+     - ``+test=drop_stopped``, ``make eco-drop-bound``, ``make eco-adc-if-sim`` and their tests on the release RTL
+   * - R54
+     - The specification said 65,535 drops cover 3.3 ms at 20 MSPS, but 3.3 ms bring 65,992 drops, which wrap to 456.
+     - minor
+     - The specification now says a stop of up to 3.27 ms.
+     - specification (Sample intake)
+   * - R55
+     - Most new gates connect only to other new cells, so the mean location of their placed neighbours is undefined, and a fallback to the origin lies in the notch.
+     - minor
+     - Held in part: the placement stage seeds in passes, and a cell with only new neighbours takes the mean of those seeded before it. The stage fails if a cell is left without a start, and every new cell landed within 63 um of its start.
+     - eco_place.rpt of the ECO run
+   * - R56
+     - The repair named no mode, and a new chain link whose next flop sits on a later leaf can miss hold in shift. The two stages of a new synchronizer could take leaves 100 ps apart and get a hold buffer between them.
+     - minor
+     - The flow's constraints leave ``scan_en`` free in every stage, so shift links are repaired with the functional paths, and the second stage of a synchronizer takes its first stage's leaf where that leaf keeps its slew.
+     - hold in both modes in the ECO's sign-off
+   * - R57
+     - No rule bounded the distance from a new flop to its leaf or checked the leaf's slew: in a trial, six new sinks 250 um from a leaf's driver took its slew to 0.48 ns at ss and 184 ps at tt, beyond the 150 ps limit.
+     - serious
+     - A leaf's nearest sink must lie within 100 um (300 um for a synchronizer flop), and a leaf keeps a new sink only while every sink stays below the tree stage's slew guard in the placement estimate. The stage fails rather than widen its search.
+     - clock slew in the ECO's sign-off
+   * - R58
+     - If ``placement`` or ``cells_added`` counted fill, the refill after the ECO would add hundreds of cells against the bound of 446.
+     - minor
+     - None needed: the frozen check of the ECO layout counted 27 removed cells and about 420 added with the fill placed again, so fill is not counted, and the plan says so.
+     - frozen figures of the ECO's sign-off
+   * - R59
+     - The frozen exceptions name cells of one build, which a rebuild with other numbering would not match.
+     - minor
+     - ``make signoff`` compares them with the cells that the import of that build removed and added, and fails on a difference. A list without one removed gate must fail.
+     - ``make check-eco-except test-check-eco-except``

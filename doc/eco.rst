@@ -105,8 +105,13 @@ Every release cell then gets its own status back.
 
 Scan and clock.
 Each new flop is a sink of an existing leaf net of its clock, so the tree gains sinks and no branch, and no trunk net is touched.
-The leaf is the nearest one whose clock arrives within 50 ps of the arrival at a release register of the same name but for its bit indexes (``drop_seen[2]`` for ``drop_seen[9]``), with the window doubled until one is found, and it must have fewer sinks than the fullest leaf of the design (22).
-This keeps the new flops' clock with that of the registers they exchange data with.
+Only leaves below the clock's root buffer count, never one behind a clock gate, since a gated leaf would hold the flop while its gate is closed.
+A leaf is judged by its nearest existing sink, because the router joins the new clock pin to the nearest part of the leaf's route.
+That sink must lie within 100 um of the flop, or 300 um for a synchronizer flop, which has no logic before it in its own clock and whose input path is bounded like every crossing.
+Of those leaves the one with the least cost is taken: the offset of its clock arrival from the arrival at a release register of the same name but for its bit indexes (``drop_seen[2]`` for ``drop_seen[9]``), plus 1 ps for each micrometre to its nearest sink.
+The leaf keeps the new sink only while the slew at each of its sinks stays below the tree stage's guard of 0.24 ns in the placement estimate, which allows for the estimate reading such nets up to 1.39 times low (:doc:`implementation`).
+The second stage of a synchronizer takes the leaf of its first stage where that leaf keeps its slew, so that no hold buffer goes between the two stages.
+The stage fails when no leaf qualifies, and it never widens its search.
 Each new flop enters a chain of its clock just ahead of a nearby flop of that chain, never ahead of the first, so chain count, ports and ends stay, and a longer chain counts as 10 um further away per flop to keep the chains balanced.
 The stage traces every chain again and writes the chain report that the scan shift simulation reads.
 
@@ -117,6 +122,7 @@ The routing stage therefore removes the wires of every net that an earlier stage
 Repair.
 Slew, setup and hold are repaired in rounds on extracted wires at both corners, as in the release's ECO stage, but every release cell is marked do-not-touch and locked, so the repair only sizes new cells and adds buffers.
 The hold margin is 0.025 ns, the measured error of the extracted estimate against sign-off at ff for this stage (:doc:`implementation`, Hold margins).
+The flow's constraints leave ``scan_en`` free, as in every release stage, so shift paths through the new chain links are timed and repaired together with the functional ones.
 The setup margin is 0.5 ns, because the imported counters run through carry chains of single-strength cells, which only the new cells can be sized to speed up.
 
 Frozen layout
@@ -125,6 +131,9 @@ Frozen layout
 The ECO's sign-off configuration (``signoff/srp_eco.toml``) includes the locked limits unchanged, and its ``[frozen]`` table starts from the rebuilt release 1.1 layout.
 It keeps ports, pins, pin order, outline, placement and clock tree.
 Its exceptions are the 27 gates and buffers that the import removes (the next-state logic of ``drop_gray[2:0]`` and ``drop_seen[2:0]`` and the enable of ``CNT_DROPPED``'s clock gate), which placement counts as removed, and the 52 new flops, which the clock tree counts as added sinks.
+The exceptions name cells of one build, so ``make signoff`` compares them with the cells that the import of that build removed and added (``eco/check_except.py``), and fails on any difference.
+Fill and decap cells are outside the comparison: the ECO removes and places them again, and neither ``placement`` nor ``cells_added`` counts them.
+The configuration also holds the ECO's own targets as goals: ``cells_moved`` at most 0 and ``cells_added`` at most 446, with ``cells_resized``, ``cells_removed`` and ``nets_rerouted`` recorded.
 
 Targets
 -------

@@ -32,7 +32,7 @@ A sample that finds the FIFO full is dropped and counted (``CNT_DROPPED``).
 
 The ADC side counts dropped samples in a 16-bit Gray code, which the core reads through a two-flop synchronizer and adds to ``CNT_DROPPED`` one sample per ``clk_core`` cycle.
 Drops that the core has not yet counted are pending.
-Up to 65,535 pending drops are counted exactly, which covers 3.3 ms of samples at 20 MSPS with ``clk_core`` stopped.
+Up to 65,535 pending drops are counted exactly, which covers a stop of ``clk_core`` of up to 3.27 ms at 20 MSPS, since the FIFO takes eight samples before it drops.
 Once ``clk_core`` runs again, ``CNT_DROPPED`` has counted N pending drops within N + 4 ``clk_core`` cycles.
 With 65,536 or more pending drops, ``CNT_DROPPED`` falls short of the true count by a multiple of 65,536.
 Release 1.1 carried this count in 3 bits, so there 8 or more pending drops lost a multiple of 8.
