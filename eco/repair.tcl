@@ -38,6 +38,9 @@ proc hold_release_cells {hold} {
   }
 }
 
+# the router's own options keep the hold repair to the ends below the margin
+set hold_options [expr {[info procs eco_hold_options] ne "" ? [eco_hold_options] : {}}]
+
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set misses [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min] + [electrical_violations]}]
   puts "eco repair round $round: $misses timing and electrical misses"
@@ -53,7 +56,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin
   repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
   set_placement_padding -masters $tie_master -left 1 -right 1
   detailed_placement
   check_placement -verbose
