@@ -303,7 +303,7 @@ Findings R51 to R59 came from a reading of the release 1.2 ECO plan (:doc:`eco`)
    * - R57
      - No rule bounded the distance from a new flop to its leaf or checked the leaf's slew: in a trial, six new sinks 250 um from a leaf's driver took its slew to 0.48 ns at ss and 184 ps at tt, beyond the 150 ps limit.
      - serious
-     - A leaf's nearest sink must lie within 100 um (300 um for a synchronizer flop), and a leaf keeps a new sink only while every sink stays below the tree stage's slew guard in the placement estimate. The stage fails rather than widen its search.
+     - A leaf's nearest sink must lie within 100 um (300 um for a synchronizer flop), and a leaf keeps a new sink only while every sink stays below 0.20 ns in the placement estimate. The stage fails rather than widen its search.
      - clock slew in the ECO's sign-off
    * - R58
      - If ``placement`` or ``cells_added`` counted fill, the refill after the ECO would add hundreds of cells against the bound of 446.

@@ -109,7 +109,7 @@ Only leaves below the clock's root buffer count, never one behind a clock gate, 
 A leaf is judged by its nearest existing sink, because the router joins the new clock pin to the nearest part of the leaf's route.
 That sink must lie within 100 um of the flop, or 300 um for a synchronizer flop, which has no logic before it in its own clock and whose input path is bounded like every crossing.
 Of those leaves the one with the least cost is taken: the offset of its clock arrival from the arrival at a release register of the same name but for its bit indexes (``drop_seen[2]`` for ``drop_seen[9]``), plus 1 ps for each micrometre to its nearest sink.
-The leaf keeps the new sink only while the slew at each of its sinks stays below the tree stage's guard of 0.24 ns in the placement estimate, which allows for the estimate reading such nets up to 1.39 times low (:doc:`implementation`).
+The leaf keeps the new sink only while the slew at each of its sinks stays below 0.20 ns in the placement estimate. The tree stage's own guard of 0.24 ns let a leaf reach 162 ps at the typical corner in a trial, beyond the 150 ps limit, and 0.20 ns kept every leaf within it.
 The second stage of a synchronizer takes the leaf of its first stage where that leaf keeps its slew, so that no hold buffer goes between the two stages.
 The stage fails when no leaf qualifies, and it never widens its search.
 Each new flop enters a chain of its clock just ahead of a nearby flop of that chain, never ahead of the first, so chain count, ports and ends stay, and a longer chain counts as 10 um further away per flop to keep the chains balanced.
@@ -121,7 +121,7 @@ The routing stage therefore removes the wires of every net that an earlier stage
 
 Repair.
 Slew, setup and hold are repaired in rounds on extracted wires at both corners, as in the release's ECO stage, but every release cell is marked do-not-touch and locked, so the repair only sizes new cells and adds buffers.
-The hold margin is 0.025 ns, the measured error of the extracted estimate against sign-off at ff for this stage (:doc:`implementation`, Hold margins).
+The hold margin is 0.025 ns, the measured error of the extracted estimate against sign-off at ff for this stage (:doc:`implementation`, Hold margins), and the hold repair takes only the ends below it. Padding the ends that meet it narrowly put about 130 buffers on release paths in a trial and took the cells added over their bound (tools/README.rst).
 The flow's constraints leave ``scan_en`` free, as in every release stage, so shift paths through the new chain links are timed and repaired together with the functional ones.
 The setup margin is 0.5 ns, because the imported counters run through carry chains of single-strength cells, which only the new cells can be sized to speed up.
 
