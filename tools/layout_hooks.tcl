@@ -9,10 +9,3 @@ proc hold_net_layers {names layers} {
   }
   set_net_routing -layers $layers [get_nets $names]
 }
-
-# hold repair of the ECO
-# -hold_missed_only repairs only the ends below the hold margin. Without it the repair also pads ends that meet the
-# margin narrowly (RSZ-9495), which put about 130 buffers on release paths that the ECO did not touch.
-proc eco_hold_options {} {
-  return {-hold_missed_only}
-}

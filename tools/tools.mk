@@ -17,6 +17,8 @@ TIMER = laypnr -no_init -no_splash -exit
 
 # the router's own commands, which flow/common.tcl sources when this is set
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
+# and its own options for the ECO's stages, which eco/repair.tcl sources when this is set
+export ECO_HOOKS := tools/eco_hooks.tcl
 
 # simulation: $(SIMULATE) -f FILES --top TOP --seed N [+PLUSARGS]
 SIMULATE = poppy sim
