@@ -542,7 +542,7 @@ $(ECO_LAYOUT_DIR)/eco_%.odb:
 	$(ECO_ENV) $(LAYOUT) eco/$*.tcl > $(ECO_LOG_DIR)/$*.log 2>&1 || { tail -40 $(ECO_LOG_DIR)/$*.log; exit 1; }
 	grep -h '^eco ' $(ECO_LOG_DIR)/$*.log
 
-$(ECO_LAYOUT_DIR)/eco.odb $(ECO_LAYOUT_DIR)/eco.def &: $(call sums,eco/repair.tcl $(FLOW_COMMON) $(ECO_LAYOUT_DIR)/eco_route.odb)
+$(ECO_LAYOUT_DIR)/eco.odb $(ECO_LAYOUT_DIR)/eco.def &: $(call sums,eco/repair.tcl $(FLOW_COMMON) $(ECO_HOOKS) $(ECO_LAYOUT_DIR)/eco_route.odb)
 	$(ECO_ENV) $(LAYOUT) eco/repair.tcl > $(ECO_LOG_DIR)/repair.log 2>&1 || { tail -40 $(ECO_LOG_DIR)/repair.log; exit 1; }
 	grep -h '^eco ' $(ECO_LOG_DIR)/repair.log
 	cat $(ECO_REPORTS_DIR)/eco_repair_before.rpt $(ECO_REPORTS_DIR)/eco_repair_after.rpt

@@ -39,6 +39,9 @@ proc hold_release_cells {hold} {
 }
 
 # the router's own options keep the hold repair to the ends below the margin
+if {[info exists ::env(ECO_HOOKS)] && $::env(ECO_HOOKS) ne ""} {
+  source $::env(ECO_HOOKS)
+}
 set hold_options [expr {[info procs eco_hold_options] ne "" ? [eco_hold_options] : {}}]
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {
