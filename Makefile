@@ -640,8 +640,7 @@ signoff-release:
 
 signoff:
 	$(MAKE) -k release-def eco-signoff eco-figures check-eco-except test-check-eco-except eco-drop-bound test-eco-drop-bound \
-		eco-adc-if-sim test-eco-adc-if-sim \
-		check-floorplan test-scan-order
+		eco-adc-if-sim test-eco-adc-if-sim eco-picture check-floorplan test-scan-order
 
 # a failing trunk report holds back its own hand-off copy, not the sign-off run
 signoff-run: $(filter-out %/srp_trunk.rpt,$(HANDOFF)) $(FINAL).gds
