@@ -244,7 +244,7 @@ All registers lie in the core domain and are 32 bits wide, with unused bits read
      - ``CNT_DROPPED``
      - RO
      - 0
-     - samples dropped at the full sample FIFO
+     - samples dropped at the full sample FIFO, exact for up to 65,535 drops pending while ``clk_core`` is stopped (:doc:`specification`, Sample intake)
    * - 0x0048
      - ``CNT_DESC_DROPPED``
      - RO

@@ -161,12 +161,22 @@ Each run stops with ``BENCH FAIL`` at a watchdog of 4 ms of simulated time.
      - 885 us
      - ``rst_adc_n`` alone in mid-traffic twice, sample time held, a window presented during the first reset and one in the first cycle after the second, each accepted only after the restart and answered by a reply, an APB access in the first cycle after the release, traffic after each restart, then two short pulses in mid-traffic (10 ns within a ``clk_adc`` period and 120 ns across two ``clk_adc`` edges) with ``sched_ready`` checked through each restart and every report and counter checked in the traffic after them
      - R8, R15
+   * - ``+test=drop_stopped`` (release 1.2)
+     - 30 us
+     - 20 samples at 20 MSPS with ``clk_core`` stopped, of which exactly 8 are taken and 12 dropped, then a core reset alone with 12 drops pending (``CNT_DROPPED`` reads 0 after the release, then 10 drops exactly) and an ADC reset alone with 12 drops pending (all 12 reach ``CNT_DROPPED``, then 9 more exactly)
+     - R53
    * - ``+test=reset_apb``
      - 302 us
      - ``rst_apb_n`` alone during a write in its access phase, then an access whose setup phase is in the first cycle after it, with every report checked throughout, then writes to ``EDGE_THRESH`` and to an angle bin, each cut by ``rst_apb_n`` before every core edge of the access and three more and read in the first cycle after the release (the old or the new value whole, the new one if the write completed)
      - R9, R16
 
 In run 12 the ten runs took 25 s together on the RTL under sign-off, the longest, the matcher run, 5 s.
+
+Release 1.2 runs the bench of its patched copy, whose patch (``eco/tb_dropped_count.patch``) adds ``+test=drop_stopped`` to the sign-off runs, so they are 11 of the 12 that sign-off allows.
+Two more runs of the patch check the dropped-sample count at its bound in ``make signoff``, because they take too long for the sign-off bench's time budget.
+``make eco-drop-bound`` runs ``+test=drop_bound`` on the top level: 65,535 drops with ``clk_core`` stopped must all be counted, and 65,541 must read as 5.
+``make eco-adc-if-sim`` runs a unit bench of ``srp_adc_if`` (``tb/srp_adc_if_tb.sv`` of the patch), which counts ``dropped_inc`` pulses for 12, 65,535 and 65,541 drops and with each reset alone while 65,535 are pending.
+Each of the three fails on the release 1.1 RTL, as runs/dropped_count_test.rst records, and ``make signoff`` runs the two outside sign-off on the release RTL too, where they must fail.
 
 In the APB run, the sweep brings one F1 lookup into the cycle of a write to its bin and six more within three cycles on either side, as counted on the RTL.
 The bench accepts the old or the new angle for all of them, because it cannot tell from the ports in which cycle a lookup falls.
@@ -343,7 +353,8 @@ Not checked
 * Register changes while pulses or windows that depend on them are in flight. Registers change only while the traffic that uses them is quiet.
 * Which windows are kept how long, beyond the 4,096 samples that the long report stall run checks for one window. The windows run checks only that a window waits behind a full table and opens from its first presentation.
 * Scan shift and test mode, which are held at 0 here and covered by the scan shift simulation.
-* An overflow of 8 or more samples while ``clk_core`` is stopped. The dropped-sample count crosses to the core as a 3-bit Gray code, so the run keeps to 4.
+* In release 1.1, an overflow of 8 or more samples while ``clk_core`` is stopped, since its dropped-sample count crosses to the core as a 3-bit Gray code. Release 1.2 tests it up to 65,535 and beyond (above).
+* The cycle by which ``CNT_DROPPED`` has counted a large pending count. The bound run reads the register until it holds still, and the unit bench counts pulses, so the specification's bound of N + 4 cycles is not measured.
 * The pick-stage bypass of window entries other than 10. The same properties over entries 0 to 46 did not finish in 15 minutes, so the property check covers the entry of the drawn mutant alone.
 * Whether an APB write cut by ``rst_apb_n`` or ``rst_core_n`` takes effect. Either outcome is accepted and the model follows the value read back.
 * A register or angle bin that a metastable reset leaves partly loaded. Zero-delay simulation cannot produce it, so the reset sweeps check only that every outcome at the ports is the old or the new value whole.
@@ -780,7 +791,7 @@ Everything after placement, the trunk report, the supply stand-ins and the long 
 Known weaknesses
 ----------------
 
-* An overflow of 8 or more samples while ``clk_core`` is stopped is not tested. The dropped-sample count crosses to the core as a 3-bit Gray code, so the overload run keeps to 4.
+* Release 1.1 loses multiples of 8 from ``CNT_DROPPED`` when 8 or more drops are pending while ``clk_core`` is stopped. Release 1.2 widens the count to 16 bits, and its tests fail on release 1.1 (runs/dropped_count_test.rst). The check of 65,541 drops passes on release 1.1 too, so only the exact case of 65,535 tells the widths apart at the bound, and the bound run and the unit bench are outside the sign-off bench, so coverage and mutants do not see them.
 * The clock trunk meets its rule only after the scripted trunk repair, which in run 12 needed the ECO's repair as well (:doc:`implementation`, Clock tree). A run that ends with a failing trunk net fails the trunk report in ``make signoff``. Two clock nets lie within the ECO's 20 ps margin of the slew limit in the router's extraction, and the ECO may only size clock buffers.
 * The timing-model check failed in run 12 on its own step, the split of sign-off's mean reference pin arrival for ``clk_core`` at the slow corner, which missed sign-off's path report by 3.5 ps against its 3 ps part, while every arc agreed within its tolerance. It now takes the arrival from sign-off's path reports, and a clock whose reference pin no path report shows would fail it (Timing models).
 * The hold margins of the flow were derived on the release 1.0 netlist. Measured again on run 12, the rule gives 0.07 ns for the global-route stage and 0.025 ns for the ECO, above the 0.06 and 0.015 ns in use, while sign-off's hold slack is +0.062 ns at ff (:doc:`implementation`, Hold margins).
