@@ -9,6 +9,10 @@ The outline is 3,198.84 x 2,132.48 um with a notch of 1,279.72 x 960.16 um, fixe
 
 Figures marked run 12 come from the whole sign-off of the release 1.1 layout (:doc:`verification`, Released layout), which the release run, run 13, repeated with the same layout; figures marked run 13 come from the release run itself.
 
+Release 1.2 is the release 1.1 layout with a functional ECO (:doc:`eco`), whose sign-off keeps ports, pins, pin order, outline, placement and clock tree frozen.
+Its hand-off views are built from the ECO layout by the same rules, so the tables below, taken from release 1.1, hold for release 1.2 but for the scan chains, and runs/release_1_2.rst gives the release 1.2 figures that sign-off measured.
+The ECO adds 52 flops to the chains of their clocks: 19 each to chains 5 and 6, which then hold 1,345 flops, and 13 to chain 8, which then holds 334, with the first and last flop of every chain unchanged.
+
 Notch and edges
 ---------------
 

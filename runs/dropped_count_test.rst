@@ -1,5 +1,5 @@
 Dropped-sample count: failing tests on the release RTL
-=====================================================
+======================================================
 
 The release 1.1 RTL carries the count of dropped samples from ``clk_adc`` to ``clk_core`` in a 3-bit Gray code, so 8 or more drops that the core has not yet counted lose a multiple of 8.
 Before the RTL patch of release 1.2 was judged, its tests were written from the specification and run on the release RTL with the patched bench, and each failed there.

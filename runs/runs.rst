@@ -149,7 +149,19 @@ Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 (deck), 0 (router)
      - 0.568 (45.1%)
      - :doc:`release_1_1`
+   * - 14
+     - c747c25
+     - release 1.2 run: release 1.1 rebuilt (final DEF equal to run 13's), the functional ECO of the dropped-sample count on it, whole sign-off of the ECO layout, recorded
+     - +1.11 (ss), +4.49 (ff)
+     - 0
+     - +0.270 (ss), +0.062 (ff)
+     - 0
+     - 0 (deck), 39 (router, at the notch edge, as in run 13's logs)
+     - 0.570 (45.2%)
+     - :doc:`release_1_2`
+
+The router's own count in runs 12 to 14 ends at 39 shorts after its last pass, 24 on met2 and 15 on met3, all between the ADC input pins at the notch edge and the notch's obstruction, which the sign-off deck does not find.
 
 The layout flow's wire estimates are fitted to the sign-off extraction and held against it in :doc:`wire_estimates`.
 
-``runs/signoff.csv`` holds the main figures of run 13, the release 1.1 run, as sign-off wrote them with ``make signoff SIGNOFF_ARGS=--record``, and later whole runs are compared with it. It held run 11's before.
+``runs/signoff.csv`` holds the main figures of run 13, the release 1.1 run (rows ``srp``), and of run 14, the release 1.2 run (rows ``srp-eco``), as sign-off wrote them with ``make signoff SIGNOFF_ARGS=--record``, and later whole runs are compared with them. It held run 11's before.

@@ -15,3 +15,19 @@ srp,setup_slack_ns,1.65854
 srp,synth_cells,35761
 srp,timed_endpoints,47488
 srp,wire_length_um,2.83446e+06
+srp-eco,bench_dropped_samples,0
+srp-eco,bench_frontend_samples_per_kcycle,333.34
+srp-eco,bench_sample_rate_ksps,20000
+srp-eco,cell_area_um2,570366
+srp-eco,core_area_um2,6.76324e+06
+srp-eco,die_area_um2,6.82146e+06
+srp-eco,excepted_endpoints,8058
+srp-eco,exceptions,9
+srp-eco,hold_slack_ns,0.06186
+srp-eco,max_delays_ns,13.333
+srp-eco,period_ns,13.333
+srp-eco,power_mw,84.7309
+srp-eco,setup_slack_ns,1.11415
+srp-eco,synth_cells,35847
+srp-eco,timed_endpoints,47774
+srp-eco,wire_length_um,2.85044e+06
