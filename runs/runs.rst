@@ -157,7 +157,7 @@ Figures that rest on the SRAMs' typical-only views are estimates.
      - +0.270 (ss), +0.062 (ff)
      - 0
      - 0 (deck), 39 (router, at the notch edge, as in run 13's logs)
-     - 0.570 (45.2%)
+     - 0.570
      - :doc:`release_1_2`
 
 The router's own count in runs 12 to 14 ends at 39 shorts after its last pass, 24 on met2 and 15 on met3, all between the ADC input pins at the notch edge and the notch's obstruction, which the sign-off deck does not find.
