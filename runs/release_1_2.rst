@@ -17,6 +17,9 @@ Commit 3c59d99 passes those sources by their own variables.
 In the same build folder the list was then written again, the patched copy synthesized again to a netlist equal byte for byte to that of an earlier build of the same commit's flow, and ``check-grade`` passed on it.
 Every other project check and every test of a check passed in run 14.
 
+Run 15 is the same command from a clean checkout of commit 8a89450, whose make rules and scripts are those of release 1.2.
+It took 85 minutes, rebuilt the same release 1.1 and ECO layouts, gave the same SIGNOFF OPEN with 26 checks passed and the same figures, passed every project check and every test of a check, and ``make`` ended with status 0.
+
 .. code-block:: text
 
    PASS the rebuilt release 1.1 DEF equals run 13's

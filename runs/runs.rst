@@ -159,8 +159,18 @@ Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 (deck), 39 (router, at the notch edge, as in run 13's logs)
      - 0.570
      - :doc:`release_1_2`
+   * - 15
+     - 8a89450
+     - release 1.2 flow with the make fix of the grade check: the same as run 14 from a clean checkout, every project check passed
+     - +1.11 (ss), +4.49 (ff)
+     - 0
+     - +0.270 (ss), +0.062 (ff)
+     - 0
+     - 0 (deck), 39 (router, at the notch edge)
+     - 0.570
+     - :doc:`release_1_2`
 
-The router's own count in runs 12 to 14 ends at 39 shorts after its last pass, 24 on met2 and 15 on met3, all between the ADC input pins at the notch edge and the notch's obstruction, which the sign-off deck does not find.
+The router's own count in runs 12 to 15 ends at 39 shorts after its last pass, 24 on met2 and 15 on met3, all between the ADC input pins at the notch edge and the notch's obstruction, which the sign-off deck does not find.
 
 The layout flow's wire estimates are fitted to the sign-off extraction and held against it in :doc:`wire_estimates`.
 
