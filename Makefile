@@ -5,6 +5,12 @@ REPORTS_DIR := $(BUILD)/reports
 LOG_DIR := $(BUILD)/logs
 SUMS_DIR := $(BUILD)/sums
 
+# constraints of each mode, and the layout settings of a speed grade over the release's
+export MODE_SDC_PREFIX ?= constraints/srp
+export GRADE_SETTINGS ?=
+FLOORPLAN_INPUTS ?=
+BENCH_PERIOD ?= 13.333
+
 PLACED_DEF := $(LAYOUT_DIR)/srp_placed.def
 PLACED_NETLIST := $(LAYOUT_DIR)/srp_placed.v
 EQUIV_NETLIST := $(PLACED_NETLIST)
@@ -53,10 +59,10 @@ grade: $(GRADE_DIR)/summary.txt
 synth: $(SYNTH_NETLIST)
 
 # layout stages
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(GRADE_DIR)/trunk_rule.tcl $(LAYOUT_HOOKS)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(GRADE_SETTINGS) $(GRADE_DIR)/trunk_rule.tcl $(LAYOUT_HOOKS)
 VIEWS := $(MACRO_LEFS) $(SRAM_VIEWS)
 
-$(LAYOUT_DIR)/floorplan.odb: $(call sums,flow/floorplan.tcl $(FLOW_COMMON) $(SYNTH_NETLIST) $(wildcard constraints/*.sdc) $(VIEWS))
+$(LAYOUT_DIR)/floorplan.odb: $(call sums,flow/floorplan.tcl $(FLOW_COMMON) $(FLOORPLAN_INPUTS) $(SYNTH_NETLIST) $(wildcard constraints/*.sdc) $(VIEWS))
 $(LAYOUT_DIR)/pdn.odb: $(call sums,flow/pdn.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/floorplan.odb)
 $(LAYOUT_DIR)/scan_swap.odb: $(call sums,flow/scan_swap.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/pdn.odb)
 $(LAYOUT_DIR)/global_place.odb: $(call sums,flow/global_place.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/scan_swap.odb)
@@ -86,7 +92,7 @@ $(PLACED_DEF) $(PLACED_NETLIST) &: $(call sums,flow/write_views.tcl $(FLOW_COMMO
 
 # every sign-off mode on the placed netlist
 $(REPORTS_DIR)/constraints_%.rpt: $(call sums,flow/check_mode.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/detail_place.odb $(wildcard constraints/*.sdc))
-	SRP_SCAN_FREE=0 MODE_SDC=constraints/srp_$*.sdc $(LAYOUT) flow/check_mode.tcl > $(LOG_DIR)/check_mode_$*.log 2>&1 \
+	SRP_SCAN_FREE=0 MODE_SDC=$(MODE_SDC_PREFIX)_$*.sdc $(LAYOUT) flow/check_mode.tcl > $(LOG_DIR)/check_mode_$*.log 2>&1 \
 		|| { tail -40 $(LOG_DIR)/check_mode_$*.log; exit 1; }
 	cp $(LOG_DIR)/check_mode_$*.log $@
 
@@ -274,7 +280,7 @@ check_bypass = BYPASS_NETLIST=$(1) BYPASS_SDC=$(2) $(TIMER) scripts/check_bypass
 
 check-bypass: $(BYPASS_NETLIST)
 	@mkdir -p $(LOG_DIR)
-	$(call check_bypass,$(BYPASS_NETLIST),constraints/srp_func.sdc,$(LOG_DIR)/check_bypass.log)
+	$(call check_bypass,$(BYPASS_NETLIST),$(MODE_SDC_PREFIX)_func.sdc,$(LOG_DIR)/check_bypass.log)
 
 test-check-bypass: $(BYPASS_NETLIST)
 	@mkdir -p $(LOG_DIR)
@@ -484,7 +490,7 @@ clock-trace: $(REPORTS_DIR)/clock_trace_slow.rpt $(REPORTS_DIR)/clock_trace_fast
 
 $(REPORTS_DIR)/clock_trace_%.rpt: $(FINAL).odb $(HANDOFF_DIR)/srp_%.spef scripts/clock_trace.tcl
 	TRACE_ODB=$(FINAL).odb TRACE_LIBS="$(TRACE_LIBS_$*)" TRACE_SPEF=$(HANDOFF_DIR)/srp_$*.spef \
-		TRACE_SDC=constraints/srp_func.sdc TRACE_ROLE=$* TRACE_OUT=$(REPORTS_DIR)/clock_trace_$* \
+		TRACE_SDC=$(MODE_SDC_PREFIX)_func.sdc TRACE_ROLE=$* TRACE_OUT=$(REPORTS_DIR)/clock_trace_$* \
 		$(TIMER) scripts/clock_trace.tcl > $(LOG_DIR)/clock_trace_$*.log 2>&1 || { tail -20 $(LOG_DIR)/clock_trace_$*.log; exit 1; }
 	grep -h 'spread' $@
 
@@ -626,6 +632,84 @@ signoff-bench-eco: $(ECO_BUILD)/design.json
 .PHONY: eco eco-synth eco-final eco-signoff eco-picture eco-figures release-def signoff-bench-eco signoff-release \
 	eco-drop-bound test-eco-drop-bound drop-bound-run eco-adc-if-sim test-eco-adc-if-sim check-eco-except test-check-eco-except
 
+# release 1.3: the 90 MHz speed grade of release 1.2, built from the patched copy in the release's outline and pins
+# The release's rules run on the grade's folder through a second make, with the grade's constraints and the layout
+# settings of flow/srp90.tcl over the release's.
+SRP90_BUILD := build/srp90
+SRP90_SRC := $(SRP90_BUILD)/src
+SRP90_PERIOD := 11.111
+SRP90_SOURCES := $(addprefix $(SRP90_SRC)/,$(DESIGN_SOURCES))
+SRP90_BENCH_SOURCES := $(addprefix $(SRP90_SRC)/,$(BENCH_SOURCES))
+
+$(SRP90_SRC)/patched.txt: $(call sums,$(ECO_PATCHES) $(DESIGN_SOURCES) $(wildcard tb/* model/*))
+	rm -rf $(SRP90_SRC)
+	mkdir -p $(SRP90_SRC)
+	cp -r rtl tb model $(SRP90_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -d $(SRP90_SRC) < $$patch || exit 1; done
+	cd $(SRP90_SRC) && md5sum rtl/* tb/* model/* > patched.txt
+
+$(SRP90_BUILD)/design.json: eco/design_json.py design.json $(SRP90_SRC)/patched.txt
+	python3 eco/design_json.py --release design.json --copy $(SRP90_SRC) $(addprefix --test ,$(ECO_TESTS)) \
+		--core-period $(SRP90_PERIOD) --flow-sdc constraints/srp90_func.sdc --out $@
+
+SRP90_MAKE = $(MAKE) BUILD=$(SRP90_BUILD) SYNTH_DIR=$(SRP90_BUILD)/synth UNITS_DIR=$(SRP90_BUILD)/units \
+	EQUIV_DIR=$(SRP90_BUILD)/equiv SYNTH_SDC=constraints/srp90_func.sdc MODE_SDC_PREFIX=constraints/srp90 \
+	GRADE_SETTINGS=flow/srp90.tcl FLOORPLAN_INPUTS=$(PIN_TABLE) SIGNOFF_CONFIG=signoff/srp90.toml DESIGN_SOURCES="$(SRP90_SOURCES)" \
+	BENCH_SOURCES="$(SRP90_BENCH_SOURCES)" BENCH_INCLUDE=$(SRP90_SRC)/tb BENCH_PERIOD=$(SRP90_PERIOD)
+
+# any rule of the release on the grade's folder: make srp90-global_route, make srp90-signoff-run
+srp90-%: $(SRP90_BUILD)/design.json $(GRADE_DIR)/summary.txt
+	$(SRP90_MAKE) $*
+
+# pins of the hand-off abstract and of the placed layout against release 1.2's, which flow/srp_pins.tsv holds
+# A speed grade must fit the slot of release 1.2, so every pin keeps its layer, edge and rectangle.
+PIN_TABLE := flow/srp_pins.tsv
+
+check_pins = python3 scripts/check_pins.py --table $(PIN_TABLE) $(1) > $(2) 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|PINS|Traceback)' $(2); test $$status -eq 0 && grep -q '^PINS PASS' $(2)
+
+pin-table: eco
+	$(ECO_MAKE) $(ECO_BUILD)/handoff/srp.lef
+	python3 scripts/pin_table.py --lef $(ECO_BUILD)/handoff/srp.lef \
+		--source "the release 1.2 abstract, $(ECO_BUILD)/handoff/srp.lef" --out $(PIN_TABLE)
+
+check-pins: $(HANDOFF_DIR)/srp.lef $(PIN_TABLE)
+	@mkdir -p $(LOG_DIR)
+	$(call check_pins,--lef $(HANDOFF_DIR)/srp.lef,$(LOG_DIR)/check_pins.log)
+
+check-placed-pins: $(PLACED_DEF) $(PIN_TABLE)
+	@mkdir -p $(LOG_DIR)
+	$(call check_pins,--def $(PLACED_DEF),$(LOG_DIR)/check_placed_pins.log)
+
+# rpt_valid and an ADC pin, each moved 0.46 um along its edge, must fail
+test-check-pins: $(HANDOFF_DIR)/srp.lef $(PIN_TABLE)
+	@mkdir -p $(BUILD)/tests
+	python3 tests/cases/move_pin.py --lef $(HANDOFF_DIR)/srp.lef --pin rpt_valid --move 0.46 \
+		--out $(BUILD)/tests/rpt_valid_moved.lef
+	if $(call check_pins,--lef $(BUILD)/tests/rpt_valid_moved.lef,$(BUILD)/tests/check_pins_moved.log); then \
+		echo "the pin check passed a moved pin"; exit 1; fi
+	grep -q '^FAIL right edge: 1 faults: rpt_valid met3 .* is moved +0\.460 um along the edge' $(BUILD)/tests/check_pins_moved.log
+	grep -q '^PINS FAIL: 1 of 7 checks' $(BUILD)/tests/check_pins_moved.log
+	python3 tests/cases/move_pin.py --lef $(HANDOFF_DIR)/srp.lef --pin 'adc_sum[3]' --move 0.46 \
+		--out $(BUILD)/tests/adc_moved.lef
+	if $(call check_pins,--lef $(BUILD)/tests/adc_moved.lef,$(BUILD)/tests/check_pins_adc.log); then \
+		echo "the pin check passed a moved ADC pin"; exit 1; fi
+	grep -q '^FAIL notch top edge: 1 faults: adc_sum\[3\] met2 ' $(BUILD)/tests/check_pins_adc.log
+
+.PHONY: pin-table check-pins check-placed-pins test-check-pins
+
+# timing, clocks and slew of a stage's database, between layouts: make stage-timing STAGE=global_route
+STAGE ?= global_route
+
+$(LAYOUT_DIR)/$(STAGE).def: $(LAYOUT_DIR)/$(STAGE).odb scripts/stage_def.tcl
+	STAGE_ODB=$< STAGE_DEF=$@ $(TIMER) scripts/stage_def.tcl > $(LOG_DIR)/stage_def_$(STAGE).log 2>&1 \
+		|| { tail -20 $(LOG_DIR)/stage_def_$(STAGE).log; exit 1; }
+
+stage-timing: $(LAYOUT_DIR)/$(STAGE).def
+	signoff run $(SIGNOFF_CONFIG) -D layout=$< --only slack,clocks,electrical --out $(BUILD)/signoff_$(STAGE)
+
+.PHONY: stage-timing
+
 # whole sign-off of the routed block with the hand-off views, then the project's own checks
 # Every part runs even where another has failed, and the target fails if any part did. signoff-release judges the
 # release 1.1 layout, and signoff judges release 1.2, the ECO layout, with the release's placement and tree checks.
@@ -658,7 +742,7 @@ signoff-timing: $(FINAL).def
 
 # sign-off on the placed design
 early: $(PLACED_DEF)
-	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 grid-check: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN).toml -D layout=$(PLACED_DEF) --only grid,macros --out $(BUILD)/signoff_grid
@@ -733,7 +817,7 @@ LONG_STALL_SECONDS ?= 3600
 # passes on a clean exit whose last BENCH line is BENCH PASS, with no BENCH FAIL before it
 long-stall:
 	@mkdir -p $(LONG_STALL_DIR)
-	$(call bench_simulation,$(LONG_STALL_SOURCES),+test=long_stall +period_ns=13.333,$(LONG_STALL_DIR)/long_stall.log,$(LONG_STALL_SECONDS)); \
+	$(call bench_simulation,$(LONG_STALL_SOURCES),+test=long_stall +period_ns=$(BENCH_PERIOD),$(LONG_STALL_DIR)/long_stall.log,$(LONG_STALL_SECONDS)); \
 		status=$$?; log=$(LONG_STALL_DIR)/long_stall.log; \
 		grep -E '^(BENCH|stall restart|the window kept|reports:)' $$log | tail -20; \
 		test $$status -eq 0 && ! grep -q '^BENCH FAIL' $$log && test "`grep '^BENCH' $$log | tail -1`" = "BENCH PASS" \

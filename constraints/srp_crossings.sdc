@@ -8,7 +8,7 @@
 # clocks have no phase.
 foreach capture {clk_core clk_adc clk_apb} {
     set launch [get_clocks [lsearch -all -inline -not {clk_core clk_adc clk_apb} $capture]]
-    set_max_delay -ignore_clock_latency 13.333 -from $launch -to [get_clocks $capture]
+    set_max_delay -ignore_clock_latency $srp_core_period -from $launch -to [get_clocks $capture]
     set_false_path -hold -from $launch -to [get_clocks $capture]
 }
 
@@ -21,5 +21,5 @@ foreach capture {clk_core clk_adc clk_apb} {
 # reset port is therefore bounded like a crossing, in place of the input
 # delay, and its hold and removal checks are dropped.
 set resets [get_ports {rst_core_n rst_adc_n rst_apb_n}]
-set_max_delay -ignore_clock_latency 13.333 -from $resets
+set_max_delay -ignore_clock_latency $srp_core_period -from $resets
 set_false_path -hold -from $resets

@@ -1,4 +1,7 @@
 set srp_constraints [file dirname [info script]]
+if {![info exists srp_core_period]} {
+    set srp_core_period 13.333
+}
 
 # clocks
 # The tester drives every clock port at 20 MHz during shift.

@@ -1,5 +1,10 @@
 source [file join [file dirname [info script]] settings.tcl]
 
+# a speed grade's own settings, over the release's
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
+
 # the layout tool's own commands, from the file that the make include names
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)

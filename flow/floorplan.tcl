@@ -243,13 +243,43 @@ foreach name $side_pins {
 }
 
 # other pins
-set top_pins [concat \
-  clk_core rst_core_n clk_apb rst_apb_n scan_en test_mode \
-  [port_names {scan_in* scan_out* sched_* apb_*}]]
-set_io_pin_constraint -pin_names $top_pins \
-  -region [format "top:%.2f-%.2f" [expr {$pulse_list_right + $macro_channel}] [expr {$die_width - $macro_channel}]]
-set_io_pin_constraint -pin_names [port_names rpt_*] \
-  -region [format "right:%.2f-%.2f" [expr {$queue_upper_top + $macro_channel}] [expr {$die_height - $macro_channel}]]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# A speed grade takes the release's pins from its table, so that either grade fits the same slot. The pin placer
+# would move them, since it follows the netlist.
+if {$pin_table eq ""} {
+  set top_pins [concat \
+    clk_core rst_core_n clk_apb rst_apb_n scan_en test_mode \
+    [port_names {scan_in* scan_out* sched_* apb_*}]]
+  set_io_pin_constraint -pin_names $top_pins \
+    -region [format "top:%.2f-%.2f" [expr {$pulse_list_right + $macro_channel}] [expr {$die_width - $macro_channel}]]
+  set_io_pin_constraint -pin_names [port_names rpt_*] \
+    -region [format "right:%.2f-%.2f" [expr {$queue_upper_top + $macro_channel}] [expr {$die_height - $macro_channel}]]
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+} else {
+  set tech [$db getTech]
+  set table [open $pin_table]
+  set placed 0
+  foreach line [split [read $table] \n] {
+    lassign [split $line \t] name layer_name edge x1 y1 x2 y2 centre use
+    if {$line eq "" || [string index $line 0] eq "#" || $name eq "outline" || $use ne "signal"
+        || [string match "notch *" $edge]} {
+      continue
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin table $pin_table names $name, which the netlist lacks"
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [$tech findLayer $layer_name] [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+    $pin setPlacementStatus PLACED
+    incr placed
+  }
+  close $table
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+      error "pin [$bterm getName] is not in the pin table $pin_table"
+    }
+  }
+  puts "$placed pins placed from $pin_table"
+}
 
 save_stage floorplan

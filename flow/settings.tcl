@@ -38,6 +38,8 @@ set sram_edge_offset 0.8
 set adc_pin_reach 300.0
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
+# pins other than the adc's from a table of a release's abstract, or empty for the pin placer
+set pin_table ""
 set tap_distance 14
 set row_halo 2.0
 

@@ -7,7 +7,7 @@ foreach corner $timing_corners {
   read_spef -corner $corner $results_dir/final_$corner.spef
 }
 set ::clock_tree_built 1
-read_constraints constraints/srp_$::env(MODE).sdc
+read_constraints $::env(MODE_SDC_PREFIX)_$::env(MODE).sdc
 
 # the grade's derates differ by corner, so they stay in the grade's own files, which are read after this one
 unset_timing_derate

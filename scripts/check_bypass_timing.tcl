@@ -4,7 +4,7 @@ set netlist build/srp/synth/srp.v
 if {[info exists ::env(BYPASS_NETLIST)]} {
   set netlist $::env(BYPASS_NETLIST)
 }
-set sdc_files constraints/srp_func.sdc
+set sdc_files $::env(MODE_SDC_PREFIX)_func.sdc
 if {[info exists ::env(BYPASS_SDC)]} {
   set sdc_files $::env(BYPASS_SDC)
 }

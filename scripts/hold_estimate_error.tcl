@@ -32,7 +32,7 @@ switch $mode {
     set sdc_files $::env(FLOW_SDC)
   }
   func - shift {
-    set sdc_files constraints/srp_$mode.sdc
+    set sdc_files $::env(MODE_SDC_PREFIX)_$mode.sdc
     set ::env(SRP_SCAN_FREE) 0
   }
 }

@@ -3,6 +3,8 @@ design = "design.json"
 patience = 4
 
 [vars]
+func_sdc = "constraints/srp_func.sdc"
+shift_sdc = "constraints/srp_shift.sdc"
 layout = "build/srp/layout/final.def"
 
 [files]

@@ -4,6 +4,8 @@ design = "build/srp_eco/design.json"
 patience = 4
 
 [vars]
+func_sdc = "constraints/srp_func.sdc"
+shift_sdc = "constraints/srp_shift.sdc"
 variant = "eco"
 release = "build/srp/layout/final.def"
 layout = "build/srp_eco/layout/final.def"

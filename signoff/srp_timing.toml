@@ -1,11 +1,11 @@
 # modes; func also times scan capture
 [[mode]]
 name = "func"
-sdc = ["constraints/srp_func.sdc"]
+sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/srp_shift.sdc"]
+sdc = ["$shift_sdc"]
 
 # sram pins held by the SDC
 [[timing.macro_pin]]

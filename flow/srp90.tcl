@@ -1,0 +1,3 @@
+# floorplan
+# the pins stay where release 1.2 has them
+set pin_table flow/srp_pins.tsv
