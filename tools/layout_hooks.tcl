@@ -9,3 +9,8 @@ proc hold_net_layers {names layers} {
   }
   set_net_routing -layers $layers [get_nets $names]
 }
+
+# router's count of the violations that stand in the design, routing nothing
+proc count_route_violations {report} {
+  detailed_route -check_only -output_drc $report
+}
