@@ -638,10 +638,12 @@ signoff-bench-eco: $(ECO_BUILD)/design.json
 SRP90_BUILD := build/srp90
 SRP90_SRC := $(SRP90_BUILD)/src
 SRP90_PERIOD := 11.111
+SRP90_SETTINGS ?= flow/srp90.tcl
 SRP90_SOURCES := $(addprefix $(SRP90_SRC)/,$(DESIGN_SOURCES))
 SRP90_BENCH_SOURCES := $(addprefix $(SRP90_SRC)/,$(BENCH_SOURCES))
 
-$(SRP90_SRC)/patched.txt: $(call sums,$(ECO_PATCHES) $(DESIGN_SOURCES) $(wildcard tb/* model/*))
+# by date, so that the release 1.2 rules, which sum the same files, can run beside it
+$(SRP90_SRC)/patched.txt: $(ECO_PATCHES) $(DESIGN_SOURCES) $(wildcard tb/* model/*)
 	rm -rf $(SRP90_SRC)
 	mkdir -p $(SRP90_SRC)
 	cp -r rtl tb model $(SRP90_SRC)/
@@ -654,7 +656,8 @@ $(SRP90_BUILD)/design.json: eco/design_json.py design.json $(SRP90_SRC)/patched.
 
 SRP90_MAKE = $(MAKE) BUILD=$(SRP90_BUILD) SYNTH_DIR=$(SRP90_BUILD)/synth UNITS_DIR=$(SRP90_BUILD)/units \
 	EQUIV_DIR=$(SRP90_BUILD)/equiv SYNTH_SDC=constraints/srp90_func.sdc MODE_SDC_PREFIX=constraints/srp90 \
-	GRADE_SETTINGS=flow/srp90.tcl FLOORPLAN_INPUTS=$(PIN_TABLE) SIGNOFF_CONFIG=signoff/srp90.toml DESIGN_SOURCES="$(SRP90_SOURCES)" \
+	GRADE_SETTINGS=$(SRP90_SETTINGS) FLOORPLAN_INPUTS=$(PIN_TABLE) SIGNOFF_CONFIG=signoff/srp90.toml \
+	ROUTED_PICTURE=doc/images/srp90_routed.png DESIGN_SOURCES="$(SRP90_SOURCES)" \
 	BENCH_SOURCES="$(SRP90_BENCH_SOURCES)" BENCH_INCLUDE=$(SRP90_SRC)/tb BENCH_PERIOD=$(SRP90_PERIOD)
 
 # any rule of the release on the grade's folder: make srp90-global_route, make srp90-signoff-run
@@ -698,6 +701,31 @@ test-check-pins: $(HANDOFF_DIR)/srp.lef $(PIN_TABLE)
 
 .PHONY: pin-table check-pins check-placed-pins test-check-pins
 
+# every pin of the clock network at the slow corner, against a tenth below the specification's clock transition limit
+CLOCK_SLEW_LIMIT := 0.315
+
+check_clock_slew = rm -f $(2); CLOCK_SLEW_ODB=$(1) CLOCK_SLEW_SPEF=$(HANDOFF_DIR)/srp_slow.spef \
+	CLOCK_SLEW_SDC=$(MODE_SDC_PREFIX)_func.sdc CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_SLEW_REPORT=$(2) \
+	$(TIMER) scripts/check_clock_slew.tcl > $(3) 2>&1; status=$$?; grep -E '^(CLOCK SLEW|Error)' $(3); \
+	test $$status -eq 0 && grep -q '^CLOCK SLEW PASS' $(2)
+
+check-clock-slew: $(FINAL).odb $(HANDOFF_DIR)/srp_slow.spef
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	$(call check_clock_slew,$(FINAL).odb,$(REPORTS_DIR)/clock_slew.rpt,$(LOG_DIR)/check_clock_slew.log)
+
+# the clock buffer with the most loads, swapped for clkbuf_1, must fail on the net that it drives
+test-check-clock-slew: $(FINAL).odb $(HANDOFF_DIR)/srp_slow.spef
+	@mkdir -p $(BUILD)/tests $(LOG_DIR)
+	TEST_DESIGN=$(FINAL).odb TEST_OUTPUT=$(BUILD)/tests/weak_clock_buffer.odb TEST_NET=$(BUILD)/tests/weak_clock_buffer.net \
+		$(LAYOUT) tests/cases/weaken_clock_buffer.tcl > $(LOG_DIR)/weaken_clock_buffer.log 2>&1 \
+		|| { tail -20 $(LOG_DIR)/weaken_clock_buffer.log; exit 1; }
+	if $(call check_clock_slew,$(BUILD)/tests/weak_clock_buffer.odb,$(BUILD)/tests/clock_slew.rpt,$(LOG_DIR)/test_check_clock_slew.log); then \
+		echo "the clock slew check passed a clock buffer swapped for clkbuf_1"; exit 1; fi
+	net=`cat $(BUILD)/tests/weak_clock_buffer.net`; \
+		grep -q "^CLOCK SLEW FAIL: [0-9]* nets above $(CLOCK_SLEW_LIMIT) ns, worst [0-9.]* ns at .* (net $$net)$$" $(BUILD)/tests/clock_slew.rpt
+
+.PHONY: check-clock-slew test-check-clock-slew
+
 # timing, clocks and slew of a stage's database, between layouts: make stage-timing STAGE=global_route
 STAGE ?= global_route
 
@@ -722,9 +750,19 @@ SIGNOFF_CHECKS := signoff-run check-timing-model test-check-timing-model check-a
 signoff-release:
 	$(MAKE) -k $(SIGNOFF_CHECKS) check-floorplan test-scan-order BYPASS_NETLIST=$(FINAL).v RESET_DOMAINS_NETLIST=$(FINAL).v
 
-signoff:
+signoff: $(GRADE_DIR)/summary.txt
+	$(MAKE) -k -j2 signoff-release-1-2 signoff-srp90
+
+signoff-release-1-2:
 	$(MAKE) -k release-def eco-signoff eco-figures check-eco-except test-check-eco-except eco-drop-bound test-eco-drop-bound \
 		eco-adc-if-sim test-eco-adc-if-sim eco-picture check-floorplan test-scan-order
+
+# the grade from its own clean build, with the release's checks and its own
+SRP90_CHECKS := $(SIGNOFF_CHECKS) check-floorplan test-scan-order check-pins test-check-pins check-clock-slew \
+	test-check-clock-slew routed-picture
+
+signoff-srp90: $(SRP90_BUILD)/design.json $(GRADE_DIR)/summary.txt
+	$(SRP90_MAKE) -k $(SRP90_CHECKS)
 
 # a failing trunk report holds back its own hand-off copy, not the sign-off run
 signoff-run: $(filter-out %/srp_trunk.rpt,$(HANDOFF)) $(FINAL).gds
@@ -754,11 +792,16 @@ signoff-bench:
 # what every landing must pass
 ci: signoff-bench signoff-bench-eco place check-floorplan test-check-floorplan check-grade test-check-grade scan-sim test-scan-sim \
 	reset-sim test-reset-sim check-bypass test-check-bypass check-reset-domains test-check-reset-domains \
-	prove-pick-bypass test-prove-pick-bypass equiv early
+	prove-pick-bypass test-prove-pick-bypass equiv early srp90-ci
+
+# the grade through global placement, with its pins, floorplan and early checks
+srp90-ci: $(SRP90_BUILD)/design.json $(GRADE_DIR)/summary.txt
+	$(SRP90_MAKE) place check-placed-pins check-floorplan early
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR) $(REPORTS_DIR) $(LOG_DIR) $(SUMS_DIR) $(HANDOFF_DIR)
 
+.PHONY: signoff-release-1-2 signoff-srp90 srp90-ci
 .PHONY: grade synth floorplan pdn scan_swap global_place scan_stitch repair_design place ir power-sources \
 	check-floorplan test-check-floorplan check-grade test-check-grade check-bypass test-check-bypass \
 	check-reset-domains test-check-reset-domains picture early grid-check \

@@ -48,7 +48,7 @@ set_dont_touch $roots
 set_wire_values $trunk_rc
 configure_cts_characterization -max_slew $clock_wire_slew
 clock_tree_synthesis -buf_list $clock_buffers -apply_ndr none -max_skew $clock_max_skew -max_slew $clock_max_slew \
-  -no_gate_clones
+  -no_gate_clones {*}$clock_tree_options
 set_wire_values
 report_cts -out_file $reports_dir/cts.rpt
 

@@ -51,6 +51,34 @@ set die_width [expr {$core_width + 2.0 * $core_margin_x}]
 set notch_width [expr {round($notch_width_share * $die_width / $site_width) * $site_width}]
 set notch_height [expr {round($notch_height_share * $die_height / $row_height) * $row_height}]
 
+# a grade that fits a release's slot takes that release's outline from the pin table, whatever its own cell area
+# would give, and stops if its cells would not fit at the target utilization
+if {$pin_table ne ""} {
+  set table [open $pin_table]
+  set outline [lsearch -inline -regexp [split [read $table] \n] {^outline\t}]
+  close $table
+  lassign [split $outline \t] - - release_width release_height
+  if {$outline eq "" || $release_width eq ""} {
+    error "no outline in the pin table $pin_table"
+  }
+  set corners [join [lrange [split $outline \t] 4 end] " "]
+  set inner [lsearch -all -inline -not [lmap {x y} [regexp -all -inline {\S+} $corners] {
+    expr {$x > 0 && $y > 0 && $x < $release_width && $y < $release_height ? [list $x $y] : ""}
+  }] {}]
+  if {[llength $inner] != 1} {
+    error "the outline of the pin table $pin_table has no single inner corner"
+  }
+  if {$release_height < $die_height} {
+    error [format "the cells need a die %.2f um high at the target utilization, the release's is %.2f um" \
+      $die_height $release_height]
+  }
+  set die_width $release_width
+  set die_height $release_height
+  lassign [lindex $inner 0] notch_width notch_height
+  set core_width [expr {$die_width - 2.0 * $core_margin_x}]
+  set core_height [expr {$die_height - 2.0 * $core_margin_y}]
+}
+
 set die_polygon [list \
   $notch_width 0 $die_width 0 $die_width $die_height \
   0 $die_height 0 $notch_height $notch_width $notch_height]

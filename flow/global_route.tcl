@@ -21,7 +21,7 @@ report_corners $reports_dir/global_route_before_repair.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $global_route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_incremental.rpt
 

@@ -23,6 +23,6 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 set_dont_touch $port_buffers
 puts "[llength $port_buffers] port buffers held"
 
-repair_design
+repair_design {*}$repair_design_options
 
 save_stage repair_design

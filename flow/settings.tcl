@@ -128,6 +128,10 @@ set setup_margin 0.0
 # the hold margins cover the error of each stage's estimate against sign-off's extracted hold at ff, measured endpoint
 # by endpoint on the release 1.0 layout (doc/implementation.rst, Hold margins)
 set hold_margin 0.06
+set global_route_hold_margin 0.06
+# further options of the first design repair and of the tree builder
+set repair_design_options {}
+set clock_tree_options {}
 
 # global route
 # met3 keeps no reserve, because the via stacks of the met4 straps take its tracks at every rail of a strap column,

@@ -1,3 +1,22 @@
 # floorplan
-# the pins stay where release 1.2 has them
+# outline and pins stay where release 1.2 has them
 set pin_table flow/srp_pins.tsv
+
+# design repair
+# the first repair plans the buffering of every net anew, which gives the matcher's broadcasts a placed tree in
+# place of the chain that later slew repair grows
+set repair_design_options {-pre_placement}
+
+# clock tree
+# every clock net at the slow corner stays a tenth below the 0.35 ns limit: the tree stage mends an estimated slew
+# above (0.315 - 0.02) / 1.39, and the ECO sizes up a buffer whose extracted slew lies within 0.055 ns of the limit
+set clock_estimate_slew 0.21
+set eco_clock_slew_margin 0.055
+
+# timing repair
+# the placement and global-route estimates read setup within 0.2 ns of sign-off on the release layout
+set setup_margin 0.2
+# hold margins that the release layout's own errors give for each stage (doc/implementation.rst, Hold margins)
+set hold_margin 0.07
+set global_route_hold_margin 0.07
+set eco_hold_margin 0.025
