@@ -121,6 +121,11 @@ HANDOFF_GRADE := $(patsubst $(GRADE_DIR)/%,$(HANDOFF_DIR)/grade/%,$(GRADE_DIR)/s
 HANDOFF := $(addprefix $(HANDOFF_DIR)/,srp.gds srp.lef srp.v srp_pg.v srp_slow.lib srp_fast.lib srp_slow.spef \
 	srp_fast.spef srp_func.sdc srp_shift.sdc srp_trunk.rpt) $(HANDOFF_GRADE)
 
+# timing models of mode shift beside those of func, where MODEL_MODES names it
+MODEL_MODES ?= func
+SHIFT_MODELS := $(if $(filter shift,$(MODEL_MODES)),$(HANDOFF_DIR)/srp_shift_slow.lib $(HANDOFF_DIR)/srp_shift_fast.lib)
+HANDOFF += $(SHIFT_MODELS)
+
 $(HANDOFF_DIR)/srp.gds: $(FINAL).gds
 	@mkdir -p $(@D)
 	cp $< $@
@@ -159,11 +164,19 @@ $(HANDOFF_DIR)/srp_pg.v: $(call sums,flow/write_netlists.tcl $(FLOW_COMMON) $(FI
 	$(LAYOUT) flow/write_netlists.tcl > $(LOG_DIR)/write_netlists.log 2>&1 || { tail -40 $(LOG_DIR)/write_netlists.log; exit 1; }
 
 # the writer's own model stays in the layout folder, as it was before the grade's derate went into its delay arcs
-$(HANDOFF_DIR)/srp_%.lib $(LAYOUT_DIR)/model_%.lib: $(call sums,flow/timing_model.tcl flow/model_steps.tcl $(FLOW_COMMON) $(FINAL).odb \
-		$(HANDOFF_DIR)/srp_slow.spef $(HANDOFF_DIR)/srp_fast.spef $(wildcard constraints/*.sdc) $(GRADE_DIR)/summary.txt)
+MODEL_INPUTS = $(call sums,flow/timing_model.tcl flow/model_steps.tcl $(FLOW_COMMON) $(FINAL).odb \
+	$(HANDOFF_DIR)/srp_slow.spef $(HANDOFF_DIR)/srp_fast.spef $(wildcard constraints/*.sdc) $(GRADE_DIR)/summary.txt)
+
+$(HANDOFF_DIR)/srp_%.lib $(LAYOUT_DIR)/model_%.lib: $(MODEL_INPUTS)
 	@mkdir -p $(HANDOFF_DIR) $(LAYOUT_DIR)
 	SRP_SCAN_FREE=0 SIGNOFF_ROLE=$* MODEL_CORNER=$* $(LAYOUT) flow/timing_model.tcl > $(LOG_DIR)/timing_model_$*.log 2>&1 \
 		|| { tail -40 $(LOG_DIR)/timing_model_$*.log; exit 1; }
+
+# the shift models, for which make prefers this rule to the one above because its stem is shorter
+$(HANDOFF_DIR)/srp_shift_%.lib $(LAYOUT_DIR)/model_shift_%.lib: $(MODEL_INPUTS)
+	@mkdir -p $(HANDOFF_DIR) $(LAYOUT_DIR)
+	SRP_SCAN_FREE=0 SIGNOFF_ROLE=$* MODEL_CORNER=$* MODEL_MODE=shift $(LAYOUT) flow/timing_model.tcl \
+		> $(LOG_DIR)/timing_model_shift_$*.log 2>&1 || { tail -40 $(LOG_DIR)/timing_model_shift_$*.log; exit 1; }
 
 $(HANDOFF_DIR)/srp_%.sdc: $(call sums,flow/write_sdc.tcl $(FLOW_COMMON) $(FINAL).odb $(FINAL)_slow.spef $(FINAL)_fast.spef \
 		$(wildcard constraints/*.sdc) $(GRADE_CONSTRAINTS))
@@ -405,26 +418,31 @@ $(ROUTED_PICTURE): $(FINAL).def scripts/layout_picture.tcl
 routed-picture: $(ROUTED_PICTURE)
 
 # the timing models against the port timing of the last whole sign-off run, which the check reads and never reruns
-# $(call check_timing_model,ROLE=MODEL ...,REPORT,LOG) fails unless every comparison passes
-check_timing_model = $(or $(PYTHON_EXE),python3) scripts/check_timing_model.py $(addprefix --model ,$(1)) \
+# $(call check_timing_model,ROLE=MODEL ...,REPORT,LOG[,MODE]) fails unless every comparison passes, in func unless
+# MODE names another mode
+check_timing_model = $(or $(PYTHON_EXE),python3) scripts/check_timing_model.py $(addprefix --model ,$(1))$(if $(4), --mode $(4)) \
 	--kit-library slow=$(firstword $(SLOW_LIBERTY_FILES)) --kit-library fast=$(firstword $(FAST_LIBERTY_FILES)) \
 	--netlist $(FINAL).v --signoff $(BUILD)/signoff_full --report $(2) > $(3) 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL|NOTE|TIMING MODEL)' $(3); test $$status -eq 0 && grep -q '^TIMING MODEL PASS' $(3)
 
-check-timing-model: $(HANDOFF_DIR)/srp_slow.lib $(HANDOFF_DIR)/srp_fast.lib
+check-timing-model: $(HANDOFF_DIR)/srp_slow.lib $(HANDOFF_DIR)/srp_fast.lib $(SHIFT_MODELS)
 	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
 	$(call check_timing_model,slow=$(HANDOFF_DIR)/srp_slow.lib fast=$(HANDOFF_DIR)/srp_fast.lib,$(REPORTS_DIR)/timing_model_check.rpt,$(LOG_DIR)/check_timing_model.log)
+ifneq ($(SHIFT_MODELS),)
+	$(call check_timing_model,slow=$(HANDOFF_DIR)/srp_shift_slow.lib fast=$(HANDOFF_DIR)/srp_shift_fast.lib,$(REPORTS_DIR)/timing_model_check_shift.rpt,$(LOG_DIR)/check_timing_model_shift.log,shift)
+endif
 
 # Three bad models, each of which must fail on its own lines alone: the fast model written in a session that holds the
 # slow corner as well, once with the fast corner's derates and once with the constraints as the layout stages read
 # them, which put the slow corner's aging on both, and the slow model as the writer leaves it, before the grade's
-# derate is put into its delay arcs.
+# derate is put into its delay arcs. Where MODEL_MODES names shift, the func models also stand in for shift models
+# written from the functional constraints, and must fail against shift's tables of sign-off.
 TWO_CORNER_MODEL := $(BUILD)/tests/srp_fast_two_corners.lib
 AGED_MODEL := $(BUILD)/tests/srp_fast_two_corners_aged.lib
 TEST_MODEL_LOG := $(LOG_DIR)/test_check_timing_model
 
 test-check-timing-model: $(HANDOFF_DIR)/srp_slow.lib $(LAYOUT_DIR)/model_slow.lib $(HANDOFF_DIR)/srp_slow.spef \
-		$(HANDOFF_DIR)/srp_fast.spef
+		$(HANDOFF_DIR)/srp_fast.spef $(if $(SHIFT_MODELS),$(HANDOFF_DIR)/srp_fast.lib)
 	@mkdir -p $(BUILD)/tests $(LOG_DIR)
 	SRP_SCAN_FREE=0 TEST_DERATES=fast TEST_MODEL=$(TWO_CORNER_MODEL) $(LAYOUT) tests/cases/two_corner_fast_model.tcl \
 		> $(LOG_DIR)/two_corner_fast_model.log 2>&1 || { tail -20 $(LOG_DIR)/two_corner_fast_model.log; exit 1; }
@@ -447,6 +465,17 @@ test-check-timing-model: $(HANDOFF_DIR)/srp_slow.lib $(LAYOUT_DIR)/model_slow.li
 	grep -q '^FAIL slow output_max: ' $(TEST_MODEL_LOG)_underated.log
 	grep -q '^FAIL slow output_min: ' $(TEST_MODEL_LOG)_underated.log
 	test $$(grep -c '^FAIL' $(TEST_MODEL_LOG)_underated.log) -eq 3
+ifneq ($(SHIFT_MODELS),)
+	if $(call check_timing_model,slow=$(HANDOFF_DIR)/srp_slow.lib fast=$(HANDOFF_DIR)/srp_fast.lib,$(BUILD)/tests/func_as_shift_check.rpt,$(TEST_MODEL_LOG)_func_as_shift.log,shift); then \
+		echo "the check passed models of the functional constraints as shift models"; exit 1; fi
+	grep -q "^FAIL shift slow test_mode: held constant in sign-off's shift mode, yet the model times it" $(TEST_MODEL_LOG)_func_as_shift.log
+	grep -q "^FAIL shift fast test_mode: held constant in sign-off's shift mode, yet the model times it" $(TEST_MODEL_LOG)_func_as_shift.log
+	grep -q "^FAIL shift slow minimum period clk_core: model [0-9.]* ns, sign-off's paths [0-9.]* to [0-9.]* ns, beyond " \
+		$(TEST_MODEL_LOG)_func_as_shift.log
+	grep -q "^FAIL shift fast minimum period clk_core: model [0-9.]* ns, sign-off's paths [0-9.]* to [0-9.]* ns, beyond " \
+		$(TEST_MODEL_LOG)_func_as_shift.log
+	test $$(grep -c '^FAIL' $(TEST_MODEL_LOG)_func_as_shift.log) -eq 4
+endif
 
 # hold slack at ff of each repair stage's view of the final layout against sign-off's extraction, endpoint by endpoint,
 # and the hold margins that follow from it
@@ -657,7 +686,7 @@ $(SRP90_BUILD)/design.json: eco/design_json.py design.json $(SRP90_SRC)/patched.
 SRP90_MAKE = $(MAKE) BUILD=$(SRP90_BUILD) SYNTH_DIR=$(SRP90_BUILD)/synth UNITS_DIR=$(SRP90_BUILD)/units \
 	EQUIV_DIR=$(SRP90_BUILD)/equiv SYNTH_SDC=constraints/srp90_func.sdc MODE_SDC_PREFIX=constraints/srp90 \
 	GRADE_SETTINGS=$(SRP90_SETTINGS) FLOORPLAN_INPUTS=$(PIN_TABLE) SIGNOFF_CONFIG=signoff/srp90.toml \
-	ROUTED_PICTURE=doc/images/srp90_routed.png DESIGN_SOURCES="$(SRP90_SOURCES)" \
+	ROUTED_PICTURE=doc/images/srp90_routed.png MODEL_MODES="func shift" DESIGN_SOURCES="$(SRP90_SOURCES)" \
 	BENCH_SOURCES="$(SRP90_BENCH_SOURCES)" BENCH_INCLUDE=$(SRP90_SRC)/tb BENCH_PERIOD=$(SRP90_PERIOD)
 
 # any rule of the release on the grade's folder: make srp90-global_route, make srp90-signoff-run
@@ -725,6 +754,19 @@ test-check-clock-slew: $(FINAL).odb $(HANDOFF_DIR)/srp_slow.spef
 		grep -q "^CLOCK SLEW FAIL: [0-9]* nets above $(CLOCK_SLEW_LIMIT) ns, worst [0-9.]* ns at .* (net $$net)$$" $(BUILD)/tests/clock_slew.rpt
 
 .PHONY: check-clock-slew test-check-clock-slew
+
+# the router's count of faults for trial shapes of the ADC pins on the global-route database: on the notch edge, widened
+# along it, and set off it by growing distances (tools/README.rst)
+NOTCH_TRIALS := 0:0 0:0.14 0.005:0 0.14:0 0.3:0 0.5:0
+
+notch-pin-trial: $(LAYOUT_DIR)/global_route.odb
+	@mkdir -p $(BUILD)/notch_trial
+	for trial in $(NOTCH_TRIALS); do inset=$${trial%:*}; widen=$${trial#*:}; name=$(BUILD)/notch_trial/inset_$${inset}_widen_$${widen}; \
+		NOTCH_ODB=$< NOTCH_INSET=$$inset NOTCH_WIDEN=$$widen NOTCH_REPORT=$$name.rpt $(LAYOUT) scripts/notch_pin_trial.tcl \
+			> $$name.log 2>&1 || { tail -20 $$name.log; exit 1; }; \
+		grep -h '^notch trial' $$name.log; echo "  router faults: $$(grep -c 'violation type' $$name.rpt)"; done
+
+.PHONY: notch-pin-trial
 
 # timing, clocks and slew of a stage's database, between layouts: make stage-timing STAGE=global_route
 STAGE ?= global_route

@@ -100,6 +100,15 @@ proc gate_buffer {inst} {
   return [expr {[llength [lmap pattern $::clock_gate_masters {expr {[string match $pattern $master_name] ? 1 : [continue]}}]] > 0}]
 }
 
+# the first tree buffer below a root buffer, whose net runs from the clock pin's edge into the core
+proc root_buffer {inst root_names} {
+  set input [[$inst findITerm A] getNet]
+  if {$input eq "NULL" || [$input getFirstOutput] eq "NULL"} {
+    return 0
+  }
+  return [expr {[lsearch -exact $root_names [[[$input getFirstOutput] getInst] getName]] >= 0}]
+}
+
 proc split_clock_net {net} {
   set block [ord::get_db_block]
   set driver [[$net getFirstOutput] getInst]
@@ -177,6 +186,15 @@ for {set round 1} {$round <= 4} {incr round} {
       incr mended
     } elseif {$master_name eq $strongest && [gate_buffer $driver]} {
       incr mended [split_clock_net $net]
+    } elseif {$clock_repeat_below_root && $master_name eq $strongest && [root_buffer $driver $root_names]} {
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+      lassign [$driver getLocation] x0 y0
+      set x [expr {($x0 + [tcl::mathop::+ {*}[lmap inst $loads {lindex [$inst getLocation] 0}]] / [llength $loads]) / 2}]
+      set y [expr {($y0 + [tcl::mathop::+ {*}[lmap inst $loads {lindex [$inst getLocation] 1}]] / [llength $loads]) / 2}]
+      set buffer [insert_buffer -net [$net getName] -buffer_cell $strongest -location [list [microns $x] [microns $y]] \
+        -buffer_name [$driver getName]_repeater -net_name [$net getName]_repeater]
+      [driven_net [$block findInst [get_full_name $buffer]]] setSigType CLOCK
+      incr mended
     }
   }
   puts "tree slew guard, round $round: $mended clock nets mended"

@@ -68,7 +68,7 @@ if {$pin_table ne ""} {
   if {[llength $inner] != 1} {
     error "the outline of the pin table $pin_table has no single inner corner"
   }
-  if {$release_height < $die_height} {
+  if {$release_height < $die_height - 0.001} {
     error [format "the cells need a die %.2f um high at the target utilization, the release's is %.2f um" \
       $die_height $release_height]
   }

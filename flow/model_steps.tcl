@@ -1,24 +1,27 @@
 # steps of the timing models that the models and their test share
 
-# constraints without the boundary's driving cell
+# constraints of one mode without the boundary's driving cell, in a folder for each model
 # The chip's drivers belong to the chip's own paths, and a driving cell on a clock port would enter every arc.
-proc read_model_constraints {label} {
+proc read_model_constraints {label {sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(FLOW_SDC)
+  }
   set folder $::results_dir/model_constraints_$label
   file mkdir $folder
   set dropped 0
-  foreach sdc [glob constraints/*.sdc] {
-    set channel [open $sdc]
+  foreach source [glob constraints/*.sdc] {
+    set channel [open $source]
     set text [read $channel]
     close $channel
     incr dropped [regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text]
-    set channel [open $folder/[file tail $sdc] w]
+    set channel [open $folder/[file tail $source] w]
     puts -nonewline $channel $text
     close $channel
   }
   if {$dropped == 0} {
     error "no set_driving_cell in the constraints"
   }
-  read_constraints $folder/[file tail $::env(FLOW_SDC)]
+  read_constraints $folder/[file tail $sdc]
 }
 
 # grade derate in the delay arcs

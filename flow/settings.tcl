@@ -108,6 +108,8 @@ set clock_wire_slew 0.18
 # slew of a tree net in the placement estimate above which the tree stage mends a net that sizing cannot: the 0.35 ns
 # limit less the 0.02 ns margin of the routed block, over the 1.39 by which the estimate read such nets low at worst
 set clock_estimate_slew 0.24
+# a net of the first tree buffer below a root above that slew gets a repeater halfway to its loads
+set clock_repeat_below_root 0
 
 # trunk cells
 # a wide met4 wire keeps its spacing and half its width (0.9 um) from a strap, and the pin must lie within 2 um of

@@ -9,8 +9,10 @@ set repair_design_options {-pre_placement}
 
 # clock tree
 # every clock net at the slow corner stays a tenth below the 0.35 ns limit: the tree stage mends an estimated slew
-# above (0.315 - 0.02) / 1.39, and the ECO sizes up a buffer whose extracted slew lies within 0.055 ns of the limit
+# above (0.315 - 0.02) / 1.39, on the first level below the root as well, where a clkbuf_16 drove 1 mm of trunk to
+# 0.345 ns in run 18, and the ECO sizes up a buffer whose extracted slew lies within 0.055 ns of the limit
 set clock_estimate_slew 0.21
+set clock_repeat_below_root 1
 set eco_clock_slew_margin 0.055
 
 # timing repair

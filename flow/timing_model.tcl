@@ -7,8 +7,15 @@ read_views $::env([string toupper $corner]_LIBERTY_FILES)
 read_db $results_dir/final.odb
 read_spef $::env(HANDOFF_DIR)/srp_$corner.spef
 set ::clock_tree_built 1
-read_model_constraints $corner
 
-set raw_model $results_dir/model_$corner.lib
-write_timing_model -library_name srp_top_$corner $raw_model
-write_derated_model $raw_model $::env(HANDOFF_DIR)/srp_$corner.lib $::env(SIGNOFF_ROLE)
+# models of modes other than func carry the mode in their names
+set mode func
+if {[info exists ::env(MODEL_MODE)]} {
+  set mode $::env(MODEL_MODE)
+}
+set name [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+read_model_constraints $name $::env(MODE_SDC_PREFIX)_$mode.sdc
+
+set raw_model $results_dir/model_$name.lib
+write_timing_model -library_name srp_top_$name $raw_model
+write_derated_model $raw_model $::env(HANDOFF_DIR)/srp_$name.lib $::env(SIGNOFF_ROLE)

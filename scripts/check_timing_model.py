@@ -6,7 +6,6 @@ import sys
 from pathlib import Path
 
 CORNERS = {"slow": "ss_100C_1v60", "fast": "ff_n40C_1v95"}
-MODE = "func"
 
 # tolerances, derived in doc/integration.rst (Timing views), in ps
 # setup and hold: clock port's driving cell 5, data port's 1, lookup along the clock transition 2.5, reference pin
@@ -663,8 +662,14 @@ def table_of(arc, name):
     return arc.tables[name]
 
 
-def compare_corner(role, model_path, signoff_dir, kit, netlist):
-    timing_dir = Path(signoff_dir) / "timing" / MODE / CORNERS[role]
+# the lines of func's models name the corner alone, as the models' files do
+def model_label(mode, role):
+    return role if mode == "func" else f"{mode} {role}"
+
+
+def compare_corner(role, mode, model_path, signoff_dir, kit, netlist):
+    timing_dir = Path(signoff_dir) / "timing" / mode / CORNERS[role]
+    label = model_label(mode, role)
     signoff = Signoff(timing_dir / "sta.tsv")
     pins = read_model(model_path)
     rows = []
@@ -736,13 +741,13 @@ def compare_corner(role, model_path, signoff_dir, kit, netlist):
         for arc in pin.arcs:
             if arc.timing_type in ("min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path"):
                 if pin.name not in signoff.periods:
-                    faults.append(f"{role} {pin.name}: {arc.timing_type} arc on a pin that is no clock of sign-off")
+                    faults.append(f"{label} {pin.name}: {arc.timing_type} arc on a pin that is no clock of sign-off")
                 continue
             kind = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "output"}.get(arc.timing_type)
             if kind is None:
-                faults.append(f"{role} {pin.name}: {arc.timing_type} arc from {arc.related_pin} is not compared")
+                faults.append(f"{label} {pin.name}: {arc.timing_type} arc from {arc.related_pin} is not compared")
             elif arc.related_pin not in signoff.periods:
-                faults.append(f"{role} {pin.name}: {arc.timing_type} arc against {arc.related_pin}, no clock of sign-off")
+                faults.append(f"{label} {pin.name}: {arc.timing_type} arc against {arc.related_pin}, no clock of sign-off")
             else:
                 model_arcs.setdefault((pin.name, arc.related_pin, kind), []).append(arc)
 
@@ -755,10 +760,10 @@ def compare_corner(role, model_path, signoff_dir, kit, netlist):
 
     for port in sorted(set(signoff.ports) | set(pins)):
         if port not in pins:
-            faults.append(f"{role} {port}: port of sign-off's layout is missing from the model")
+            faults.append(f"{label} {port}: port of sign-off's layout is missing from the model")
             continue
         if port not in signoff.ports:
-            faults.append(f"{role} {port}: model pin is no port of sign-off's layout")
+            faults.append(f"{label} {port}: model pin is no port of sign-off's layout")
             continue
         direction, loads = signoff.ports[port]
         arcs_here = [key for key in model_arcs if key[0] == port]
@@ -768,26 +773,26 @@ def compare_corner(role, model_path, signoff_dir, kit, netlist):
             continue
         if port in signoff.constants:
             if arcs_here:
-                faults.append(f"{role} {port}: held constant in sign-off's {MODE} mode, yet the model times it")
-            unchecked.append((port, "constant", f"held by case analysis in {MODE}, no timing on either side"))
+                faults.append(f"{label} {port}: held constant in sign-off's {mode} mode, yet the model times it")
+            unchecked.append((port, "constant", f"held by case analysis in {mode}, no timing on either side"))
             continue
         if direction == "input" and not loads:
             if arcs_here:
-                faults.append(f"{role} {port}: reaches nothing in sign-off's layout, yet the model times it")
+                faults.append(f"{label} {port}: reaches nothing in sign-off's layout, yet the model times it")
             unchecked.append((port, "unread", "reaches no cell inside the block, no timing on either side"))
             continue
         if port in signoff.bounded:
             if any(key[2] == "hold" for key in arcs_here):
-                faults.append(f"{role} {port}: the model has a hold arc where sign-off removes hold")
+                faults.append(f"{label} {port}: the model has a hold arc where sign-off removes hold")
             if port not in signoff.no_hold:
-                faults.append(f"{role} {port}: bounded by set_max_delay but keeps its hold check in sign-off")
+                faults.append(f"{label} {port}: bounded by set_max_delay but keeps its hold check in sign-off")
             clocks = ", ".join(sorted({key[1] for key in arcs_here})) or "no clock"
             unchecked.append((port, "max_delay", f"set_max_delay -ignore_clock_latency and no hold in sign-off, which "
                                                f"counts no clock arrival; setup arcs to {clocks} in the model"))
             continue
         delays = (signoff.input_delays if direction == "input" else signoff.output_delays).get(port, {})
         if set(delays) != {"min", "max"}:
-            faults.append(f"{role} {port}: no min and max {direction} delay in sign-off")
+            faults.append(f"{label} {port}: no min and max {direction} delay in sign-off")
             continue
         clock = delays["max"][0]
         for reference in (delays["min"][2], delays["max"][2]):
@@ -795,7 +800,7 @@ def compare_corner(role, model_path, signoff_dir, kit, netlist):
                 raise CheckError(f"{signoff.path}: {port} counts from {reference}, not the reference row of {clock}")
         for key in arcs_here:
             if key[1] != clock or key[2] != ("output" if direction == "output" else key[2]):
-                faults.append(f"{role} {port}: model arc {key[2]} against {key[1]}, sign-off clocks the port by {clock}")
+                faults.append(f"{label} {port}: model arc {key[2]} against {key[1]}, sign-off clocks the port by {clock}")
         period = signoff.periods[clock]
         clock_drive = port_drive(signoff.sources[clock], "rise")
 
@@ -818,11 +823,11 @@ def compare_corner(role, model_path, signoff_dir, kit, netlist):
                 visible = starts.get((port, kind), [])
                 missing = [endpoint for _, endpoint in visible if endpoint not in reached]
                 if missing:
-                    faults.append(f"{role} {port} {kind}: sign-off's row ends at {missing[0]}, which the netlist "
+                    faults.append(f"{label} {port} {kind}: sign-off's row ends at {missing[0]}, which the netlist "
                                   "does not reach from the port")
                 if not arcs:
                     if visible:
-                        faults.append(f"{role} {port} {kind}: sign-off times it and the model has no arc")
+                        faults.append(f"{label} {port} {kind}: sign-off times it and the model has no arc")
                     else:
                         unchecked.append((port, kind, "no arc in the model and no row in sign-off's table"))
                     continue
@@ -855,14 +860,14 @@ def compare_corner(role, model_path, signoff_dir, kit, netlist):
                 row.bound = max(bounds) if bounds else None
         else:
             if port not in signoff.loads:
-                faults.append(f"{role} {port}: no set_load in sign-off")
+                faults.append(f"{label} {port}: no set_load in sign-off")
                 continue
             arcs = model_arcs.get((port, clock, "output"), [])
             for kind, pick in (("output_max", max), ("output_min", min)):
                 visible = starts.get((port, kind), [])
                 if not arcs:
                     if visible:
-                        faults.append(f"{role} {port} {kind}: sign-off times it and the model has no arc")
+                        faults.append(f"{label} {port} {kind}: sign-off times it and the model has no arc")
                     else:
                         unchecked.append((port, kind, "no arc in the model and no row in sign-off's table"))
                     continue
@@ -894,7 +899,7 @@ def compare_corner(role, model_path, signoff_dir, kit, netlist):
         tolerance = TOLERANCE_NS[row.kind]
         if row.signoff is None and row.bound is None:
             row.status = "FAIL"
-            faults.append(f"{role} {row.port} {row.kind}: the model has an arc and sign-off no figure for it")
+            faults.append(f"{label} {row.port} {row.kind}: the model has an arc and sign-off no figure for it")
         elif row.signoff is not None and model < row.signoff - tolerance:
             row.status = "FAIL"
         elif model > row.bound + tolerance:
@@ -905,8 +910,8 @@ def compare_corner(role, model_path, signoff_dir, kit, netlist):
             row.status = "in bounds"
 
     transitions = {port: port_drive(port, "rise")[1] for port in signoff.sources.values()}
-    slopes = compare_slopes(role, signoff, pins, model_arcs, transitions, kit, netlist, drivers, faults)
-    periods = compare_periods(role, signoff, pins, netlist, faults)
+    slopes = compare_slopes(label, signoff, pins, model_arcs, transitions, kit, netlist, drivers, faults)
+    periods = compare_periods(label, signoff, pins, netlist, faults)
     return rows, slopes, periods, unchecked, faults, split, split_errors, drive_errors, signoff
 
 
@@ -937,22 +942,22 @@ def linear(points, values, x):
 # The model's clock to output at sign-off's load and at four times it, against the delay change of the port's own
 # driver between those loads, derated as sign-off derates cells. The driver's delay is linear in its input transition
 # between the table's points, so the range over the points up to the block's limit is the range over every transition.
-def compare_slopes(role, signoff, pins, model_arcs, transitions, kit, netlist, drivers, faults):
+def compare_slopes(label, signoff, pins, model_arcs, transitions, kit, netlist, drivers, faults):
     slopes = []
     for (port, related_pin, kind), arcs in sorted(model_arcs.items()):
         if kind != "output":
             continue
         if port not in signoff.loads:
-            faults.append(f"{role} {port} load slope: no set_load in sign-off")
+            faults.append(f"{label} {port} load slope: no set_load in sign-off")
             continue
         found = [field.split()[-1] for field in signoff.ports.get(port, ("", []))[1]]
         if len(found) != 1 or "/" not in found[0]:
-            faults.append(f"{role} {port} load slope: sign-off's port row names no single driver pin")
+            faults.append(f"{label} {port} load slope: sign-off's port row names no single driver pin")
             continue
         instance, pin = found[0].rsplit("/", 1)
         cell = netlist.masters.get(instance)
         if cell is None:
-            faults.append(f"{role} {port} load slope: driver {instance} is not in the routed netlist")
+            faults.append(f"{label} {port} load slope: driver {instance} is not in the routed netlist")
             continue
         if (cell, pin) not in drivers:
             drivers[(cell, pin)] = kit.driver(cell, pin)
@@ -1030,7 +1035,7 @@ def period_tolerance(arcs, where):
     return max(spreads) + PERIOD_ROUNDING_NS
 
 
-def compare_periods(role, signoff, pins, netlist, faults):
+def compare_periods(label, signoff, pins, netlist, faults):
     ports = {port: clock for clock, port in signoff.sources.items()}
     clocks = {}
 
@@ -1049,7 +1054,7 @@ def compare_periods(role, signoff, pins, netlist, faults):
         row = Period(clock, port, period)
         arcs = [arc for arc in pins[port].arcs if arc.timing_type == "minimum_period"] if port in pins else []
         if not arcs:
-            faults.append(f"{role} {port}: no minimum_period arc in the model")
+            faults.append(f"{label} {port}: no minimum_period arc in the model")
             continue
         values = []
         for arc in arcs:
@@ -1058,7 +1063,7 @@ def compare_periods(role, signoff, pins, netlist, faults):
                     raise CheckError(f"{table.where}: minimum period is not a single value")
                 values.append(table.values[0][0])
         row.model = max(values)
-        row.tolerance = period_tolerance(pins[port].arcs, f"{role} {port}")
+        row.tolerance = period_tolerance(pins[port].arcs, f"{label} {port}")
         for side, check, slack, endpoint, startpoint in signoff.slacks:
             if side != "max" or check == "output setup" or "/" not in endpoint:
                 continue
@@ -1072,7 +1077,7 @@ def compare_periods(role, signoff, pins, netlist, faults):
                 if row.low is None or period - slack > row.low:
                     row.low, row.low_path = period - slack, f"{startpoint} to {endpoint}"
         if row.low is None or row.high is None:
-            faults.append(f"{role} {clock}: no setup row between registers of the clock in sign-off")
+            faults.append(f"{label} {clock}: no setup row between registers of the clock in sign-off")
             continue
         if row.model < row.low - row.tolerance or row.model > row.high + row.tolerance:
             row.status = "FAIL"
@@ -1101,6 +1106,7 @@ def main():
                         help="the cell library of that corner, for sign-off's driving cell and the netlist's cells")
     parser.add_argument("--netlist", required=True, help="the routed netlist that sign-off timed")
     parser.add_argument("--signoff", required=True, help="the output folder of the sign-off run")
+    parser.add_argument("--mode", default="func", help="the sign-off mode whose tables the models are compared with")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
@@ -1112,21 +1118,22 @@ def main():
     netlist = None
 
     for role in models:
+        label = model_label(arguments.mode, role)
         if role not in CORNERS or role not in kit_paths:
-            print(f"FAIL {role}: no sign-off corner or kit library for this role")
+            print(f"FAIL {label}: no sign-off corner or kit library for this role")
             failed = True
             continue
         try:
             kit = Kit(kit_paths[role])
             netlist = netlist or Netlist(arguments.netlist, kit)
             rows, slopes, periods, unchecked, faults, split, split_errors, drive_errors, signoff = compare_corner(
-                role, models[role], arguments.signoff, kit, netlist)
+                role, arguments.mode, models[role], arguments.signoff, kit, netlist)
         except CheckError as error:
-            print(f"FAIL {role}: {error}")
+            print(f"FAIL {label}: {error}")
             failed = True
             continue
 
-        lines.append(f"{role} model {models[role]} against sign-off {CORNERS[role]}, mode {MODE}")
+        lines.append(f"{role} model {models[role]} against sign-off {CORNERS[role]}, mode {arguments.mode}")
         lines.append("")
         lines.append("reference pin arrival, early and late from sign-off's path reports and mean, and split by the derates")
         for clock, (pin, mean) in sorted(signoff.references.items()):
@@ -1140,11 +1147,11 @@ def main():
             lines.append(f"  path report {clock} {side}: {arrival:.4f} against {value:.4f}, off by {error * 1000:.2f} ps")
         worst_split = max((error for error, *_ in split_errors), default=0.0)
         if worst_split > REFERENCE_LIMIT_NS:
-            print(f"FAIL {role} reference arrival: path reports off by {worst_split * 1000:.2f} ps, over "
+            print(f"FAIL {label} reference arrival: path reports off by {worst_split * 1000:.2f} ps, over "
                   f"{REFERENCE_LIMIT_NS * 1000:.1f} ps")
             failed = True
         else:
-            print(f"PASS {role} reference arrival: {len(split_errors)} path reports agree within {worst_split * 1000:.2f} ps "
+            print(f"PASS {label} reference arrival: {len(split_errors)} path reports agree within {worst_split * 1000:.2f} ps "
                   f"({', '.join(f'{clock} {side}' for clock, side in sorted(seen))})")
         worst_drive = {}
         for error, port, edge, side, delay, computed in drive_errors:
@@ -1153,13 +1160,13 @@ def main():
             lines.append(f"  driving cell at {port} {edge} {side}: path report {delay:.4f}, computed {computed:.4f}, "
                          f"off by {error * 1000:.1f} ps")
         if not drive_errors:
-            print(f"FAIL {role} driving cell: no path report shows a port's drive")
+            print(f"FAIL {label} driving cell: no path report shows a port's drive")
             failed = True
         else:
             error, port, edge, side, delay, computed = max(drive_errors)
             verdict = "FAIL" if error > DRIVE_LIMIT_NS else "PASS"
             failed = failed or verdict == "FAIL"
-            print(f"{verdict} {role} driving cell: within {error * 1000:.1f} ps of {len(drive_errors)} port lines in "
+            print(f"{verdict} {label} driving cell: within {error * 1000:.1f} ps of {len(drive_errors)} port lines in "
                   f"sign-off's path reports ({len(worst_drive)} ports), limit {DRIVE_LIMIT_NS * 1000:.0f} ps")
         lines.append("")
 
@@ -1201,11 +1208,11 @@ def main():
             bounded = [row for row in compared if row.status == "in bounds"]
             beyond = [row for row in compared if row.status == "FAIL"]
             if not measured:
-                print(f"FAIL {role} {kind}: no arc compared")
+                print(f"FAIL {label} {kind}: no arc compared")
                 failed = True
                 continue
             worst = max(measured, key=lambda row: abs(row.difference()))
-            text = (f"{role} {kind}: {len(compared)} arcs, worst {worst.difference() * 1000:+.1f} ps at {worst.port} "
+            text = (f"{label} {kind}: {len(compared)} arcs, worst {worst.difference() * 1000:+.1f} ps at {worst.port} "
                     f"(model {worst.model():.4f}, sign-off {worst.signoff:.4f} ns)")
             if bounded:
                 text += f", {len(bounded)} within sign-off's bounds ({compress(row.port for row in bounded)})"
@@ -1218,12 +1225,12 @@ def main():
                 print(f"PASS {text}, tolerance {TOLERANCE_NS[kind] * 1000:.0f} ps")
 
         if not slopes:
-            print(f"FAIL {role} load slope: no clock to output arc compared")
+            print(f"FAIL {label} load slope: no clock to output arc compared")
             failed = True
         else:
             worst = max(slopes, key=lambda slope: abs(slope.difference()))
             beyond = [slope for slope in slopes if abs(slope.difference()) > SLOPE_TOLERANCE_NS]
-            text = (f"{role} load slope: {len(slopes)} tables, worst {worst.difference() * 1000:+.1f} ps at {worst.port} "
+            text = (f"{label} load slope: {len(slopes)} tables, worst {worst.difference() * 1000:+.1f} ps at {worst.port} "
                     f"{worst.edge} {worst.side} (model {worst.model:.4f}, driver {worst.low:.4f} to {worst.high:.4f} ns "
                     f"from {worst.loads[0]:.4f} to {worst.loads[1]:.4f} pF)")
             summary.append(text)
@@ -1236,15 +1243,15 @@ def main():
             coarse = max(slopes, key=lambda slope: slope.grid)
             verdict = "FAIL" if coarse.grid > GRID_LIMIT_NS else "PASS"
             failed = failed or verdict == "FAIL"
-            print(f"{verdict} {role} load grid: the driver departs from the model's load points by up to "
+            print(f"{verdict} {label} load grid: the driver departs from the model's load points by up to "
                   f"{coarse.grid * 1000:.1f} ps ({coarse.port} {coarse.edge} {coarse.side}), limit "
                   f"{GRID_LIMIT_NS * 1000:.0f} ps")
 
         if not periods:
-            print(f"FAIL {role} minimum period: no clock compared")
+            print(f"FAIL {label} minimum period: no clock compared")
             failed = True
         for period in periods:
-            text = (f"{role} minimum period {period.clock}: model {period.model:.4f} ns, sign-off's paths "
+            text = (f"{label} minimum period {period.clock}: model {period.model:.4f} ns, sign-off's paths "
                     f"{period.low:.4f} to {period.high:.4f} ns")
             summary.append(f"{text}, {period.status}")
             if period.status == "FAIL":
@@ -1258,7 +1265,7 @@ def main():
         by_kind = {}
         for port, kind, reason in unchecked:
             by_kind.setdefault(kind, []).append(port)
-        print(f"NOTE {role} not compared: " + "; ".join(f"{kind} {compress(ports)}" for kind, ports in sorted(by_kind.items())))
+        print(f"NOTE {label} not compared: " + "; ".join(f"{kind} {compress(ports)}" for kind, ports in sorted(by_kind.items())))
 
     lines.append("worst differences")
     lines.extend(f"  {line}" for line in summary)
