@@ -280,7 +280,7 @@ test-check-floorplan: $(PLACED_DEF)
 GRADE_NETLIST ?= $(SYNTH_NETLIST)
 
 check-grade: $(GRADE_NETLIST)
-	tclsh scripts/check_grade.tcl -timer "$(TIMER)" -netlist $(GRADE_NETLIST)
+	tclsh scripts/check_grade.tcl -timer "$(TIMER)" -vars $(SIGNOFF_CONFIG) -netlist $(GRADE_NETLIST) -work $(BUILD)/grade_check
 
 test-check-grade: $(SYNTH_NETLIST)
 	tclsh scripts/test_check_grade.tcl -timer "$(TIMER)" -netlist $(SYNTH_NETLIST)
@@ -792,11 +792,12 @@ SIGNOFF_CHECKS := signoff-run check-timing-model test-check-timing-model check-a
 signoff-release:
 	$(MAKE) -k $(SIGNOFF_CHECKS) check-floorplan test-scan-order BYPASS_NETLIST=$(FINAL).v RESET_DOMAINS_NETLIST=$(FINAL).v
 
+# The two sides run beside each other, each with its parts in order, since some checks read what sign-off wrote.
 signoff: $(GRADE_DIR)/summary.txt
 	$(MAKE) -k -j2 signoff-release-1-2 signoff-srp90
 
 signoff-release-1-2:
-	$(MAKE) -k release-def eco-signoff eco-figures check-eco-except test-check-eco-except eco-drop-bound test-eco-drop-bound \
+	$(MAKE) -j1 -k release-def eco-signoff eco-figures check-eco-except test-check-eco-except eco-drop-bound test-eco-drop-bound \
 		eco-adc-if-sim test-eco-adc-if-sim eco-picture check-floorplan test-scan-order
 
 # the grade from its own clean build, with the release's checks and its own
@@ -804,7 +805,8 @@ SRP90_CHECKS := $(SIGNOFF_CHECKS) check-floorplan test-scan-order check-pins tes
 	test-check-clock-slew routed-picture
 
 signoff-srp90: $(SRP90_BUILD)/design.json $(GRADE_DIR)/summary.txt
-	$(SRP90_MAKE) -k $(SRP90_CHECKS)
+	$(SRP90_MAKE) -j1 -k $(SRP90_CHECKS) BYPASS_NETLIST=$(SRP90_BUILD)/layout/final.v \
+		RESET_DOMAINS_NETLIST=$(SRP90_BUILD)/layout/final.v
 
 # a failing trunk report holds back its own hand-off copy, not the sign-off run
 signoff-run: $(filter-out %/srp_trunk.rpt,$(HANDOFF)) $(FINAL).gds

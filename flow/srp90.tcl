@@ -3,8 +3,8 @@
 set pin_table flow/srp_pins.tsv
 
 # design repair
-# the first repair plans the buffering of every net anew, which gives the matcher's broadcasts a placed tree in
-# place of the chain that later slew repair grows
+# the first repair plans the buffering of every net anew, which left 0.09 ns more setup slack after the global-route
+# repair than the release's repair of the nets that break a limit (runs/speed_grade_90.rst, trials E1 and E2)
 set repair_design_options {-pre_placement}
 
 # clock tree
@@ -18,7 +18,8 @@ set eco_clock_slew_margin 0.055
 # timing repair
 # the placement and global-route estimates read setup within 0.2 ns of sign-off on the release layout
 set setup_margin 0.2
-# hold margins that the release layout's own errors give for each stage (doc/implementation.rst, Hold margins)
-set hold_margin 0.07
-set global_route_hold_margin 0.07
-set eco_hold_margin 0.025
+# hold margins from the errors of each stage's estimate on the grade's own layout of run 18, at 99.9% of the
+# endpoints for the tree and global-route stages and the largest in the ECO (doc/implementation.rst, Hold margins)
+set hold_margin 0.025
+set global_route_hold_margin 0.05
+set eco_hold_margin 0.015

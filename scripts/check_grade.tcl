@@ -1,10 +1,11 @@
 #!/usr/bin/env tclsh
 
-set options [dict create -config signoff/srp_timing.toml -netlist build/srp/synth/srp.v -work build/grade_check]
+set options [dict create -config signoff/srp_timing.toml -vars signoff/srp.toml -netlist build/srp/synth/srp.v \
+    -work build/grade_check]
 set given_sdc {}
 foreach {key value} $argv {
     switch -- $key {
-        -timer - -config - -netlist - -work { dict set options $key $value }
+        -timer - -config - -vars - -netlist - -work { dict set options $key $value }
         -sdc { lappend given_sdc {*}[split $value =] }
         default { puts stderr "check_grade: unknown option $key"; exit 2 }
     }
@@ -31,16 +32,26 @@ set corners {
 # modes as sign-off reads them
 set modes $given_sdc
 if {![llength $modes]} {
+    # the mode SDCs may name entries of the [vars] table of the configuration that includes them
+    set vars {}
+    set top [read_text [dict get $options -vars]]
+    if {[regexp {\n\[vars\]\n(.*?)(\n\[|$)} $top -> table]} {
+        foreach {line name value} [regexp -all -inline -line {^(\w+)\s*=\s*"([^"]*)"} $table] {
+            lappend vars \$$name $value
+        }
+    }
     set config [read_text [dict get $options -config]]
     foreach block [lrange [split [string map [list {[[mode]]} \x01] $config] \x01] 1 end] {
         if {[regexp {name\s*=\s*"([^"]+)"} $block -> name] && [regexp {sdc\s*=\s*\[\s*"([^"]+)"\s*\]} $block -> sdc]} {
+            set sdc [string map $vars $sdc]
+            if {[string first \$ $sdc] >= 0} { puts stderr "check_grade: mode $name names $sdc, which [dict get $options -vars] does not set"; exit 2 }
             lappend modes $name $sdc
         }
     }
 }
 if {![llength $modes]} { puts stderr "check_grade: no mode with one SDC file found"; exit 2 }
 if {![dict exists $options -timer]} {
-    puts stderr "usage: check_grade.tcl -timer COMMAND \[-config TOML\] \[-netlist FILE\] \[-work DIR\] \[-sdc MODE=FILE ..\]"
+    puts stderr "usage: check_grade.tcl -timer COMMAND \[-config TOML\] \[-vars TOML\] \[-netlist FILE\] \[-work DIR\] \[-sdc MODE=FILE ..\]"
     puts stderr "COMMAND runs the OpenROAD Tcl script given as its last word"
     exit 2
 }
