@@ -10,6 +10,7 @@ Findings R25 to R29 came from a second reading of the plan after the first route
 Findings R30 to R41 came from a reading of the ``clk_core`` spine plan (runs/clock_spines.rst) against the specification and the plan alone, before the spine layout was judged. Each was then checked on the spine layout and on the tree builder's layout of run 7, and the spines were not kept.
 Findings R42 to R50 came from a reading of the release 1.1 plan for the clock tree, the scan order and the hold margins against the specification and :doc:`implementation` alone, after the first tree trials (runs/clock_tree_1_1.rst) and before the release layout was built.
 Findings R51 to R59 came from a reading of the release 1.2 ECO plan (:doc:`eco`), with its RTL patch and sign-off configuration, against the requirements and the specification alone, after the first ECO trials on the release 1.1 database.
+Findings R60 to R67 came from a reading of the plan of the 90 MHz speed grade (:doc:`implementation`, Speed grade srp90) against the requirements, the specification and the grade's limits alone, after the baseline run of the release flow at 11.111 ns.
 
 .. list-table::
    :header-rows: 1
@@ -315,3 +316,43 @@ Findings R51 to R59 came from a reading of the release 1.2 ECO plan (:doc:`eco`)
      - minor
      - ``make signoff`` compares them with the cells that the import of that build removed and added, and fails on a difference. A list without one removed gate must fail.
      - ``make check-eco-except test-check-eco-except``
+   * - R60
+     - A register pair at the mean clock arrival of 5.49 ns that shares only the first nanosecond of the tree loses 0.163 x 4.49 = 0.73 ns to variation and aging, and with the tree's 0.2 ns skew a stage has (11.111 - 0.333 - 1.3 - 0.73 - 0.2) / 1.113 = 7.68 ns, under six cells, where the plan counted six and the release built for seven.
+     - serious
+     - The budget now carries the clock's cost, and the grade's paths are judged on sign-off's extraction, unit by unit, with the worst register-to-register path of each unit recorded.
+     - sign-off setup of the grade, ``runs/speed_grade_90.rst``
+   * - R61
+     - ``sched_valid`` reaches ``u_window.ready`` through logic, not a register beside its pin, and the baseline's +0.017 ns at the scheduler inputs came from a 1.24 ns hold cell and a capture clock 0.63 ns ahead of the mean arrival, not from the 1.5 ns that the plan allowed. The port rows also left out the early derate on the port register's capture clock.
+     - serious
+     - The port rows are budgeted from the timing reports, with the capture clock's derate, and the grade's setup repair aims 0.2 ns beyond zero, which took the scheduler inputs to +0.31 ns with the hold cell kept (trial E2).
+     - sign-off setup of the grade, ``runs/speed_grade_90.rst``
+   * - R62
+     - The reset ports' bypass paths exist only with ``test_mode`` at 1, as ``test_mode``'s own do, yet they stay bound to one core period with no figure behind 11.111 ns.
+     - serious
+     - Held in part: the reset ports also reach the synchronizers' clear pins in functional operation, so they keep the crossing bound of one core period, which the baseline met with +1.68 ns.
+     - sign-off setup of the grade, path group of the delay bounds
+   * - R63
+     - The floorplan derives the outline from the netlist's cell area, so a grade netlist 7.5% larger than release 1.2's would take the next height step (6.997 mm² against the limit of 6.83 mm²) and leave the copied pins off the edges.
+     - serious
+     - The grade takes the die and the notch from the pin table of release 1.2 and stops if its cells would need a larger die.
+     - ``make srp90-check-pins`` (outline), ``floorplan.rpt`` of the grade
+   * - R64
+     - The 0.315 ns clock net target had no cause and no planned change: the root and gate nets are never sized, and the tree stage's guard of 0.24 ns allows 0.334 ns after routing.
+     - minor
+     - The target keeps a tenth of the limit for the chip's own extraction. The tree stage splits nets above (0.315 - 0.02) / 1.39 = 0.21 ns estimated, and the ECO sizes up buffers above 0.295 ns extracted.
+     - ``make srp90-check-clock-slew``
+   * - R65
+     - The plan gave the new period as the cause for measuring hold margins again, but hold does not depend on the period, and the release layout's own errors already give 0.07 and 0.025 ns against the 0.06 and 0.015 ns in use.
+     - minor
+     - The grade starts at 0.07 and 0.025 ns because of its new netlist and placement, and its own layout is measured again.
+     - ``make srp90-hold-margins``
+   * - R66
+     - The grade's constraints read the release's files, which used one 13.333 ns bound for crossings, resets and ``test_mode``, so they could not give crossings 11.111 ns and ``test_mode`` 13.333 ns, and a 50 ns wait supports any bound under 50 ns.
+     - minor
+     - Crossings and resets take the core period of the grade's file, and ``test_mode`` has its own line at 13.333 ns, the release's value, which the tester's wait covers in either grade.
+     - sign-off's constraint checks of both grades
+   * - R67
+     - The plan left the ADC pins out of the pin check and named it two ways, and its reason that no pin on the notch edge can end the router at zero contradicted the clean sign-off of run 12.
+     - minor
+     - All 268 pins are checked, the ADC pins included. The router's own count, not sign-off's deck, ended at 39 in runs 12 to 15, and a trial of pin shapes shows why.
+     - ``make srp90-check-pins``, ``make srp90-check-placed-pins``, ``runs/speed_grade_90.rst``

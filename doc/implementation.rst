@@ -700,3 +700,144 @@ It writes ``cts_scan_chains.rpt``, which the scan shift of the routed netlist re
 
 The release 1.0 figures of the first four columns were counted on its own tree.
 The restitched links are longer, 272 against 213 mm in all on the release 1.0 tree, with 401 links over 100 um against 132, most of them between leaves of the matcher's interleaved entries (design review R48).
+
+Speed grade srp90
+-----------------
+
+The grade ``srp90`` is the release 1.2 block with ``clk_core`` at 11.111 ns (90 MHz) under the same long-life grade.
+Its function is release 1.2's, the RTL and bench of the release with ``eco/rtl_dropped_count.patch`` and ``eco/tb_dropped_count.patch`` applied, and it has the same outline and pins, so that the chip can take either grade in the same slot.
+The grade is reached by implementation alone, and the 75 MHz releases are built exactly as before.
+
+``make srp90-TARGET`` runs any rule of the release on ``build/srp90`` with the grade's inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Grade
+     - Release
+   * - Constraints
+     - ``constraints/srp90_func.sdc``, ``srp90_shift.sdc``, which set the period and uncertainty and read the release's files
+     - ``constraints/srp_func.sdc``, ``srp_shift.sdc``
+   * - Layout settings
+     - ``flow/settings.tcl`` with ``flow/srp90.tcl`` over it
+     - ``flow/settings.tcl``
+   * - Outline and pins
+     - release 1.2's, from ``flow/srp_pins.tsv``, with the ADC pins placed by the release's rule
+     - sized from the netlist, pins by the pin placer
+   * - Sign-off
+     - ``signoff/srp90.toml`` with the grade's limits
+     - ``signoff/srp.toml``, ``signoff/srp_eco.toml``
+
+The pin placer follows the netlist, and on the grade's netlist it put 180 of the 268 signal pins at other places than release 1.2 (run 16).
+The floorplan therefore takes every pin but the ADC's from a table of release 1.2's abstract (``scripts/pin_table.py``), and the die and notch from the same table, and it stops if the grade's cells would need a larger die.
+The ADC pins follow a rule that does not depend on the netlist.
+``make srp90-check-placed-pins`` holds the placed design and ``make srp90-check-pins`` the hand-off abstract to the table, all 268 pins and the outline.
+
+Budgets at 11.111 ns
+~~~~~~~~~~~~~~~~~~~~
+
+The derates, slew limits and port budgets are those of Timing budget, and the neighbours' delays do not scale with the period.
+The core period and its uncertainty are set in the grade's own files, and the crossing bounds and the reset ports' bound in ``srp_crossings.sdc`` follow the core period.
+``test_mode`` keeps its own line at 13.333 ns in either grade, because the tester changes it only while the clocks are stopped and starts them no sooner than one shift period (50 ns) later (:doc:`integration`, Test and scan).
+
+Every nanosecond of clock path that launch and capture do not share costs 0.163 ns (1.113 late against 0.95 early).
+A port budget counts from the mean clock arrival, taken midway between early and late, so a port register loses about 0.08 ns for each nanosecond of its own latency as well, the capture clock early on an input and the launch clock late on an output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Derivation
+     - Left for the stage
+     - At 13.333 ns
+   * - Core register to register, sharing the first 1 ns of a 5.5 ns tree
+     - (11.111 - 0.333 - 1.3 - 0.163 x 4.5 - 0.2 skew) / 1.113
+     - 7.7 ns before derating
+     - 9.7 ns
+   * - SRAM read data to capture register
+     - 11.111 - 5.556 (falling edge) - 0.62 - 0.333
+     - 4.6 ns less setup
+     - 5.6 ns
+   * - Scheduler inputs to a port register, 4 ns tree
+     - 11.111 - 7.3 - 0.333 - 0.08 x 4
+     - 3.16 ns
+     - 5.3 ns
+   * - Report ports, 4 ns tree
+     - 11.111 - 6.7 - 0.333 - 0.08 x 4
+     - 3.76 ns
+     - 5.9 ns
+   * - Scan ports of a ``clk_core`` chain in ``func``
+     - 11.111 x 0.6 - 0.333
+     - 6.33 ns
+     - 7.6 ns
+   * - Clock domain crossings and reset ports
+     - one ``clk_core`` period
+     - 11.111 ns
+     - 13.333 ns
+   * - ``test_mode``
+     - the tester's wait
+     - 13.333 ns
+     - 13.333 ns
+
+At about 1.3 ns for a complex cell with its wire, a core stage holds five to six cells, where the release planned for seven.
+The scheduler inputs are the tightest budget.
+``sched_valid`` reaches ``u_window.ready`` through logic, and each ``sched_window`` bit reaches its register through the input buffer, a buffer that drives its two loads and, where hold asks for one, a delay cell: a ``dlygate4sd3_1`` that gives 0.35 ns at ff takes 1.24 to 1.28 ns at ss.
+
+Clock latency
+~~~~~~~~~~~~~
+
+With the release's tree and pins placed by the pin placer, ``clk_core`` reached its registers 5.49 ns after the port on average at the slow corner (run 16).
+The tree splits by location from the root, so registers of one unit can part within the first nanosecond: on the matcher path from ``u_acmatch.reference_low[5]`` to ``current_candidate[16]`` launch saw the clock at 4.47 ns and capture at 3.93 ns, and the common path gave back only 0.10 ns.
+A ``clk_core`` spine, which would share more of the path, was tried for release 1.0 and not kept (runs/clock_spines.rst), so the grade keeps the tree builder's tree and pays for its latency in the budgets above.
+With release 1.2's pins the clock pin lies where the release's floorplan was built around it, and the mean arrival fell to 3.98 ns (trial E2).
+
+Hold
+~~~~
+
+Hold is repaired at each stage on both corners in one session, with the slow corner's derate (Hold margins).
+The grade has its own netlist and placement, so it starts from the margins that the release layout's own errors give, 0.07 ns before routing and 0.025 ns in the ECO, above the release's 0.06 and 0.015 ns, and its own layout is measured again with ``make srp90-hold-margins``.
+
+Clock slew
+~~~~~~~~~~
+
+Every clock net of the grade stays at or below 0.315 ns at ss, a tenth below the specification's limit, which keeps room for the chip's own extraction of the block.
+The tree stage splits a trunk net whose slew in the placement estimate is above (0.315 - 0.02) / 1.39 = 0.21 ns, by the same rule as Clock tree gives for the release's 0.24 ns, and the ECO sizes up any clock buffer within 0.055 ns of the 0.35 ns limit on the extracted wires.
+``make srp90-check-clock-slew`` measures every pin of the clock network at ss on the hand-off extraction.
+
+Changes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cause
+     - Judged at
+   * - Synthesis at 11.111 ns
+     - the release netlist is built for 13.333 ns, so its adders and compare trees are the slower forms where slack allowed: the preamble correlator's sum was a ripple of ten ``fa_2`` carry cells (about 8 ns), and at 11.111 ns it has three ``fa_1`` cells (3.1 ns) on the path from ``history[0][0]`` to ``u_demod.ones[14]``, with +1.6 ns at global route
+     - synthesis estimate, global route
+   * - Outline and pins from release 1.2's table
+     - the pin placer moved 180 pins on the grade's netlist, and the outline follows the netlist's area
+     - floorplan, ``make srp90-check-placed-pins``
+   * - ``test_mode`` bounded by the tester's wait
+     - one core period no longer holds the release's 12.4 ns buffer tree, and the period is not its reason
+     - sign-off's constraint checks
+   * - First design repair plans every net's buffering anew
+     - it left 0.09 ns more setup slack after the global-route repair than the release's repair of the nets that break a limit
+     - global route (trials E1 and E2)
+   * - No fan-out tree for the matcher's broadcasts
+     - the chains of ``reference_low`` and ``reference_high`` to the 48 entries grow behind synthesis' buffers, and placed trees on the register nets cost 0.31 ns at global route, while the matcher keeps +0.78 ns or more at sign-off
+     - global route (trials E4 and E5)
+   * - Setup margin of 0.2 ns in the placement and global-route repairs
+     - the baseline met 11.111 ns with 0.017 ns at the scheduler inputs and 0.07 ns between registers, with nothing in hand for the routed wires
+     - global route, then sign-off's timing (trial E2)
+   * - Tree slew guard of 0.21 ns and ECO clock slew margin of 0.055 ns
+     - three clock nets of run 17 were above 0.315 ns at ss, the worst at 0.335 ns
+     - ``make srp90-check-clock-slew``
+   * - Hold margins of 0.07 and 0.025 ns
+     - the release layout's own errors, on a new netlist and placement
+     - ``make srp90-hold-margins``
+   * - ADC pins unchanged
+     - the router counts metal that touches the notch, or lies within its spacing of the notch, as a fault against an obstruction, so no pin on the notch edge ends its count at zero
+     - ``make srp90-notch-pin-trial`` (tools/README.rst)

@@ -1,0 +1,156 @@
+Speed grade srp90
+=================
+
+The grade ``srp90`` is release 1.2 at 90 MHz (``clk_core`` 11.111 ns with 0.333 ns of setup uncertainty), built by ``make srp90-TARGET`` in ``build/srp90`` from the patched copy of the release's RTL (:doc:`../doc/implementation`, Speed grade srp90).
+Every run below is at four threads, and every sign-off figure comes from ``signoff run signoff/srp90.toml --only slack,clocks,electrical`` (``make srp90-signoff-timing``) on the run's final DEF, unless it says otherwise.
+
+Baseline
+--------
+
+Run 16 is the release flow unchanged but for the grade's constraints: synthesis at 11.111 ns, the release's settings and the pin placer, taken to the final layout.
+Synthesis estimated 36,751 cells, 11,060 of them registers, and a miss of 1.61 ns at ``clk_core`` (FLOW-040), on the paths from the matcher's ``decode_step`` to ``reference_high``.
+Global routing ended with no overflow.
+Before its repair the global-route stage read -1.214 ns at ss (TNS -44.1 ns), and after it +0.018 ns, with +0.074 ns of hold at ff.
+The router ended with its 39 faults at the notch edge (below).
+
+Sign-off's slack, clocks and electrical checks all passed at 11.111 ns.
+The worst endpoint of each class at ss in ``func``, from sign-off's endpoint table:
+
+.. code-block:: text
+
+   max  port sched            0.017     52  sched_window[19] -> u_window.port_window[19]$_DFF_P_/D
+   max  reg u_report          0.068   1349  u_core_reset.stage2$_DFF_PN0_/Q -> u_report.u_pointer_gate.u_gate/GATE
+   max  port rpt              0.193     69  rpt_ready -> u_report.u_head_gate.u_gate/GATE
+   max  reg u_modes_dec       0.390   5240  u_modes_dec.u_preamble.sample_time[0]$_DFF_P_/Q -> u_modes_dec.u_angle.pending_age[0]$_DFF_P_/D
+   max  reg u_acmatch         0.407   9399  u_acmatch.reference_high[0]$_DFF_P_/Q -> u_acmatch.current_candidate[16]$_DFF_P_/D
+   max  reset recovery        0.689   2242  u_core_reset.stage2$_DFF_PN0_/Q -> u_report.read_addr[4]$_DFF_PP0_/RESET_B
+   max  reg u_regs            0.818   1016  u_core_reset.stage2$_DFF_PN0_/Q -> u_regs.g_counter[6].u_counter.u_gate.u_gate/GATE
+   max  reg u_frontend        1.000    914  u_frontend.slot[3]$_DFF_PP0_/Q -> u_frontend.smoothed[10]$_DFF_P_/D
+   max  reset port            1.916     24  rst_core_n -> u_regs.g_counter[6].u_counter.u_gate.u_gate/GATE
+   max  test_mode             4.210    251  test_mode -> u_report.u_queue_lo.rd_data[27]$_DFF_P_/D
+   min  port apb              0.088     65  apb_paddr[2] -> u_apb.address[0]$_DFF_P_/D   (ff)
+   min  port adc              0.095    296  adc_sum[1] -> u_adc_if.g_entry[6].word[1]$_DFF_P_/D   (ff)
+
+Nothing failed, but the margins were thin: 0.017 ns at the scheduler inputs, whose path held a 1.24 ns ``dlygate4sd3_1`` hold cell and saw its capture clock 0.63 ns ahead of the mean arrival, and 0.07 ns between registers.
+``clk_core`` reached its registers at 5.49 ns on average at ss, with 0.39 ns of skew and 0.17 ns of port register skew; the clock pins saw 120 ps at tt.
+``test_mode`` met one core period in this run, since the repair buffered its tree for 11.111 ns.
+
+Two targets failed outright.
+The pin placer put 180 of the 268 signal pins elsewhere than release 1.2 (``scripts/check_pins.py`` against ``flow/srp_pins.tsv``): 150 on the top edge and 30 ``rpt_data`` bits among the same slots on the right edge.
+The router's last pass ended with 39 faults.
+
+Pins and outline
+----------------
+
+From commit 97bfd7c the grade takes every pin but the ADC's from the table of release 1.2's abstract, and the outline from a6b9619 on.
+Trial P (the working tree of 97bfd7c, before the ``test_mode`` line) and run 17 (a clean build of 97bfd7c) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 16
+     - Trial P
+     - Run 17
+   * - Global route, ss, before / after repair (ns)
+     - -1.214 / +0.018
+     - -0.949 / +0.114
+     - -0.910 / +0.100
+   * - Sign-off setup / hold (ns)
+     - +0.017 / +0.088
+     - not run
+     - +0.251 / +0.090 (``--only slack``)
+   * - Pins off release 1.2's places
+     - 180
+     - 0
+     - 0
+   * - Clock nets above 0.315 ns at ss
+     - not measured
+     - 3, worst 0.335 ns
+     - not measured
+   * - Trunk report
+     - not run
+     - not run
+     - FAIL: four ``clk_core`` segments on met2, 2.86 um of them on ``_00489_``
+
+Repair settings
+---------------
+
+Trials E1 to E3 started from the synthesized netlist of 97bfd7c with the pins from the table and were judged at global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change over trial P
+     - Global route before / after repair, ss (ns)
+   * - E1
+     - setup margin 0.2 ns in the placement and global-route repairs
+     - -0.658 (TNS -18.9) / +0.406
+   * - E2
+     - E1 and ``repair_design -pre_placement``
+     - -0.981 (TNS -23.9) / +0.497
+   * - E3
+     - E2 and the tree builder's ``-useful_skew 0.2``
+     - -0.981 / +0.497, the same tree and the same figures
+
+The first repair with every net's buffering planned anew left 0.09 ns more after the global-route repair, and it was kept.
+It did not give the matcher's broadcasts a tree, though.
+
+E2 taken to sign-off gave +0.309 ns of setup at ss on ``sched_window[35]``, +0.72 ns between registers (``u_modes_dec``), +0.070 ns of hold at ff, a mean ``clk_core`` arrival of 3.98 ns, 0.475 ns of skew and 0.237 ns of port register skew, and a clean trunk report.
+E3's option changed nothing, so it was not kept.
+
+Matcher broadcast
+-----------------
+
+In trial P ``u_acmatch.reference_low[5]`` reached ``current_candidate[16]`` through six inverters and two buffers (2.8 ns) ahead of a 1.5 ns ``or4_1``, and in run 19 through seven (3.0 ns), each of which splits off the loads nearest to it.
+Trials E4 and E5 tried a placed fan-out tree instead.
+E4 built one on the output nets of the ``reference_low`` and ``reference_high`` registers ahead of the first design repair, but by then global placement's own timing repair had already grown the chains, so every register net had three to five loads and the trial built nothing (its figures equal run 19's).
+E5 held those nets unbuffered through global placement and then built trees of eight loads a leaf on the ten registers that still had more: 38 buffers.
+The chains came back one level down, behind the single buffers that synthesis puts after the registers and that the rule did not reach, and the global-route repair ended at +0.040 ns against run 19's +0.347 ns, so the trees were not kept.
+At 11.111 ns the matcher's worst register path has +0.78 ns (E2) to +1.09 ns (run 18) at sign-off, so the chains cost margin but no target.
+
+Clock slew
+----------
+
+Run 18 (commit a6b9619 with the outline check mended) added the hold margins of 0.07 and 0.025 ns, the tree stage's slew guard of 0.21 ns and the ECO's clock slew margin of 0.055 ns to E2.
+Sign-off gave +0.396 ns of setup at ss (``sched_window[24]``), +0.977 ns between registers (``u_frontend``) and +0.095 ns of hold at ff (``apb_pwdata[5]``), with a mean arrival of 4.05 ns, 0.464 ns of skew, 0.183 ns of port register skew and 116.6 ps at the clock pins at tt.
+``make srp90-check-clock-slew`` failed on one net:
+
+.. code-block:: text
+
+   clknet_0_clk_core_root13573   clkbuf_0_clk_core_root13573/X (sky130_fd_sc_hd__clkbuf_16)   clkbuf_2_0_0_clk_core_root13573/A ^   0.3454
+   CLOCK SLEW FAIL: 1 nets above 0.315 ns, worst 0.3454 ns at clkbuf_2_0_0_clk_core_root13573/A (net clknet_0_clk_core_root13573)
+
+That net runs from the first tree buffer below the root, beside the clock pin on the top edge, about 1 mm down into the core to two buffers, and the placement estimate read 0.300 ns at its loads.
+The tree stage's guard mended only nets below a clock gate or the root itself, so it left this one, and the ECO leaves the strongest buffer as built.
+From commit e38f778 the grade's tree stage also puts a repeater halfway along such a net (``clock_repeat_below_root``).
+Run 18 used 1,334 hold cells, 3 of them on scan inputs.
+
+ADC pins at the notch
+---------------------
+
+The router models the die's notch as an obstruction on every layer, and it counts the 39 ADC pins on the notch edge as 24 shorts on met2 and 15 on met3 against it, in every run of either grade (DRT-9950).
+``make srp90-notch-pin-trial`` sets trial shapes of these pins on the grade's global-route database and counts the router's faults with no signal wire drawn (tools/README.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ADC pin shapes
+     - Router faults
+   * - as placed, on the edge
+     - 39 shorts
+   * - widened by 0.14 um at each end along the edge
+     - 39 shorts
+   * - set off the edge by 0.005 um
+     - 39 spacing faults
+   * - set off by 0.14 um
+     - 39 spacing faults
+   * - set off by 0.3 um
+     - 15 spacing faults (the met3 pins)
+   * - set off by 0.5 um
+     - 0
+
+A shape on the edge is a short, and one within the layer's spacing of it is a spacing fault, so no shape that keeps a pin on the notch edge ends the count at zero.
+The pins keep release 1.2's shapes, the ADC must reach them at the edge, and sign-off's DRC deck finds no fault there.
+The target stays open as ``srp90_router_notch`` in ``signoff/pending``.
