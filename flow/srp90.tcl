@@ -16,7 +16,8 @@ set clock_repeat_below_root 1
 set eco_clock_slew_margin 0.055
 
 # timing repair
-# the placement and global-route estimates read setup within 0.2 ns of sign-off on the release layout
+# an aim of 0.2 ns beyond zero in the placement and global-route repairs, where the release flow aims at zero, took
+# sign-off's worst setup from +0.017 ns (run 16) to +0.31 ns (trial E2)
 set setup_margin 0.2
 # hold margins from the errors of each stage's estimate on the grade's own layout of run 18, at 99.9% of the
 # endpoints for the tree and global-route stages and the largest in the ECO (doc/implementation.rst, Hold margins)
