@@ -687,7 +687,8 @@ SRP90_MAKE = $(MAKE) BUILD=$(SRP90_BUILD) SYNTH_DIR=$(SRP90_BUILD)/synth UNITS_D
 	EQUIV_DIR=$(SRP90_BUILD)/equiv SYNTH_SDC=constraints/srp90_func.sdc MODE_SDC_PREFIX=constraints/srp90 \
 	GRADE_SETTINGS=$(SRP90_SETTINGS) FLOORPLAN_INPUTS=$(PIN_TABLE) SIGNOFF_CONFIG=signoff/srp90.toml \
 	ROUTED_PICTURE=doc/images/srp90_routed.png MODEL_MODES="func shift" DESIGN_SOURCES="$(SRP90_SOURCES)" \
-	BENCH_SOURCES="$(SRP90_BENCH_SOURCES)" BENCH_INCLUDE=$(SRP90_SRC)/tb BENCH_PERIOD=$(SRP90_PERIOD)
+	BENCH_SOURCES="$(SRP90_BENCH_SOURCES)" BENCH_INCLUDE=$(SRP90_SRC)/tb BENCH_PERIOD=$(SRP90_PERIOD) \
+	BENCH_DESIGN_JSON=$(SRP90_BUILD)/design.json
 
 # any rule of the release on the grade's folder: make srp90-global_route, make srp90-signoff-run
 srp90-%: $(SRP90_BUILD)/design.json $(GRADE_DIR)/summary.txt
@@ -802,7 +803,7 @@ signoff-release-1-2:
 
 # the grade from its own clean build, with the release's checks and its own
 SRP90_CHECKS := $(SIGNOFF_CHECKS) check-floorplan test-scan-order check-pins test-check-pins check-clock-slew \
-	test-check-clock-slew routed-picture
+	test-check-clock-slew routed-picture bench-period
 
 signoff-srp90: $(SRP90_BUILD)/design.json $(GRADE_DIR)/summary.txt
 	$(SRP90_MAKE) -j1 -k $(SRP90_CHECKS) BYPASS_NETLIST=$(SRP90_BUILD)/layout/final.v \
@@ -895,6 +896,21 @@ test-reset-sim:
 	grep -q '^reset all: rpt_valid' $(BUILD)/tests/reset_sim/reset_sim.log
 
 .PHONY: scan-sim test-scan-sim reset-sim test-reset-sim
+
+# every bench run with clk_core at BENCH_PERIOD, outside sign-off, whose bench runs the core at the 13.333 ns that its
+# stimulus was written for; a run passes on a clean exit whose last BENCH line is BENCH PASS
+BENCH_DESIGN_JSON ?= design.json
+
+bench-period:
+	@mkdir -p $(BUILD)/bench_period
+	status=0; for run in $$(python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN_JSON)"))["bench"]["plusargs"]))'); do \
+		name=$${run#+test=}; log=$(BUILD)/bench_period/$$name.log; \
+		$(call bench_simulation,$(DESIGN_SOURCES),$$run +period_ns=$(BENCH_PERIOD),$$log,$(SIMULATION_SECONDS)); code=$$?; \
+		if test $$code -eq 0 && ! grep -q '^BENCH FAIL' $$log && test "`grep '^BENCH' $$log | tail -1`" = "BENCH PASS"; then \
+			echo "PASS $$name at $(BENCH_PERIOD) ns"; else echo "FAIL $$name at $(BENCH_PERIOD) ns: `grep -m1 '^BENCH FAIL' $$log` (exit $$code)"; status=1; fi; \
+	done; exit $$status
+
+.PHONY: bench-period
 
 # the matcher's stall restart, a bench run of 16 million core cycles, on the RTL or on LONG_STALL_SOURCES
 LONG_STALL_SOURCES ?= $(DESIGN_SOURCES)

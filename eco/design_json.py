@@ -10,7 +10,7 @@ parser.add_argument("--release", required=True)
 parser.add_argument("--copy", required=True, help="folder that holds the patched rtl/, tb/ and model/")
 parser.add_argument("--test", action="append", default=[], help="bench run that the patch adds")
 parser.add_argument("--bench-file", action="append", default=[], help="bench file that the patch adds")
-parser.add_argument("--core-period", type=float, help="clk_core period of a speed grade, in ns, for the design and every bench run")
+parser.add_argument("--core-period", type=float, help="clk_core period of a speed grade, in ns")
 parser.add_argument("--flow-sdc", action="append", default=[], help="constraints that the flow reads in place of the release's")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -42,7 +42,6 @@ if args.core_period:
         raise SystemExit("design_json.py: no single clk_core entry in the release's clocks")
     clocks[0]["period_ns"] = args.core_period
     clocks[0]["target_ns"] = args.core_period
-    bench["plusargs"] = [f"{run} +period_ns={args.core_period:g}" for run in bench["plusargs"]]
 
 if args.flow_sdc:
     design["flow"]["sdc"] = args.flow_sdc

@@ -136,20 +136,31 @@ proc scan_master_name {master_name} {
 }
 
 # the first stage of srp_sync and srp_reset_sync drives only the second stage, whose name differs in the stage number
-proc is_synchronizer_input {inst} {
+# With through_buffers, the second stage may sit behind buffers that a repair put on the first stage's output.
+proc is_synchronizer_input {inst {through_buffers 0}} {
   set name [$inst getName]
   if {![regexp {(^|[./])stage1(\W|$)} $name]} {
     return 0
   }
   set second [regsub {(^|[./])stage1(\W|$)} $name {\1stage2\2}]
-  set net [[$inst findITerm Q] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getInst] getName] eq $second && [[$iterm getMTerm] getName] eq "D"} {
-      return 1
+  set nets [list [[$inst findITerm Q] getNet]]
+  for {set depth 0} {$depth <= ($through_buffers ? 4 : 0)} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$load getName] eq $second && [[$iterm getMTerm] getName] eq "D"} {
+          return 1
+        }
+        if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf|inv|clkinv|dlygate\w*)_\d+$} [[$load getMaster] getName]]} {
+          lappend next [driven_net $load]
+        }
+      }
     }
+    set nets $next
   }
   return 0
 }

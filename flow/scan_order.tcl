@@ -428,9 +428,9 @@ proc restitch_scan_chains {chain_report link_report} {
       if {$backward < $forward} {
         set piece [lreverse $piece]
       }
-      if {[is_synchronizer_input [lindex $piece end]]} {
+      if {[is_synchronizer_input [lindex $piece end] 1]} {
         set position [expr {[llength $piece] - 2}]
-        while {$position >= 0 && [is_synchronizer_input [lindex $piece $position]]} {
+        while {$position >= 0 && [is_synchronizer_input [lindex $piece $position] 1]} {
           incr position -1
         }
         if {$position < 0} {
