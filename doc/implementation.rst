@@ -838,6 +838,12 @@ Changes
    * - Hold margins of 0.07 and 0.025 ns
      - the release layout's own errors, on a new netlist and placement
      - ``make srp90-hold-margins``
+   * - The tree stage's restitch follows buffers and inverters from a synchronizer's first stage
+     - the first design repair put the second stage of ``u_adc_if.u_core_reset_sync`` behind a pair of inverters, and chain 8 ended on the first stage, which sign-off's crossing check fails (run 21)
+     - sign-off's crossing check, ``cts_scan_chains.rpt``
    * - ADC pins unchanged
      - the router counts metal that touches the notch, or lies within its spacing of the notch, as a fault against an obstruction, so no pin on the notch edge ends its count at zero
      - ``make srp90-notch-pin-trial`` (tools/README.rst)
+
+The grade's sign-off bench runs the same eleven runs as release 1.2's, with the core at the 13.333 ns that the bench's stimulus and its overload figure were written for, since the RTL is the same.
+``make srp90-bench-period`` runs them with the core at 11.111 ns, where three fail (``signoff/pending``, ``srp90_bench_period``).

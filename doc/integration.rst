@@ -673,3 +673,64 @@ Each SDC holds the mode's constraints as sign-off read them, written out as plai
 Every port budget counts from the clock pin of the register whose clock arrival is nearest the mean at both corners (``-reference_pin``).
 The grade's derates differ by corner and are not in these files.
 At each corner the chip reads ``grade/derate_<corner>.sdc`` after the mode's SDC, and the two together are what sign-off read at that corner.
+
+Speed grade srp90
+-----------------
+
+Release 1.3 is the 90 MHz grade of the same block, ``srp90``, with ``clk_core`` at 11.111 ns and every other clock, budget, mode and limit as above (:doc:`implementation`, Speed grade srp90).
+It has release 1.2's function, outline and pins: ``make srp90-check-pins`` holds all 268 pins of its abstract, with their layers and rectangles, and the outline to release 1.2's, so either grade fits the same slot of the chip.
+Its views come from its own routed layout into ``build/srp90/handoff`` by the rules of Hand-off views, with the grade's constraints, and the table there holds for the grade with two more models, ``srp_shift_slow.lib`` and ``srp_shift_fast.lib``.
+
+.. list-table:: What differs from release 1.2 at the chip's side, run 21
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 (75 MHz)
+     - Grade srp90 (90 MHz)
+   * - ``clk_core`` period in ``func``
+     - 13.333 ns, 0.4 ns setup uncertainty
+     - 11.111 ns, 0.333 ns setup uncertainty
+   * - Crossing and reset port bounds
+     - 13.333 ns
+     - 11.111 ns, one core period
+   * - ``test_mode`` bound
+     - 13.333 ns
+     - 13.333 ns, inside the tester's wait of one shift period
+   * - ``clk_core`` mean arrival at ss, tt and ff
+     - 4.38, 2.37 and 1.59 ns (run 12)
+     - 4.24, 2.30 and 1.55 ns
+   * - ``clk_adc`` and ``clk_apb`` mean arrival at ss
+     - see Clocks
+     - 1.30 and 0.98 ns
+   * - Timing models
+     - ``func`` at the slow and fast corners
+     - ``func`` and ``shift`` at the slow and fast corners
+   * - Workload power (estimate)
+     - 84.7 mW (run 14)
+     - see below
+
+.. list-table:: Worst slack at the ports of the grade in mode func, run 21 (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Setup, ss
+     - Hold, ff
+   * - ADC inputs
+     - +29.31
+     - +0.06
+   * - Scheduler ports
+     - +0.55
+     - +0.20
+   * - Report ports
+     - +0.59
+     - +0.29
+   * - APB ports
+     - +17.33
+     - +0.07
+   * - Scan ports
+     - +2.23
+     - +0.30
+
+The scheduler ports have 0.55 ns where release 1.1 had 1.66 ns, since the neighbour's 7.3 ns does not scale with the period.
+The shift models give the same port arcs as the functional ones, but ``test_mode`` has no arcs there, since shift holds it at 1, and their minimum period of ``clk_core`` comes from test-mode paths that exist in shift alone (11.9 ns at the slow corner against 10.7 ns in ``func``), which says nothing of the functional limit.
+The chip reads a shift model only for the tester's 20 MHz.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean build at the commit named, except run 8, which started from the placed design of run 7, and run 10, which reran every layout stage on the synthesized netlist of run 9.
+Each row is one run of the flow from a clean build at the commit named, except run 8, which started from the placed design of run 7, run 10, which reran every layout stage on the synthesized netlist of run 9, and runs 18 and 19 of the 90 MHz grade, which reran every layout stage in the grade's build folder.
 Slack is at the slow corner (ss, 1.60 V, 100 C) in mode ``func`` with the long-life derate, ideal clocks and placement parasitics until the clock tree exists.
 Area is the standard-cell area without the SRAMs (1.926 mm²), and utilization is taken on the L-shaped core.
 Figures that rest on the SRAMs' typical-only views are estimates.
@@ -169,8 +169,58 @@ Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 (deck), 39 (router, at the notch edge)
      - 0.570
      - :doc:`release_1_2`
+   * - 16
+     - e0d50d9 with the grade's make rules, uncommitted
+     - grade srp90 baseline: the release flow at 11.111 ns to the final layout, sign-off's slack, clocks and electrical checks
+     - +0.017 (ss, ``sched_window[19]``)
+     - 0
+     - +0.088 (ff)
+     - 0
+     - not run (deck), 39 (router, at the notch edge)
+     - not measured
+     - :doc:`speed_grade_90`
+   * - 17
+     - 97bfd7c
+     - grade with release 1.2's pins, final layout, sign-off's slack check; trunk report failed
+     - +0.251 (ss)
+     - 0
+     - +0.090 (ff)
+     - 0
+     - not run (deck), 39 (router)
+     - not measured
+     - :doc:`speed_grade_90`
+   * - 18
+     - a6b9619, outline check mended
+     - grade with its repair, tree and hold settings, final layout, sign-off's slack, clocks and electrical checks; clock slew check failed on one net
+     - +0.396 (ss)
+     - 0
+     - +0.095 (ff)
+     - 0
+     - not run (deck), 39 (router)
+     - not measured
+     - :doc:`speed_grade_90`
+   * - 19
+     - e38f778
+     - grade with the repeater below the clock root, final layout, sign-off's slack, clocks and electrical checks
+     - +0.371 (ss)
+     - 0
+     - +0.093 (ff)
+     - 0
+     - not run (deck), 39 (router)
+     - not measured
+     - :doc:`speed_grade_90`
+   * - 20
+     - 3b2a8ab
+     - grade with hold margins from its own layout, final layout, sign-off's slack, clocks and electrical checks, clock slew, trunk, pin and scan checks passed
+     - +0.547 (ss)
+     - 0
+     - +0.064 (ff)
+     - 0
+     - not run (deck), 39 (router)
+     - not measured
+     - :doc:`speed_grade_90`
 
-The router's own count in runs 12 to 15 ends at 39 shorts after its last pass, 24 on met2 and 15 on met3, all between the ADC input pins at the notch edge and the notch's obstruction, which the sign-off deck does not find.
+The router's own count in runs 12 to 20 ends at 39 shorts after its last pass, 24 on met2 and 15 on met3, all between the ADC input pins at the notch edge and the notch's obstruction, which the sign-off deck does not find.
 
 The layout flow's wire estimates are fitted to the sign-off extraction and held against it in :doc:`wire_estimates`.
 
