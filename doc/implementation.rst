@@ -845,5 +845,6 @@ Changes
      - the router counts metal that touches the notch, or lies within its spacing of the notch, as a fault against an obstruction, so no pin on the notch edge ends its count at zero
      - ``make srp90-notch-pin-trial`` (tools/README.rst)
 
-The grade's sign-off bench runs the same eleven runs as release 1.2's, with the core at the 13.333 ns that the bench's stimulus and its overload figure were written for, since the RTL is the same.
-``make srp90-bench-period`` runs them with the core at 11.111 ns, where three fail (``signoff/pending``, ``srp90_bench_period``).
+Sign-off runs the grade's bench, its gate-level runs, coverage and mutants with the core at the design's 11.111 ns, and ``make srp90-bench-period`` runs the bench the same way in the simulator.
+Three of the eleven runs fail there, which the same RTL and bench passed at 13.333 ns in release 1.2: ``overload``, whose stimulus overloads a 75 MHz front end but not a 90 MHz one, and two runs that sweep a reset across a register write (``signoff/pending``, ``srp90_bench_period``).
+Coverage and mutants cannot run while ``overload`` fails, so the grade has no figures of its own for them.

@@ -681,7 +681,7 @@ Release 1.3 is the 90 MHz grade of the same block, ``srp90``, with ``clk_core`` 
 It has release 1.2's function, outline and pins: ``make srp90-check-pins`` holds all 268 pins of its abstract, with their layers and rectangles, and the outline to release 1.2's, so either grade fits the same slot of the chip.
 Its views come from its own routed layout into ``build/srp90/handoff`` by the rules of Hand-off views, with the grade's constraints, and the table there holds for the grade with two more models, ``srp_shift_slow.lib`` and ``srp_shift_fast.lib``.
 
-.. list-table:: What differs from release 1.2 at the chip's side, run 21
+.. list-table:: What differs from release 1.2 at the chip's side, run 22
    :header-rows: 1
 
    * - Item
@@ -698,39 +698,40 @@ Its views come from its own routed layout into ``build/srp90/handoff`` by the ru
      - 13.333 ns, inside the tester's wait of one shift period
    * - ``clk_core`` mean arrival at ss, tt and ff
      - 4.38, 2.37 and 1.59 ns (run 12)
-     - 4.24, 2.30 and 1.55 ns
+     - 4.23, 2.29 and 1.54 ns
    * - ``clk_adc`` and ``clk_apb`` mean arrival at ss
      - see Clocks
-     - 1.30 and 0.98 ns
+     - 1.31 and 0.98 ns
    * - Timing models
      - ``func`` at the slow and fast corners
      - ``func`` and ``shift`` at the slow and fast corners
    * - Workload power (estimate)
      - 84.7 mW (run 14)
-     - see below
+     - 92.1 mW, 73.7 mW of it in the SRAMs and 10.3 mW in the clock tree
 
-.. list-table:: Worst slack at the ports of the grade in mode func, run 21 (ns)
+.. list-table:: Worst slack at the ports of the grade in mode func, run 22 (ns)
    :header-rows: 1
 
    * - Ports
      - Setup, ss
      - Hold, ff
    * - ADC inputs
-     - +29.31
-     - +0.06
+     - +29.24
+     - +0.09
    * - Scheduler ports
-     - +0.55
-     - +0.20
+     - +0.34
+     - +0.23
    * - Report ports
-     - +0.59
+     - +0.51
      - +0.29
    * - APB ports
-     - +17.33
+     - +17.21
      - +0.07
    * - Scan ports
      - +2.23
      - +0.30
 
-The scheduler ports have 0.55 ns where release 1.1 had 1.66 ns, since the neighbour's 7.3 ns does not scale with the period.
-The shift models give the same port arcs as the functional ones, but ``test_mode`` has no arcs there, since shift holds it at 1, and their minimum period of ``clk_core`` comes from test-mode paths that exist in shift alone (11.9 ns at the slow corner against 10.7 ns in ``func``), which says nothing of the functional limit.
+The scheduler ports have 0.34 ns where release 1.1 had 1.66 ns, since the neighbour's 7.3 ns does not scale with the period.
+The shift models give the same port arcs as the functional ones, but ``test_mode`` has no arcs there, since shift holds it at 1, and their minimum period of ``clk_core`` comes from test-mode paths that exist in shift alone, which says nothing of the functional limit.
 The chip reads a shift model only for the tester's 20 MHz.
+The power is the sign-off workload's at 90 MHz, an estimate since the SRAMs have typical views only.

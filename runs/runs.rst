@@ -219,9 +219,29 @@ Figures that rest on the SRAMs' typical-only views are estimates.
      - not run (deck), 39 (router)
      - not measured
      - :doc:`speed_grade_90`
+   * - 21
+     - 4de0803
+     - release 1.3 run, stopped after 25 minutes: release 1.1 rebuilt (final DEF equal to run 13's); the grade's sign-off failed on chain 8 ending on a synchronizer's first stage and on three bench runs at 11.111 ns
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - not measured
+     - :doc:`speed_grade_90`
+   * - 22
+     - 9f0777a
+     - release 1.3 run: release 1.1 rebuilt (final DEF equal to run 13's), release 1.2's ECO and sign-off, the grade from a clean build with its whole sign-off and checks, recorded
+     - +0.336 (ss, ``sched_window[46]``), +2.61 (ff)
+     - 0
+     - +0.275 (ss), +0.069 (ff)
+     - 0
+     - 0 (deck), 39 (router, at the notch edge)
+     - 0.580
+     - :doc:`speed_grade_90`
 
-The router's own count in runs 12 to 20 ends at 39 shorts after its last pass, 24 on met2 and 15 on met3, all between the ADC input pins at the notch edge and the notch's obstruction, which the sign-off deck does not find.
+The router's own count in runs 12 to 22 ends at 39 shorts after its last pass, 24 on met2 and 15 on met3, all between the ADC input pins at the notch edge and the notch's obstruction, which the sign-off deck does not find.
 
 The layout flow's wire estimates are fitted to the sign-off extraction and held against it in :doc:`wire_estimates`.
 
-``runs/signoff.csv`` holds the main figures of run 13, the release 1.1 run (rows ``srp``), and of run 14, the release 1.2 run (rows ``srp-eco``), as sign-off wrote them with ``make signoff SIGNOFF_ARGS=--record``, and later whole runs are compared with them. It held run 11's before.
+``runs/signoff.csv`` holds the main figures of run 13, the release 1.1 run (rows ``srp``), of run 14, the release 1.2 run (rows ``srp-eco``), which run 22 wrote again with the same values, and of run 22, the release 1.3 run of the 90 MHz grade (rows ``srp90``), as sign-off wrote them with ``make signoff SIGNOFF_ARGS=--record``, and later whole runs are compared with them. It held run 11's before.

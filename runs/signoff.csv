@@ -31,3 +31,18 @@ srp-eco,setup_slack_ns,1.11415
 srp-eco,synth_cells,35847
 srp-eco,timed_endpoints,47774
 srp-eco,wire_length_um,2.85044e+06
+srp90,bench_dropped_samples,0
+srp90,bench_sample_rate_ksps,20000
+srp90,cell_area_um2,580270
+srp90,core_area_um2,6.76324e+06
+srp90,die_area_um2,6.82146e+06
+srp90,excepted_endpoints,8052
+srp90,exceptions,9
+srp90,hold_slack_ns,0.069296
+srp90,max_delays_ns,24.444
+srp90,period_ns,11.111
+srp90,power_mw,92.065
+srp90,setup_slack_ns,0.336096
+srp90,synth_cells,36196
+srp90,timed_endpoints,47772
+srp90,wire_length_um,2.79325e+06

@@ -230,5 +230,83 @@ Three runs failed there, the same three in the simulator's own runs (``make srp9
 * ``reset_core`` sweeps a core reset across an APB write to the angle table, and at one point of the sweep the write completed on APB without error and was lost, so that bin kept ``5a5a`` in place of ``a5a5``.
 * ``reset_apb`` reads ``CNT_UNSOLICITED`` one below the model's count after the APB reset cut a write of the Mode A/C window length.
 
-The bench's stimulus was written for 13.333 ns, and its throughput figures rest on that period, so sign-off's bench of the grade runs at 13.333 ns like release 1.2's, and the three runs at 11.111 ns stay open as ``srp90_bench_period`` in ``signoff/pending``.
+Commit 9f0777a took the ``+period_ns`` arguments out of the grade's design description, to run the bench at the 13.333 ns its stimulus was written for, but sign-off takes the core period from the description's clock, so run 22 ran the bench at 11.111 ns again, which is the grade's own period.
+The three runs stay open as ``srp90_bench_period`` in ``signoff/pending``, with the gate-level runs, coverage, mutants and the front-end figure that rest on them.
 The RTL is release 1.2's, which this release may not change, and the two reset runs show windows of the register interface that open at the clock ratio of 90 MHz against the 25 MHz APB clock.
+
+Run 22, the release run
+-----------------------
+
+Run 22 is ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` from a clean checkout of commit 9f0777a, with an empty build folder and the lock beside it.
+It took 102 minutes, with release 1.2 and the grade side by side.
+Release 1.1's final DEF equalled run 13's, and release 1.2's ECO and sign-off gave run 14's SIGNOFF OPEN with 26 checks passed and the same figures in ``runs/signoff.csv``, with every project check passing.
+Chain 8 of the grade now ends on ``u_adc_if.u_core_reset_sync.stage2``, and the crossing check passed.
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed
+   PASS  clocks       22 of 22 items passed
+   PASS  crossings    13 of 13 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  bench        13 of 16 items passed
+   FAIL  gatesim      16 of 22 items passed
+   ERROR coverage     1 of 2 items passed
+   ERROR mutants      0 of 1 items passed
+   ERROR goals        3 of 4 items passed
+   SIGNOFF FAIL srp90 (not signed off): 20 passed; failed: bench, coverage, mutants, gatesim, goals; open: macros, grid, ir, lvs
+   CLOCK SLEW PASS: worst 0.2965 ns at clkbuf_leaf_271_clk_core_root13573/A (net clknet_10_3__f_clk_core_root13573), at most 0.315
+   PINS PASS: all 7 checks
+   hold cells 1279, driving a scan input (SCD) 3
+   FAIL clk_core: 3 faults: clknet_10_7__f_clk_core_root13573: 0.65 um on met2, 0.14 um wide, at (3179.7 732.6); ... 1.06 um on met1
+   FAIL overload at 11.111 ns, FAIL reset_core at 11.111 ns, FAIL reset_apb at 11.111 ns (make srp90-bench-period)
+
+Every failed sign-off item rests on the three bench runs at 11.111 ns.
+The gate-level runs of both netlists fail the same three runs as the RTL, coverage and mutants stop because ``overload`` fails with no mutant on, and the goal of 333 front-end samples per 1,000 cycles has no figure, since ``overload`` measures it.
+These items are rows of ``srp90_bench_period`` in ``signoff/pending`` from the commit after run 22.
+
+The trunk report failed on one net that run 20 had clean.
+The restitched chain 8 moved a few hold cells, and at the right edge the router took ``clknet_10_7__f_clk_core_root13573`` onto met1 and met2 for 2.0 um, which twelve rounds of the scripted trunk repair did not mend (``trunk repair round 12: 2 neighbouring nets routed again with 1 repeated failures``).
+It stands as ``srp90_trunk_report``.
+
+The grade's hold margins, measured again on this layout, are 0.030 ns at the tree stage, 0.055 ns at global route and 0.015 ns in the ECO, 5 ps above the first two that the flow used, and sign-off's hold is +0.069 ns at ff.
+
+.. list-table:: Release 1.2 and the grade
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run 14)
+     - Grade srp90 (run 22)
+   * - ``clk_core`` period
+     - 13.333 ns
+     - 11.111 ns
+   * - Setup at ss, ``func`` / ``shift``
+     - +1.114 / +4.08 ns
+     - +0.336 / +2.95 ns
+   * - Hold at ff / ss
+     - +0.062 / +0.270 ns
+     - +0.069 / +0.275 ns
+   * - ``clk_core`` mean arrival at ss, skew, port register skew
+     - 4.38 ns (run 12), 0.437 ns, 0.098 ns
+     - 4.23 ns, 0.457 ns, 0.182 ns
+   * - Clock pin slew at tt
+     - 134 ps
+     - 121.7 ps
+   * - Cells after synthesis, placed cells
+     - 35,847, 50,696
+     - 36,196, 50,043
+   * - Standard-cell area
+     - 570,366 um²
+     - 580,270 um²
+   * - Signal wire
+     - 2.850 m
+     - 2.793 m
+   * - Workload power (estimate)
+     - 84.73 mW
+     - 92.06 mW
+   * - Hold cells, on scan inputs
+     - 1,214, 1
+     - 1,279, 3
+   * - Router faults after the last pass
+     - 39, at the notch edge
+     - 39, at the notch edge
