@@ -344,7 +344,7 @@ Findings R60 to R67 came from a reading of the plan of the 90 MHz speed grade (:
    * - R65
      - The plan gave the new period as the cause for measuring hold margins again, but hold does not depend on the period, and the release layout's own errors already give 0.07 and 0.025 ns against the 0.06 and 0.015 ns in use.
      - minor
-     - The grade starts at 0.07 and 0.025 ns because of its new netlist and placement, and its own layout is measured again.
+     - The cause is the grade's new netlist and placement, so its margins come from its own layout: 0.025, 0.05 and 0.015 ns at the tree, global-route and ECO stages on run 18, and 0.030, 0.055 and 0.015 ns on run 22.
      - ``make srp90-hold-margins``
    * - R66
      - The grade's constraints read the release's files, which used one 13.333 ns bound for crossings, resets and ``test_mode``, so they could not give crossings 11.111 ns and ``test_mode`` 13.333 ns, and a 50 ns wait supports any bound under 50 ns.

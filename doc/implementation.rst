@@ -796,7 +796,7 @@ Hold
 ~~~~
 
 Hold is repaired at each stage on both corners in one session, with the slow corner's derate (Hold margins).
-The grade has its own netlist and placement, so it starts from the margins that the release layout's own errors give, 0.07 ns before routing and 0.025 ns in the ECO, above the release's 0.06 and 0.015 ns, and its own layout is measured again with ``make srp90-hold-margins``.
+The grade has its own netlist and placement, so its margins come from its own layout with ``make srp90-hold-margins``: on run 18 they were 0.025 ns at the tree stage, 0.05 ns at global route and 0.015 ns in the ECO, which the grade uses from run 20 on, and run 22 measured 0.030, 0.055 and 0.015 ns.
 
 Clock slew
 ~~~~~~~~~~
@@ -835,8 +835,8 @@ Changes
    * - Tree slew guard of 0.21 ns and ECO clock slew margin of 0.055 ns
      - three clock nets of run 17 were above 0.315 ns at ss, the worst at 0.335 ns
      - ``make srp90-check-clock-slew``
-   * - Hold margins of 0.07 and 0.025 ns
-     - the release layout's own errors, on a new netlist and placement
+   * - Hold margins of 0.025, 0.05 and 0.015 ns at the tree, global-route and ECO stages
+     - the errors of each stage's estimate on the grade's own layout of run 18, since the netlist and placement are new
      - ``make srp90-hold-margins``
    * - The tree stage's restitch follows buffers and inverters from a synchronizer's first stage
      - the first design repair put the second stage of ``u_adc_if.u_core_reset_sync`` behind a pair of inverters, and chain 8 ended on the first stage, which sign-off's crossing check fails (run 21)
