@@ -264,6 +264,17 @@ Chain 8 of the grade now ends on ``u_adc_if.u_core_reset_sync.stage2``, and the 
 Every failed sign-off item rests on the three bench runs at 11.111 ns.
 The gate-level runs of both netlists fail the same three runs as the RTL, coverage and mutants stop because ``overload`` fails with no mutant on, and the goal of 333 front-end samples per 1,000 cycles has no figure, since ``overload`` measures it.
 These items are rows of ``srp90_bench_period`` in ``signoff/pending`` from the commit after run 22.
+With those rows, ``signoff run signoff/srp90.toml --only bench,gatesim,coverage,mutants,goals`` on run 22's build gave the four checks as OPEN and the goal of the front-end figure as open on its row; that partial run measured no die area, whose goal the whole run 22 had passed.
+
+.. code-block:: text
+
+   OPEN  bench        13 of 16 items passed
+   OPEN  coverage     1 of 2 items passed
+   OPEN  mutants      0 of 1 items passed
+   OPEN  gatesim      16 of 22 items passed
+   ERROR goals        2 of 4 items passed
+           error die_area_um2: this run measured no figure die_area_um2
+           error bench_frontend_samples_per_kcycle: this run measured no figure bench_frontend_samples_per_kcycle [open: ...]
 
 The trunk report failed on one net that run 20 had clean.
 The restitched chain 8 moved a few hold cells, and at the right edge the router took ``clknet_10_7__f_clk_core_root13573`` onto met1 and met2 for 2.0 um, which twelve rounds of the scripted trunk repair did not mend (``trunk repair round 12: 2 neighbouring nets routed again with 1 repeated failures``).
