@@ -527,17 +527,28 @@ $(REPORTS_DIR)/clock_trace_%.rpt: $(FINAL).odb $(HANDOFF_DIR)/srp_%.spef scripts
 # The release's RTL and bench are patched in a copy, which is synthesized with the release's script. The changed
 # cones go into the routed release database stage by stage, and the release's own antenna, final, view and check
 # rules then run on the ECO's folder through a second make, which takes the ECO database as built.
+# Release 1.4 runs the same rules through a second make, which names its own folder, patches, start and release
+# netlist (ECO2_MAKE below).
 ECO_BUILD := build/srp_eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_LAYOUT_DIR := $(ECO_BUILD)/layout
 ECO_REPORTS_DIR := $(ECO_BUILD)/reports
 ECO_LOG_DIR := $(ECO_BUILD)/logs
-ECO_PATCHES := eco/rtl_dropped_count.patch eco/tb_dropped_count.patch
-ECO_TESTS := drop_stopped
+RELEASE_1_2_PATCHES := eco/rtl_dropped_count.patch eco/tb_dropped_count.patch
+RELEASE_1_4_PATCHES := $(RELEASE_1_2_PATCHES) eco/rtl_reset_window.patch eco/tb_reset_window.patch
+RELEASE_1_2_TESTS := drop_stopped
+RELEASE_1_4_TESTS := $(RELEASE_1_2_TESTS)
+ECO_PATCHES := $(RELEASE_1_2_PATCHES)
+ECO_TESTS := $(RELEASE_1_2_TESTS)
+ECO_START := $(FINAL).odb
+ECO_RELEASE_NETLIST := $(SYNTH_NETLIST)
+ECO_CONFIG := signoff/srp_eco.toml
 ECO_SOURCES := $(addprefix $(ECO_SRC)/,$(DESIGN_SOURCES))
 ECO_BENCH_SOURCES := $(addprefix $(ECO_SRC)/,$(BENCH_SOURCES))
 ECO_CHANGES := $(ECO_BUILD)/changes.txt
 ECO_PICTURE := doc/images/srp_eco_routed.png
+ECO_EXCEPT_CASE := tests/cases/eco_except_dropped.sed
+ECO_EXCEPT_MESSAGE := _25637_ is not listed
 
 $(ECO_SRC)/patched.txt: $(call sums,$(ECO_PATCHES) $(DESIGN_SOURCES) $(wildcard tb/* model/*))
 	rm -rf $(ECO_SRC)
@@ -558,15 +569,15 @@ $(ECO_SYNTH_DIR)/sources.f: $(ECO_SRC)/patched.txt
 eco-synth: $(ECO_SYNTH_NETLIST)
 
 # end points whose function the patch changes, and the gates behind them
-$(ECO_CHANGES): $(call sums,eco/cones.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST))
+$(ECO_CHANGES): $(call sums,eco/cones.py $(ECO_RELEASE_NETLIST) $(ECO_SYNTH_NETLIST))
 	@mkdir -p $(ECO_REPORTS_DIR)
-	python3 eco/cones.py --release $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) \
+	python3 eco/cones.py --release $(ECO_RELEASE_NETLIST) --patched $(ECO_SYNTH_NETLIST) \
 		$(addprefix --liberty ,$(firstword $(LIBERTY_FILES)) $(SRAM_VIEWS)) --changes $@ --report $(ECO_REPORTS_DIR)/eco_cones.rpt
 
 # layout stages of the ECO, each on the database of the one before
-ECO_ENV = RESULTS_DIR=$(ECO_LAYOUT_DIR) REPORTS_DIR=$(ECO_REPORTS_DIR) ECO_START=$(FINAL).odb ECO_CHANGES=$(ECO_CHANGES)
+ECO_ENV = RESULTS_DIR=$(ECO_LAYOUT_DIR) REPORTS_DIR=$(ECO_REPORTS_DIR) ECO_START=$(ECO_START) ECO_CHANGES=$(ECO_CHANGES)
 
-$(ECO_LAYOUT_DIR)/eco_import.odb: $(call sums,eco/import.tcl $(FLOW_COMMON) $(FINAL).odb $(ECO_CHANGES))
+$(ECO_LAYOUT_DIR)/eco_import.odb: $(call sums,eco/import.tcl $(FLOW_COMMON) $(ECO_START) $(ECO_CHANGES))
 $(ECO_LAYOUT_DIR)/eco_place.odb: $(call sums,eco/place.tcl $(FLOW_COMMON) $(ECO_LAYOUT_DIR)/eco_import.odb)
 $(ECO_LAYOUT_DIR)/eco_scan_clock.odb: $(call sums,eco/scan_clock.tcl flow/scan_order.tcl $(FLOW_COMMON) \
 	$(ECO_LAYOUT_DIR)/eco_place.odb $(ECO_CHANGES))
@@ -585,7 +596,7 @@ $(ECO_LAYOUT_DIR)/eco.odb $(ECO_LAYOUT_DIR)/eco.def &: $(call sums,eco/repair.tc
 eco: $(ECO_LAYOUT_DIR)/eco.odb $(ECO_BUILD)/design.json
 
 # the release's rules on the ECO's folder
-ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=signoff/srp_eco.toml GRADE_NETLIST=$(ECO_SYNTH_NETLIST) \
+ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=$(ECO_CONFIG) GRADE_NETLIST=$(ECO_SYNTH_NETLIST) \
 	RESET_SOURCES="$(ECO_SOURCES)" LONG_STALL_SOURCES="$(ECO_SOURCES)" BENCH_SOURCES="$(ECO_BENCH_SOURCES)" BENCH_INCLUDE=$(ECO_SRC)/tb \
 	SIGNOFF_SCAN_CHAINS=$(ECO_REPORTS_DIR)/eco_scan_chains.rpt ROUTED_PICTURE=$(ECO_PICTURE) \
 	BYPASS_NETLIST=$(ECO_LAYOUT_DIR)/final.v RESET_DOMAINS_NETLIST=$(ECO_LAYOUT_DIR)/final.v \
@@ -609,14 +620,15 @@ eco-figures: eco
 check_eco_except = python3 eco/check_except.py --config $(1) --import-report $(ECO_REPORTS_DIR)/eco_import.rpt --changes $(ECO_CHANGES)
 
 check-eco-except: eco
-	$(call check_eco_except,signoff/srp_eco.toml)
+	$(call check_eco_except,$(ECO_CONFIG))
 
 test-check-eco-except: eco
 	@mkdir -p $(ECO_BUILD)/tests
-	sed -f tests/cases/eco_except_dropped.sed signoff/srp_eco.toml > $(ECO_BUILD)/tests/srp_eco_dropped.toml
-	if $(call check_eco_except,$(ECO_BUILD)/tests/srp_eco_dropped.toml) > $(ECO_BUILD)/tests/eco_except.log; then \
+	sed -f $(ECO_EXCEPT_CASE) $(ECO_CONFIG) > $(ECO_BUILD)/tests/eco_except_dropped.toml
+	! cmp -s $(ECO_CONFIG) $(ECO_BUILD)/tests/eco_except_dropped.toml
+	if $(call check_eco_except,$(ECO_BUILD)/tests/eco_except_dropped.toml) > $(ECO_BUILD)/tests/eco_except.log; then \
 		echo "the exception check passed a list without a removed gate"; exit 1; fi
-	grep -q '^FAIL frozen exceptions: 1 faults: _25637_ is not listed' $(ECO_BUILD)/tests/eco_except.log
+	grep -q '^FAIL frozen exceptions: 1 faults: $(ECO_EXCEPT_MESSAGE)' $(ECO_BUILD)/tests/eco_except.log
 
 # the rebuilt release 1.1 layout against run 13's
 RELEASE_DEF_MD5 := 5d8d5d26bd2b34ae9c354a94ffc48858
@@ -656,10 +668,30 @@ test-eco-adc-if-sim: $(ECO_SRC)/patched.txt
 
 # sources, bench and the locked limits of the patched copy
 signoff-bench-eco: $(ECO_BUILD)/design.json
-	signoff run signoff/srp_eco.toml --only lock,design,bench --out $(ECO_BUILD)/signoff_bench
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(ECO_BUILD)/signoff_bench
 
 .PHONY: eco eco-synth eco-final eco-signoff eco-picture eco-figures release-def signoff-bench-eco signoff-release \
 	eco-drop-bound test-eco-drop-bound drop-bound-run eco-adc-if-sim test-eco-adc-if-sim check-eco-except test-check-eco-except
+
+# release 1.4: the second functional ECO, which closes the reset windows of the register interface, on the routed
+# release 1.2 database (doc/eco.rst, Release 1.4 ECO)
+# The release 1.2 rules run again in their own folder, with all four patches, release 1.2's final layout as the start
+# and its synthesized netlist as the one that the cones are compared with.
+ECO2_BUILD := build/srp_eco2
+
+ECO2_MAKE = $(MAKE) ECO_BUILD=$(ECO2_BUILD) ECO_SYNTH_DIR=$(ECO2_BUILD)/synth SUMS_DIR=$(ECO2_BUILD)/sums \
+	ECO_PATCHES="$(RELEASE_1_4_PATCHES)" ECO_TESTS="$(RELEASE_1_4_TESTS)" ECO_START=$(ECO_LAYOUT_DIR)/final.odb \
+	ECO_RELEASE_NETLIST=$(ECO_SYNTH_NETLIST) ECO_CONFIG=signoff/srp_eco2.toml ECO_PICTURE=doc/images/srp_eco2_routed.png \
+	ECO_EXCEPT_CASE=tests/cases/eco2_except_dropped.sed ECO_EXCEPT_MESSAGE="$(ECO2_EXCEPT_MESSAGE)"
+
+# the layout, and any ECO rule on the release 1.4 folder, after release 1.2's final layout: make eco2-signoff
+eco2: eco-final
+	$(ECO2_MAKE) eco
+
+eco2-%: eco-final
+	$(ECO2_MAKE) eco-$*
+
+.PHONY: eco2
 
 # release 1.3: the 90 MHz speed grade of release 1.2, built from the patched copy in the release's outline and pins
 # The release's rules run on the grade's folder through a second make, with the grade's constraints and the layout
@@ -672,15 +704,15 @@ SRP90_SOURCES := $(addprefix $(SRP90_SRC)/,$(DESIGN_SOURCES))
 SRP90_BENCH_SOURCES := $(addprefix $(SRP90_SRC)/,$(BENCH_SOURCES))
 
 # by date, so that the release 1.2 rules, which sum the same files, can run beside it
-$(SRP90_SRC)/patched.txt: $(ECO_PATCHES) $(DESIGN_SOURCES) $(wildcard tb/* model/*)
+$(SRP90_SRC)/patched.txt: $(RELEASE_1_4_PATCHES) $(DESIGN_SOURCES) $(wildcard tb/* model/*)
 	rm -rf $(SRP90_SRC)
 	mkdir -p $(SRP90_SRC)
 	cp -r rtl tb model $(SRP90_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 -d $(SRP90_SRC) < $$patch || exit 1; done
+	for patch in $(RELEASE_1_4_PATCHES); do patch -p1 -d $(SRP90_SRC) < $$patch || exit 1; done
 	cd $(SRP90_SRC) && md5sum rtl/* tb/* model/* > patched.txt
 
 $(SRP90_BUILD)/design.json: eco/design_json.py design.json $(SRP90_SRC)/patched.txt
-	python3 eco/design_json.py --release design.json --copy $(SRP90_SRC) $(addprefix --test ,$(ECO_TESTS)) \
+	python3 eco/design_json.py --release design.json --copy $(SRP90_SRC) $(addprefix --test ,$(RELEASE_1_4_TESTS)) \
 		--core-period $(SRP90_PERIOD) --flow-sdc constraints/srp90_func.sdc --out $@
 
 SRP90_MAKE = $(MAKE) BUILD=$(SRP90_BUILD) SYNTH_DIR=$(SRP90_BUILD)/synth UNITS_DIR=$(SRP90_BUILD)/units \
