@@ -678,18 +678,19 @@ signoff-bench-eco: $(ECO_BUILD)/design.json
 # The release 1.2 rules run again in their own folder, with all four patches, release 1.2's final layout as the start
 # and its synthesized netlist as the one that the cones are compared with.
 ECO2_BUILD := build/srp_eco2
+ECO2_EXCEPT_MESSAGE := _28024_ is not listed
 
-ECO2_MAKE = $(MAKE) ECO_BUILD=$(ECO2_BUILD) ECO_SYNTH_DIR=$(ECO2_BUILD)/synth SUMS_DIR=$(ECO2_BUILD)/sums \
+ECO2_MAKE = $(MAKE) ECO_BUILD=$(ECO2_BUILD) ECO_SYNTH_DIR=$(ECO2_BUILD)/synth \
 	ECO_PATCHES="$(RELEASE_1_4_PATCHES)" ECO_TESTS="$(RELEASE_1_4_TESTS)" ECO_START=$(ECO_LAYOUT_DIR)/final.odb \
 	ECO_RELEASE_NETLIST=$(ECO_SYNTH_NETLIST) ECO_CONFIG=signoff/srp_eco2.toml ECO_PICTURE=doc/images/srp_eco2_routed.png \
 	ECO_EXCEPT_CASE=tests/cases/eco2_except_dropped.sed ECO_EXCEPT_MESSAGE="$(ECO2_EXCEPT_MESSAGE)"
 
-# the layout, and any ECO rule on the release 1.4 folder, after release 1.2's final layout: make eco2-signoff
+# the layout, and any rule on the release 1.4 folder, after release 1.2's final layout: make eco2-eco-signoff
 eco2: eco-final
 	$(ECO2_MAKE) eco
 
 eco2-%: eco-final
-	$(ECO2_MAKE) eco-$*
+	$(ECO2_MAKE) $*
 
 .PHONY: eco2
 

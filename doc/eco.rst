@@ -160,3 +160,58 @@ Targets
 
 The estimate of the change, 223 cells, was taken from the cone report of ``eco/cones.py`` before the layout stages first ran: 52 flops and 171 gates of the patched netlist.
 It leaves out the buffers and hold cells that the repair adds.
+
+Release 1.4 ECO: acknowledge of angle-table writes
+==================================================
+
+Release 1.4 closes a reset window of the register interface.
+In release 1.2 the core acknowledged an angle-table write at the end of its execute cycle, while the write reached the registered inputs of the angle-table macros only at the next edge, or one edge later when a lookup of the same bin delayed it.
+A core reset between the acknowledge and that edge cleared the pending write, while the APB side, which had already sampled the acknowledge, completed the access without ``apb_pslverr``.
+A completed write was then lost, against :doc:`specification` (Resets and restarts).
+The window exists at both core periods, since the three clocks are asynchronous (runs/reset_windows.rst).
+Release 1.4 is a second functional ECO, made on the routed release 1.2 database, and release 1.2's RTL, patches and layout stay as they are.
+
+Logic change
+------------
+
+The patch ``eco/rtl_reset_window.patch`` touches ``srp_regs`` alone.
+An angle-table write now waits out the read delay, so the acknowledge rises three edges after the end of the execute cycle, when the macros have registered the write in either case.
+The read data of a write are not reloaded from the angle table, so a write returns the same read data (0) as in release 1.2.
+No register, port or memory is added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - End point
+     - Release 1.2
+     - Release 1.4
+   * - ``u_regs.acknowledge``
+     - set at the end of the execute cycle of every access but an angle-table read
+     - set at the end of the execute cycle of a register access, and three edges later for an angle-table access
+   * - ``u_regs.read_wait[0]``
+     - set by the execute cycle of an angle-table read
+     - set by the execute cycle of any angle-table access
+   * - enable of ``u_regs.u_rdata_gate``
+     - execute cycle, or end of the read wait
+     - execute cycle, or end of the read wait of a read
+
+An angle-table write takes one ``clk_apb`` cycle more than in release 1.2 (:doc:`interface`, Access time).
+The testbench patch ``eco/tb_reset_window.patch`` adds the reset sweep and the runs that fail on release 1.2's RTL, and makes every run independent of the core period (:doc:`verification`).
+
+Implementation
+--------------
+
+The ECO runs the stages of release 1.2's ECO in ``build/srp_eco2`` through a second make (``make eco2``, ``make eco2-TARGET``).
+Its start is release 1.2's final layout (``build/srp_eco/layout/final.odb``), and the cones are compared with release 1.2's synthesized netlist.
+The cone report names three changed end points and 10 cells of the patched netlist, which is the estimate of the change.
+The import removes the 5 release 1.2 gates that computed them and adds no flop, so the scan chains and the clock tree are unchanged.
+The repair keeps every release 1.2 cell fixed and only sizes new cells and adds buffers.
+
+Frozen layout
+-------------
+
+The sign-off configuration ``signoff/srp_eco2.toml`` (``srp-eco2``) includes the locked limits unchanged.
+Its ``[frozen]`` table starts from release 1.2's final layout and keeps ports, pins, pin order, outline, placement and clock tree.
+Its exceptions are the 5 removed gates, which ``make eco2-check-eco-except`` compares with the cells that the import of the same build removed.
+Its goals are ``cells_moved`` at most 0 and ``cells_added`` at most 20, twice the estimate, with ``cells_resized``, ``cells_removed`` and ``nets_rerouted`` recorded.
+Every target of release 1.2 holds on the new layout as well, and the same project checks run on it.

@@ -168,6 +168,8 @@ APB
 
 The slave follows APB (AMBA 3): it acts in the access phase, holds ``apb_pready`` low until the access is done and raises it for one cycle.
 Every access crosses into the core domain through a four-phase request and acknowledge and takes a few cycles of both clocks.
+The core acknowledges a register access in the cycle after it executes it, and an angle-table access, read or write, three cycles later, once the macro has taken the access.
+An access that completes without ``apb_pslverr`` has taken effect, and no later reset of any domain undoes it, apart from a core reset clearing the registers and counters.
 An address that is not in the map completes with ``apb_pslverr`` high, no effect and read data 0.
 A write to a read-only register has no effect and no error.
 While the core is in reset every access completes at once with ``apb_pslverr`` high and no effect.
@@ -493,7 +495,7 @@ Resets
      - the ADC side stops writing and keeps its pointers, the core discards the samples left in the FIFO and holds the signal path and the window table cleared, ``sched_ready`` is low from the first core cycle of the restart, registers, counters, sample time and queued reports are kept
      - ``sched_ready`` stays low until the restart has ended, a window presented meanwhile is then accepted with ``T0`` from that cycle, the first sample is the one at the third ``clk_adc`` edge after release, and the signal path starts afresh with it
    * - ``rst_apb_n``
-     - the APB slave and its side of the handshake return to idle, the core side clears its part, an access cut by the reset may or may not have taken effect
+     - the APB slave and its side of the handshake return to idle, the core side clears its part, an access cut by the reset may or may not have taken effect (see `Accesses cut by a reset`_)
      - an access started in the first cycle waits with ``apb_pready`` low and then completes normally
 
 Each reset reaches the other domains as a level through a two-flop synchronizer of the receiving clock.
@@ -525,3 +527,59 @@ The ADC side drops that level at its release, two ``clk_adc`` edges after ``rst_
 The core gives the acknowledge one cycle after the FIFO is empty, and the restart falls at the second or third ``clk_core`` edge after the level falls.
 
 No port accepts a transfer while the logic behind it is in reset.
+
+Accesses cut by a reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An APB access passes three points in the core.
+It executes in one ``clk_core`` cycle, a register takes a write at the end of that cycle, and the angle-table macros register a read or write at the next edge, or one edge later when a lookup of the same bin delays the write.
+The core acknowledges a register access at the end of the execute cycle and an angle-table access three edges later, so the acknowledge always follows the last of these points.
+What a reset leaves therefore follows from what the APB port shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset during an access, and what APB shows
+     - Register or bin afterwards
+   * - ``rst_core_n``, access completes without ``apb_pslverr`` (the APB side saw the acknowledge before the reset)
+     - the access has taken effect: a bin holds the new value, and registers and counters hold their reset values as after every core reset
+   * - ``rst_core_n``, access ends with ``apb_pslverr``
+     - registers and counters hold their reset values, a bin holds the old or the new value
+   * - ``rst_apb_n``, no completion
+     - the old or the new value, settled before the APB side leaves reset
+   * - ``rst_adc_n``
+     - the access completes normally and has taken effect
+
+An access cut by ``rst_apb_n`` takes effect if the core executed it before its synchronizer showed the reset, which can be up to the third ``clk_core`` edge after ``rst_apb_n`` falls.
+Its value does not change again once the APB side has left reset, so software that must know the outcome reads the register or bin back.
+An access that the master still presents after the APB side has left reset is taken afresh and completes normally, so a cut write can take effect twice with the same address and data.
+A read cut by any reset has no effect.
+
+The two angle-table macros each hold their own registered write enable, which a core reset clears.
+A core reset that falls within the setup and hold time of the macros at the edge where they register a write can therefore write one byte of the bin and not the other.
+That access ends with ``apb_pslverr``, and software must write a bin again after a core reset cut a write to it.
+
+With ``test_mode`` at 1 the reset inputs clear their flops directly, so every reset must be held high through scan shift and capture.
+
+Access time
+~~~~~~~~~~~
+
+The table gives the ``clk_apb`` cycles from the setup phase to the cycle in which ``apb_pready`` is high, with no reset and no access pending before.
+Each synchronizer can add one cycle where its first flop samples a changing level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - ``clk_core`` 13.333 ns
+     - ``clk_core`` 11.111 ns
+   * - register read or write
+     - 7
+     - 6 or 7
+   * - angle-table read or write
+     - 8
+     - 7
+
+An angle-table write takes one ``clk_apb`` cycle more than in release 1.2, where it was acknowledged as a register write.
+After each access the handshake returns to idle in about one more ``clk_apb`` cycle before the next access is taken.
+Every access completes within 9 ``clk_apb`` cycles of its setup phase at both core periods.

@@ -312,6 +312,9 @@ The domain that was reset holds the level high after its release until its own s
 It then resumes its side of the crossing once the acknowledge has fallen again, except the ADC side, which clears nothing that the core reads.
 The address, control and data that a crossing holds have no reset.
 A register write or an angle-table write from APB takes effect completely or not at all, whichever reset cuts it.
+An access that APB completes without ``apb_pslverr`` has taken effect, and a reset that follows cannot undo it, except that a core reset returns the registers and counters to their reset values.
+The core therefore acknowledges an angle-table write only once the macros have registered it.
+A core reset at the very edge where the macros register a write can leave the bin with one byte old and one new, and that access ends with ``apb_pslverr`` (see :doc:`interface`, Accesses cut by a reset).
 The stages of this handshake are given in :doc:`interface` (Resets).
 Its clears and acknowledges are synchronous, so both clocks of a crossing must run during and after a reset until the acknowledge has fallen.
 
@@ -321,9 +324,9 @@ The angle table keeps its contents.
 The ADC side stops writing while it sees the core reset, and the FIFO pointers and the dropped-sample count are cleared on both sides before the core reads the FIFO again.
 Drops still pending when the core reset starts are lost with ``CNT_DROPPED``, and nothing is dropped while the ADC side sees the core reset, so after it ``CNT_DROPPED`` counts from 0 exactly.
 APB accesses complete at once with ``apb_pslverr`` and no effect while the APB side sees the core in reset.
-Because that level reaches the APB side through a two-flop synchronizer, an access that starts within two ``clk_apb`` cycles after the core leaves reset may still end with ``apb_pslverr``.
+Because that level reaches the APB side through a two-flop synchronizer, an access that starts within three ``clk_apb`` cycles after the core leaves reset may still end with ``apb_pslverr``.
 After a pulse too short for the APB side to see before the release, this lasts until the APB side has seen it.
-An access cut by a core reset ends with ``apb_pslverr``, and an angle-table write that it carried may already have taken effect.
+An access cut by a core reset ends with ``apb_pslverr``, unless the APB side saw the core's acknowledge first, and an angle-table write that ended with ``apb_pslverr`` may already have taken effect.
 The core acts only on an access that the APB side starts after it has seen the end of the core reset.
 ``sched_ready`` and ``rpt_valid`` are low.
 
@@ -341,6 +344,7 @@ Registers, counters, the sample counter and the report queue keep their values, 
 APB reset (``rst_apb_n``) alone.
 The APB slave and its side of the request and acknowledge return to idle, and the core side clears its part of the handshake while it sees the APB reset.
 An access cut by the reset may or may not have taken effect in the core, and that order is free.
+Either way the target holds the old or the new value whole, settled before the APB side leaves reset, so a read after the release tells which.
 Core registers keep their values.
 
 The first cycle after a reset.

@@ -17,24 +17,29 @@ with open(args.config, "rb") as handle:
 
 removed = set()
 section = None
+removed_section = False
 with open(args.import_report) as report:
     for line in report:
         if line.startswith("cells removed"):
             section = "removed"
+            removed_section = True
         elif not line.startswith("  "):
             section = None
         elif section == "removed":
             removed.add(line.split()[0])
 
 added = set()
+change_lines = 0
 with open(args.changes) as changes:
     for line in changes:
         words = line.split()
+        change_lines += bool(words)
         if words and words[0] == "register":
             added.add(words[1])
 
-if not removed or not added:
-    sys.exit(f"FAIL frozen exceptions: no removed cells or no new flops read from {args.import_report} and {args.changes}")
+# an ECO may add no flop, but it always changes something and says what it removed
+if not removed_section or not change_lines or not (removed or added):
+    sys.exit(f"FAIL frozen exceptions: no removed cells or new flops read from {args.import_report} and {args.changes}")
 
 expected = removed | added
 problems = [f"{name} is not listed" for name in sorted(expected - listed)]

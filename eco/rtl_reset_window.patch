@@ -1,16 +1,15 @@
 --- a/rtl/srp_regs.sv
 +++ b/rtl/srp_regs.sv
-@@ -122,6 +122,9 @@
+@@ -122,6 +122,8 @@
  
    assign capture = request_sync & ~execute & ~(|read_wait) & ~acknowledge & ~core_hold;
  
-+  // An angle-table access is acknowledged three cycles after it executes, a write as a read. By then the macro has
-+  // registered the write, also where a lookup of the same bin held it back one cycle (srp_angle_table), so a core
-+  // reset after the acknowledge can no longer lose it: a write that APB completes has taken effect.
++  // an angle-table write waits as a read does, until the macro has registered it, so that a core reset after the
++  // acknowledge cannot lose it
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        execute <= 1'b0;
-@@ -133,11 +136,11 @@
+@@ -133,11 +135,11 @@
        acknowledge <= 1'b0;
      end else begin
        execute <= capture;
@@ -24,3 +23,12 @@
        end
      end
    end
+@@ -306,7 +308,7 @@
+ 
+   srp_clock_gate u_rdata_gate (
+     .clk     (clk),
+-    .enable  (execute | read_wait[2]),
++    .enable  (execute | (read_wait[2] & ~write_q)),
+     .scan_en (scan_en),
+     .gclk    (rdata_clk)
+   );

@@ -1,0 +1,2 @@
+# one removed gate left out of the frozen exceptions
+s/"_28024_", //
