@@ -537,7 +537,7 @@ ECO_LOG_DIR := $(ECO_BUILD)/logs
 RELEASE_1_2_PATCHES := eco/rtl_dropped_count.patch eco/tb_dropped_count.patch
 RELEASE_1_4_PATCHES := $(RELEASE_1_2_PATCHES) eco/rtl_reset_window.patch eco/tb_reset_window.patch
 RELEASE_1_2_TESTS := drop_stopped
-RELEASE_1_4_TESTS := $(RELEASE_1_2_TESTS)
+RELEASE_1_4_TESTS := $(RELEASE_1_2_TESTS) reset_window
 ECO_PATCHES := $(RELEASE_1_2_PATCHES)
 ECO_TESTS := $(RELEASE_1_2_TESTS)
 ECO_START := $(FINAL).odb
@@ -630,12 +630,26 @@ test-check-eco-except: eco
 		echo "the exception check passed a list without a removed gate"; exit 1; fi
 	grep -q '^FAIL frozen exceptions: 1 faults: $(ECO_EXCEPT_MESSAGE)' $(ECO_BUILD)/tests/eco_except.log
 
-# the rebuilt release 1.1 layout against run 13's
+# the rebuilt release 1.1 layout against run 13's, and release 1.2's ECO layout against run 14's, whose sign-off
+# setup and hold slack the rebuild of this sum gave again to the last digit (runs/reset_windows.rst)
 RELEASE_DEF_MD5 := 5d8d5d26bd2b34ae9c354a94ffc48858
+RELEASE_1_2_DEF_MD5 := 9b01251106152b97c946a3f397c92c32
+
+check_def_sum = if [ "`md5sum < $(1) | cut -d' ' -f1`" = "$(2)" ]; then echo "PASS the rebuilt $(3) DEF equals $(4)'s"; \
+	else echo "FAIL the rebuilt $(3) DEF differs from $(4)'s"; exit 1; fi
 
 release-def: $(FINAL).def
-	if [ "`md5sum < $(FINAL).def | cut -d' ' -f1`" = "$(RELEASE_DEF_MD5)" ]; then \
-		echo "PASS the rebuilt release 1.1 DEF equals run 13's"; else echo "FAIL the rebuilt release 1.1 DEF differs from run 13's"; exit 1; fi
+	$(call check_def_sum,$(FINAL).def,$(RELEASE_DEF_MD5),release 1.1,run 13)
+
+release-1-2-def: eco-final
+	$(call check_def_sum,$(ECO_LAYOUT_DIR)/final.def,$(RELEASE_1_2_DEF_MD5),release 1.2,run 14)
+
+# either check must fail on a layout that is not its release's
+test-release-def: eco-final
+	if $(call check_def_sum,$(ECO_LAYOUT_DIR)/final.def,$(RELEASE_DEF_MD5),release 1.1,run 13); then \
+		echo "the release 1.1 check passed release 1.2's layout"; exit 1; fi
+	if $(call check_def_sum,$(FINAL).def,$(RELEASE_1_2_DEF_MD5),release 1.2,run 14); then \
+		echo "the release 1.2 check passed release 1.1's layout"; exit 1; fi
 
 # the dropped-sample count at its bound: the bench run of 65,535 and 65,541 drops, too long for the sign-off bench,
 # and the unit run of the ADC interface, each of which must fail on the release RTL
@@ -670,7 +684,8 @@ test-eco-adc-if-sim: $(ECO_SRC)/patched.txt
 signoff-bench-eco: $(ECO_BUILD)/design.json
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(ECO_BUILD)/signoff_bench
 
-.PHONY: eco eco-synth eco-final eco-signoff eco-picture eco-figures release-def signoff-bench-eco signoff-release \
+.PHONY: eco eco-synth eco-final eco-signoff eco-picture eco-figures release-def release-1-2-def test-release-def \
+	signoff-bench-eco signoff-release signoff-release-1-4 \
 	eco-drop-bound test-eco-drop-bound drop-bound-run eco-adc-if-sim test-eco-adc-if-sim check-eco-except test-check-eco-except
 
 # release 1.4: the second functional ECO, which closes the reset windows of the register interface, on the routed
@@ -693,6 +708,74 @@ eco2-%: eco-final
 	$(ECO2_MAKE) $*
 
 .PHONY: eco2
+
+# release 1.4's patched copy, for the runs below
+ECO2_SRC := $(ECO2_BUILD)/src
+ECO2_SOURCES := $(addprefix $(ECO2_SRC)/,$(DESIGN_SOURCES))
+ECO2_BENCH_SOURCES := $(addprefix $(ECO2_SRC)/,$(BENCH_SOURCES))
+
+ifneq ($(ECO_BUILD),$(ECO2_BUILD))
+$(ECO2_SRC)/patched.txt: FORCE
+	$(ECO2_MAKE) $@
+endif
+
+# reset windows of the register interface in release 1.4 (doc/eco.rst, Release 1.4 ECO)
+# The sweep puts a core or APB reset into every interval between clock edges of one APB access, for each kind of
+# access, core phase class and drift of either clock, and runs for minutes at each period, so it stays outside the
+# sign-off bench. The window run holds a core reset in the windows that release 1.2 left open, at a fixed phase. It
+# is a sign-off bench run of release 1.4 (the definition of RELEASE_1_4_TESTS takes it in the Makefile) and must
+# fail on release 1.2's RTL at both periods.
+RESET_SWEEP_DIR := $(ECO2_BUILD)/reset_sweep
+RESET_SWEEP_PERIODS := 13.333 11.111
+RESET_SWEEP_SECONDS := 3600
+RESET_WINDOW_SECONDS := 60
+
+RESET_WINDOW_WRITE_13.333 := BENCH FAIL core reset, angle_write, period 13.334 ns, phase 6.667 ns, apb drift of 13.333 ns in APB cycle 1, reset 136.002 ns after the setup edge A0, 2.669 ns after A3 and 4.004 ns before C11: 1fa0 holds 0000a5a5 after a write of 00005a5a that completed before the reset
+RESET_WINDOW_COLLIDE_13.333 := BENCH FAIL core reset, angle_collide, period 13.334 ns, phase 6.667 ns, apb drift of 13.333 ns in APB cycle 1, reset 145.340 ns after the setup edge A0, 5.334 ns after C11 and 8.000 ns before C12: 1280 holds 0000bfc7 after a write of 00004038 that completed before the reset
+RESET_WINDOW_WRITE_11.111 := BENCH FAIL core reset, angle_write, period 11.112 ns, phase 3.333 ns, apb drift of 2.222 ns in APB cycle 1, reset 123.559 ns after the setup edge A0, 1.337 ns after A3 and 2.006 ns before C12: 1fa0 holds 0000a5a5 after a write of 00005a5a that completed before the reset
+RESET_WINDOW_COLLIDE_11.111 := BENCH FAIL core reset, angle_collide, period 11.112 ns, phase 3.333 ns, apb drift of 2.222 ns in APB cycle 1, reset 130.010 ns after the setup edge A0, 4.445 ns after C12 and 6.667 ns before C13: 1280 holds 0000bfc7 after a write of 00004038 that completed before the reset
+
+# the sweep of release 1.4 at both periods, which fails on any failing trial: make reset-sweep, or make reset-sweep-11.111
+reset-sweep: $(addprefix reset-sweep-,$(RESET_SWEEP_PERIODS))
+
+reset-sweep-%: $(ECO2_SRC)/patched.txt
+	@mkdir -p $(RESET_SWEEP_DIR)
+	$(MAKE) BENCH_SOURCES="$(ECO2_BENCH_SOURCES)" BENCH_INCLUDE=$(ECO2_SRC)/tb reset-sweep-run \
+		RESET_SWEEP_SOURCES="$(ECO2_SOURCES)" RESET_SWEEP_PERIOD=$* RESET_SWEEP_LOG=$(RESET_SWEEP_DIR)/reset_sweep_$*.log
+
+reset-sweep-run:
+	$(call bench_simulation,$(RESET_SWEEP_SOURCES),+test=reset_sweep +period_ns=$(RESET_SWEEP_PERIOD),$(RESET_SWEEP_LOG),$(RESET_SWEEP_SECONDS)); \
+		status=$$?; grep -E '^(SWEEP|BENCH)' $(RESET_SWEEP_LOG); grep '^FAIL' $(RESET_SWEEP_LOG) | head -20; \
+		test $$status -eq 0 && ! grep -q -E '^(BENCH )?FAIL' $(RESET_SWEEP_LOG) && test "`grep '^BENCH' $(RESET_SWEEP_LOG) | tail -1`" = "BENCH PASS"
+
+# the window run of release 1.4 at both periods, and on release 1.2's RTL, where it must fail with its lines
+reset-window: $(ECO2_SRC)/patched.txt
+	@mkdir -p $(RESET_SWEEP_DIR)
+	for period in $(RESET_SWEEP_PERIODS); do \
+		$(MAKE) BENCH_SOURCES="$(ECO2_BENCH_SOURCES)" BENCH_INCLUDE=$(ECO2_SRC)/tb reset-window-run \
+			RESET_WINDOW_SOURCES="$(ECO2_SOURCES)" RESET_WINDOW_PERIOD=$$period \
+			RESET_WINDOW_LOG=$(RESET_SWEEP_DIR)/reset_window_$$period.log || exit 1; \
+	done
+
+test-reset-window: $(ECO2_SRC)/patched.txt $(ECO_SRC)/patched.txt
+	@mkdir -p $(RESET_SWEEP_DIR)/tests
+	for period in $(RESET_SWEEP_PERIODS); do \
+		if $(MAKE) BENCH_SOURCES="$(ECO2_BENCH_SOURCES)" BENCH_INCLUDE=$(ECO2_SRC)/tb reset-window-run \
+			RESET_WINDOW_SOURCES="$(ECO_SOURCES)" RESET_WINDOW_PERIOD=$$period \
+			RESET_WINDOW_LOG=$(RESET_SWEEP_DIR)/tests/reset_window_$$period.log; then \
+			echo "the window run passed release 1.2's RTL at $$period ns"; exit 1; fi; \
+	done
+	grep -q -x -F '$(RESET_WINDOW_WRITE_13.333)' $(RESET_SWEEP_DIR)/tests/reset_window_13.333.log
+	grep -q -x -F '$(RESET_WINDOW_COLLIDE_13.333)' $(RESET_SWEEP_DIR)/tests/reset_window_13.333.log
+	grep -q -x -F '$(RESET_WINDOW_WRITE_11.111)' $(RESET_SWEEP_DIR)/tests/reset_window_11.111.log
+	grep -q -x -F '$(RESET_WINDOW_COLLIDE_11.111)' $(RESET_SWEEP_DIR)/tests/reset_window_11.111.log
+
+reset-window-run:
+	$(call bench_simulation,$(RESET_WINDOW_SOURCES),+test=reset_window +period_ns=$(RESET_WINDOW_PERIOD),$(RESET_WINDOW_LOG),$(RESET_WINDOW_SECONDS)); \
+		status=$$?; grep -E '^BENCH' $(RESET_WINDOW_LOG) | tail -5; \
+		test $$status -eq 0 && ! grep -q '^BENCH FAIL' $(RESET_WINDOW_LOG) && test "`grep '^BENCH' $(RESET_WINDOW_LOG) | tail -1`" = "BENCH PASS"
+
+.PHONY: reset-sweep reset-sweep-run reset-window test-reset-window reset-window-run
 
 # release 1.3: the 90 MHz speed grade of release 1.2, built from the patched copy in the release's outline and pins
 # The release's rules run on the grade's folder through a second make, with the grade's constraints and the layout
@@ -826,9 +909,16 @@ SIGNOFF_CHECKS := signoff-run check-timing-model test-check-timing-model check-a
 signoff-release:
 	$(MAKE) -k $(SIGNOFF_CHECKS) check-floorplan test-scan-order BYPASS_NETLIST=$(FINAL).v RESET_DOMAINS_NETLIST=$(FINAL).v
 
-# The two sides run beside each other, each with its parts in order, since some checks read what sign-off wrote.
+# Release 1.4 signs off its ECO layout and the grade. The two sides run beside each other, each with its parts in
+# order, since some checks read what sign-off wrote, and the ECO's side first holds the rebuilt releases 1.1 and 1.2
+# to their release runs.
 signoff: $(GRADE_DIR)/summary.txt
-	$(MAKE) -k -j2 signoff-release-1-2 signoff-srp90
+	$(MAKE) -k -j2 signoff-release-1-4 signoff-srp90
+
+signoff-release-1-4:
+	$(MAKE) -j1 -k release-def release-1-2-def test-release-def eco2-eco-signoff eco2-eco-figures eco2-check-eco-except \
+		eco2-test-check-eco-except eco2-eco-drop-bound eco2-test-eco-drop-bound eco2-eco-adc-if-sim eco2-test-eco-adc-if-sim \
+		eco2-eco-picture reset-window test-reset-window reset-sweep check-floorplan test-scan-order
 
 signoff-release-1-2:
 	$(MAKE) -j1 -k release-def eco-signoff eco-figures check-eco-except test-check-eco-except eco-drop-bound test-eco-drop-bound \
@@ -867,19 +957,27 @@ grid-check: $(PLACED_DEF)
 signoff-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 
+# sources, bench and the locked limits of one configuration: make srp90-signoff-bench-config
+signoff-bench-config:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench_config
+
+# the bench of release 1.4's copy at 13.333 ns, with no layout
+signoff-bench-eco2:
+	$(ECO2_MAKE) signoff-bench-eco
+
 # what every landing must pass
-ci: signoff-bench signoff-bench-eco place check-floorplan test-check-floorplan check-grade test-check-grade scan-sim test-scan-sim \
+ci: signoff-bench signoff-bench-eco2 place check-floorplan test-check-floorplan check-grade test-check-grade scan-sim test-scan-sim \
 	reset-sim test-reset-sim check-bypass test-check-bypass check-reset-domains test-check-reset-domains \
 	prove-pick-bypass test-prove-pick-bypass equiv early srp90-ci
 
 # the grade through global placement, with its pins, floorplan and early checks
 srp90-ci: $(SRP90_BUILD)/design.json $(GRADE_DIR)/summary.txt
-	$(SRP90_MAKE) place check-placed-pins check-floorplan early
+	$(SRP90_MAKE) signoff-bench-config place check-placed-pins check-floorplan early
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR) $(REPORTS_DIR) $(LOG_DIR) $(SUMS_DIR) $(HANDOFF_DIR)
 
-.PHONY: signoff-release-1-2 signoff-srp90 srp90-ci
+.PHONY: signoff-release-1-2 signoff-srp90 srp90-ci signoff-bench-config signoff-bench-eco2
 .PHONY: grade synth floorplan pdn scan_swap global_place scan_stitch repair_design place ir power-sources \
 	check-floorplan test-check-floorplan check-grade test-check-grade check-bypass test-check-bypass \
 	check-reset-domains test-check-reset-domains picture early grid-check \

@@ -10,6 +10,7 @@ Findings R25 to R29 came from a second reading of the plan after the first route
 Findings R30 to R41 came from a reading of the ``clk_core`` spine plan (runs/clock_spines.rst) against the specification and the plan alone, before the spine layout was judged. Each was then checked on the spine layout and on the tree builder's layout of run 7, and the spines were not kept.
 Findings R42 to R50 came from a reading of the release 1.1 plan for the clock tree, the scan order and the hold margins against the specification and :doc:`implementation` alone, after the first tree trials (runs/clock_tree_1_1.rst) and before the release layout was built.
 Findings R51 to R59 came from a reading of the release 1.2 ECO plan (:doc:`eco`), with its RTL patch and sign-off configuration, against the requirements and the specification alone, after the first ECO trials on the release 1.1 database.
+Findings R68 to R77 came from a reading of the release 1.4 change, its RTL patch and the new text of :doc:`specification` and :doc:`interface` (Accesses cut by a reset) against the requirements alone, with concrete reset timings worked at both core periods and in scan shift, after the failure was reproduced at 11.111 ns.
 Findings R60 to R67 came from a reading of the plan of the 90 MHz speed grade (:doc:`implementation`, Speed grade srp90) against the requirements, the specification and the grade's limits alone, after the baseline run of the release flow at 11.111 ns.
 
 .. list-table::
@@ -356,3 +357,54 @@ Findings R60 to R67 came from a reading of the plan of the 90 MHz speed grade (:
      - minor
      - All 268 pins are checked, the ADC pins included. The router's own count, not sign-off's deck, ended at 39 in runs 12 to 15, and a trial of pin shapes shows why.
      - ``make srp90-check-pins``, ``make srp90-check-placed-pins``, ``runs/speed_grade_90.rst``
+   * - R68
+     - The bench's reset sweeps set ``rst_core_n`` 1 ns before each core edge of a write, and at 13.333 ns against the 40 ns ``clk_apb`` the two clocks keep one phase (three core periods to one APB period), so no APB edge ever fell between the acknowledge and the macros' edge. The sweep at 75 MHz therefore passed release 1.2's RTL, which loses the write at 11.111 ns.
+     - serious
+     - A reset sweep moves the phase of ``clk_core`` against ``clk_apb`` and puts the reset in every interval between edges of the two clocks across the access, at both periods, and a bench run puts it in the window that release 1.2 leaves open.
+     - SWEEP_COVER
+   * - R69
+     - With the angle-table write sent through the read wait, the read data of the write were loaded from the angle table at the end of the wait, so a write returned the last angle read, or unknown data after power-up, where release 1.2 returned 0.
+     - minor
+     - The read-data register takes the end of the read wait only for a read, and :doc:`interface` (APB) states read data 0 for a write.
+     - CHECK_PRDATA
+   * - R70
+     - The first draft of the table of cut accesses keyed the core-reset rows on where the reset fell, so the row "before ``apb_pready``, ends with ``apb_pslverr``" also covered the interval in which a normal completion is possible, and the specification said that every access cut by a core reset ends with ``apb_pslverr``.
+     - minor
+     - The rows are keyed on what the APB port shows, and the specification names the completion that the APB side saw before the reset.
+     - ``+test=reset_core``, whose sweeps hold a completed write to the new value and a cut one to the old or the new value
+   * - R71
+     - Each angle-table macro has its own registered write enable with an asynchronous reset. A core reset within the macros' setup and hold time at the edge where they register a write can clear one enable in time and not the other, so one byte of the bin is written. This is so in release 1.2 as well, and a simulation without timing cannot show it.
+     - minor
+     - Not changed in this ECO, which would have to merge the two enables into one flop without reset in both macro wrappers. :doc:`interface` (Accesses cut by a reset) states the outcome: such an access ends with ``apb_pslverr``, and software writes the bin again after a core reset cut a write to it.
+     - none, listed as open
+   * - R72
+     - An access cut by ``rst_apb_n`` can still execute at the third ``clk_core`` edge after the fall, not the second, when the synchronizer's first flop misses the first edge. A master that did not see a short APB reset keeps its transfer, and the slave takes it again after the release, so a cut write can take effect twice.
+     - minor
+     - :doc:`interface` gives the third edge and the repeated access.
+     - CHECK_SHORT_APB
+   * - R73
+     - The patch's comment counted the acknowledge of an angle-table write as three cycles after the execute cycle, where it rises at the fourth edge after the execute cycle began, against the first for a register.
+     - minor
+     - The comment gives no count, and :doc:`interface` counts from the end of the execute cycle.
+     - none needed
+   * - R74
+     - The access time was not stated, and an angle-table write takes one ``clk_apb`` cycle more than in release 1.2: 8 cycles from the setup phase at 13.333 ns and 7 at 11.111 ns.
+     - minor
+     - :doc:`interface` (Access time) gives the cycles at both periods and a bound of 9.
+     - CHECK_ACCESS_TIME
+   * - R75
+     - The new sentence of the specification said that no reset can undo a completed access, but a core reset returns every register to its reset value.
+     - minor
+     - The sentence names that exception.
+     - none needed
+   * - R76
+     - Neither document said that the reset inputs clear their flops directly while ``test_mode`` is 1, so a reset that falls during scan shift or capture corrupts the chains.
+     - minor
+     - :doc:`interface` (Accesses cut by a reset) says that every reset must be held high through shift and capture. The change adds no flop, no clock gate and no scan term.
+     - the shift through every chain of the routed ECO netlist in ``make eco2-eco-signoff``
+   * - R77
+     - An access that starts within two ``clk_apb`` cycles after a core reset can end with ``apb_pslverr``, according to the specification, but within three when the APB side's synchronizer resolves late.
+     - minor
+     - The specification gives three cycles.
+     - none needed
+

@@ -171,6 +171,7 @@ Every access crosses into the core domain through a four-phase request and ackno
 The core acknowledges a register access in the cycle after it executes it, and an angle-table access, read or write, three cycles later, once the macro has taken the access.
 An access that completes without ``apb_pslverr`` has taken effect, and no later reset of any domain undoes it, apart from a core reset clearing the registers and counters.
 An address that is not in the map completes with ``apb_pslverr`` high, no effect and read data 0.
+A write to the angle table completes with read data 0, and a write to a register with the register's value before the write.
 A write to a read-only register has no effect and no error.
 While the core is in reset every access completes at once with ``apb_pslverr`` high and no effect.
 

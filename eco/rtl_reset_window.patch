@@ -1,3 +1,15 @@
+--- a/rtl/srp_apb.sv
++++ b/rtl/srp_apb.sv
+@@ -78,7 +78,8 @@
+   assign idle = ~request & ~releasing;
+   assign access = apb_psel & apb_penable & ~apb_pready;
+   assign start = access & idle & ~core_in_reset & ~apb_hold;
+-  assign refuse = access & idle & core_in_reset;
++  // an access during a core reset is refused at once, also while the handshake of the last one still returns
++  assign refuse = access & ~request & core_in_reset;
+   assign complete = request & acknowledge_sync;
+ 
+   // four-phase request and acknowledge
 --- a/rtl/srp_regs.sv
 +++ b/rtl/srp_regs.sv
 @@ -122,6 +122,8 @@
