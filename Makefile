@@ -543,6 +543,8 @@ ECO_TESTS := $(RELEASE_1_2_TESTS)
 ECO_START := $(FINAL).odb
 ECO_RELEASE_NETLIST := $(SYNTH_NETLIST)
 ECO_CONFIG := signoff/srp_eco.toml
+# new cells and nets are named by their ECO, since release 1.4's import adds to release 1.2's
+ECO_CELL_PREFIX := eco_
 ECO_SOURCES := $(addprefix $(ECO_SRC)/,$(DESIGN_SOURCES))
 ECO_BENCH_SOURCES := $(addprefix $(ECO_SRC)/,$(BENCH_SOURCES))
 ECO_CHANGES := $(ECO_BUILD)/changes.txt
@@ -572,7 +574,8 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 $(ECO_CHANGES): $(call sums,eco/cones.py $(ECO_RELEASE_NETLIST) $(ECO_SYNTH_NETLIST))
 	@mkdir -p $(ECO_REPORTS_DIR)
 	python3 eco/cones.py --release $(ECO_RELEASE_NETLIST) --patched $(ECO_SYNTH_NETLIST) \
-		$(addprefix --liberty ,$(firstword $(LIBERTY_FILES)) $(SRAM_VIEWS)) --changes $@ --report $(ECO_REPORTS_DIR)/eco_cones.rpt
+		$(addprefix --liberty ,$(firstword $(LIBERTY_FILES)) $(SRAM_VIEWS)) --prefix $(ECO_CELL_PREFIX) --changes $@ \
+		--report $(ECO_REPORTS_DIR)/eco_cones.rpt
 
 # layout stages of the ECO, each on the database of the one before
 ECO_ENV = RESULTS_DIR=$(ECO_LAYOUT_DIR) REPORTS_DIR=$(ECO_REPORTS_DIR) ECO_START=$(ECO_START) ECO_CHANGES=$(ECO_CHANGES)
@@ -696,7 +699,7 @@ ECO2_BUILD := build/srp_eco2
 ECO2_EXCEPT_MESSAGE := _28024_ is not listed
 
 ECO2_MAKE = $(MAKE) ECO_BUILD=$(ECO2_BUILD) ECO_SYNTH_DIR=$(ECO2_BUILD)/synth \
-	ECO_PATCHES="$(RELEASE_1_4_PATCHES)" ECO_TESTS="$(RELEASE_1_4_TESTS)" ECO_START=$(ECO_LAYOUT_DIR)/final.odb \
+	ECO_PATCHES="$(RELEASE_1_4_PATCHES)" ECO_TESTS="$(RELEASE_1_4_TESTS)" ECO_START=$(ECO_LAYOUT_DIR)/final.odb ECO_CELL_PREFIX=eco2_ \
 	ECO_RELEASE_NETLIST=$(ECO_SYNTH_NETLIST) ECO_CONFIG=signoff/srp_eco2.toml ECO_PICTURE=doc/images/srp_eco2_routed.png \
 	ECO_EXCEPT_CASE=tests/cases/eco2_except_dropped.sed ECO_EXCEPT_MESSAGE="$(ECO2_EXCEPT_MESSAGE)"
 

@@ -169,10 +169,15 @@ Each run stops with ``BENCH FAIL`` at a watchdog of 4 ms of simulated time.
      - 302 us
      - ``rst_apb_n`` alone during a write in its access phase, then an access whose setup phase is in the first cycle after it, with every report checked throughout, then writes to ``EDGE_THRESH`` and to an angle bin, each cut by ``rst_apb_n`` before every core edge of the access and three more and read in the first cycle after the release (the old or the new value whole, the new one if the write completed)
      - R9, R16
+   * - ``+test=reset_window`` (release 1.4)
+     - 0.3 ms
+     - the core reset in the window between the APB edge that samples the acknowledge of an angle-table write and the edge where the macros register it, at a fixed phase with one stretched ``clk_apb`` cycle, for a plain write and for one that a lookup of the same bin holds back, then traffic with every report and counter checked
+     - R68
 
 In run 12 the ten runs took 25 s together on the RTL under sign-off, the longest, the matcher run, 5 s.
 
 Release 1.2 runs the bench of its patched copy, whose patch (``eco/tb_dropped_count.patch``) adds ``+test=drop_stopped`` to the sign-off runs, so they are 11 of the 12 that sign-off allows.
+Release 1.4's patch (``eco/tb_reset_window.patch``) adds ``+test=reset_window`` as the twelfth.
 Two more runs of the patch check the dropped-sample count at its bound in ``make signoff``, because they take too long for the sign-off bench's time budget.
 ``make eco-drop-bound`` runs ``+test=drop_bound`` on the top level: 65,535 drops with ``clk_core`` stopped must all be counted, and 65,541 must read as 5.
 ``make eco-adc-if-sim`` runs a unit bench of ``srp_adc_if`` (``tb/srp_adc_if_tb.sv`` of the patch), which counts ``dropped_inc`` pulses for 12, 65,535 and 65,541 drops and with each reset alone while 65,535 are pending.
@@ -798,3 +803,26 @@ Known weaknesses
 * Scan chains follow the clock tree, which lengthens their links among the matcher's interleaved entries (design review R48). In run 12 one of the 1,212 hold cells drives a scan input, against 2,551 of 8,255 in release 1.0.
 * Mutant 30 survives the bench, because it changes no output. The property check proves this for window entry 10 only.
 * No limit binds the skew over all ``clk_core`` registers. It is 0.44 ns at ss in run 12, against 0.96 ns in release 1.0, whose cause is traced in runs/clock_skew_trace.rst.
+
+Core period
+-----------
+
+Every run holds at any ``clk_core`` period from 11.111 ns up, and ``make bench-period`` runs them all at the period that ``BENCH_PERIOD`` names (11.111 ns for the grade).
+Times that stand for core cycles are derived from the period: the overload run's ``clk_adc`` has 2.8125 core periods, a sweep of resets across an access covers the access's own span in core edges plus ``ceil(40 ns / period) + 2``, and three more for an angle-table write, and the APB run sweeps its angle writes across a lookup in steps of three quarters of a core period.
+Before the APB-reset run sweeps ``EDGE_THRESH`` and an angle bin with cut writes, it waits until the last planned pulse has passed and then requires the sum amplitude to stay below both thresholds.
+The model follows a cut write only after the read-back, while the core acts on it at a moment that the ports do not show, so no figure may depend on that moment.
+
+Reset sweep
+-----------
+
+``make reset-sweep`` runs ``+test=reset_sweep`` on release 1.4's copy at 13.333 ns and at 11.111 ns, for a core reset and for an APB reset across a register write, a register read, an angle-table write, an angle-table read and an angle-table write that a lookup of the same bin holds back.
+The RTL has no delays, so its behaviour follows from the order of the ``clk_core`` and ``clk_apb`` rising edges and the reset.
+With the core period over 40 ns equal to a/b in lowest terms, the core edges lie on a grid of 40/b ns against the APB edges, and the order of edges across an access changes only where the core phase crosses a multiple of that grid.
+The sweep sets one phase in the middle of each such class (one at 13.333 ns, five of 2.222 ns at 11.111 ns) and, in each APB cycle of the access, stretches one high phase of either clock by one class, which gives the drift of two clocks that are not exactly commensurate.
+For each case it records every edge of an undisturbed access from its setup edge to four APB cycles after its completion, and puts one reset in every interval between two consecutive edges, 40% into it.
+This reaches every order of the reset among the edges.
+Each trial checks the outcome that :doc:`interface` (Accesses cut by a reset) allows, a refusal within two cycles during a core reset, no change after the release, and every report and counter of the traffic that follows.
+The lookup of a colliding write is found from the ports, by the reported angles of pulses placed at 57 offsets around the write.
+
+``make reset-window`` runs ``+test=reset_window`` at both periods, and ``make test-reset-window`` runs it on release 1.2's RTL, where it must fail with its four lines (runs/reset_windows.rst).
+

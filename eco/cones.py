@@ -285,6 +285,7 @@ def main():
     parser.add_argument("--changes", required=True, help="change list for the layout stage")
     parser.add_argument("--report", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--prefix", default="eco_", help="prefix of the new cells and nets, one for each ECO")
     args = parser.parse_args()
 
     liberty = read_liberty(args.liberty)
@@ -348,8 +349,8 @@ def main():
         else:
             name, pin = patched.driver[net]
             inst = patched.instances[name]
-            cell = "eco_" + re.sub(r"[^A-Za-z0-9_]", "_", name)
-            new_net = "eco_" + re.sub(r"[^A-Za-z0-9_]", "_", net)
+            cell = args.prefix + re.sub(r"[^A-Za-z0-9_]", "_", name)
+            new_net = args.prefix + re.sub(r"[^A-Za-z0-9_]", "_", net)
             net_source[net] = "net:" + new_net
             if cell not in new_cells:
                 new_cells[cell] = inst["master"]

@@ -64,6 +64,9 @@ foreach line $changes {
   switch -- [lindex $words 0] {
     cell {
       lassign $words -> name master_name
+      if {[$block findInst [db_name $name]] ne "NULL"} {
+        error "cell $name is already in the release database"
+      }
       lappend new_insts [odb::dbInst_create $block [find_master $master_name] [db_name $name]]
     }
     register {
