@@ -737,6 +737,7 @@ RESET_WINDOW_WRITE_13.333 := BENCH FAIL core reset, angle_write, period 13.334 n
 RESET_WINDOW_COLLIDE_13.333 := BENCH FAIL core reset, angle_collide, period 13.334 ns, phase 6.667 ns, apb drift of 13.333 ns in APB cycle 1, reset 145.340 ns after the setup edge A0, 5.334 ns after C11 and 8.000 ns before C12: 1280 holds 0000bfc7 after a write of 00004038 that completed before the reset
 RESET_WINDOW_WRITE_11.111 := BENCH FAIL core reset, angle_write, period 11.112 ns, phase 3.333 ns, apb drift of 2.222 ns in APB cycle 1, reset 123.559 ns after the setup edge A0, 1.337 ns after A3 and 2.006 ns before C12: 1fa0 holds 0000a5a5 after a write of 00005a5a that completed before the reset
 RESET_WINDOW_COLLIDE_11.111 := BENCH FAIL core reset, angle_collide, period 11.112 ns, phase 3.333 ns, apb drift of 2.222 ns in APB cycle 1, reset 130.010 ns after the setup edge A0, 4.445 ns after C12 and 6.667 ns before C13: 1280 holds 0000bfc7 after a write of 00004038 that completed before the reset
+RESET_WINDOW_LATE_13.333 := BENCH FAIL core reset, reg_write, period 13.334 ns, phase 6.667 ns, core drift of 13.333 ns in APB cycle 6, reset 282.672 ns after the setup edge A0, 2.672 ns after A7 and 4.007 ns before C21: a write during the core reset takes 3 cycles
 
 # the sweep of release 1.4 at both periods, which fails on any failing trial: make reset-sweep, or make reset-sweep-11.111
 reset-sweep: $(addprefix reset-sweep-,$(RESET_SWEEP_PERIODS))
@@ -772,6 +773,8 @@ test-reset-window: $(ECO2_SRC)/patched.txt $(ECO_SRC)/patched.txt
 	grep -q -x -F '$(RESET_WINDOW_COLLIDE_13.333)' $(RESET_SWEEP_DIR)/tests/reset_window_13.333.log
 	grep -q -x -F '$(RESET_WINDOW_WRITE_11.111)' $(RESET_SWEEP_DIR)/tests/reset_window_11.111.log
 	grep -q -x -F '$(RESET_WINDOW_COLLIDE_11.111)' $(RESET_SWEEP_DIR)/tests/reset_window_11.111.log
+	grep -q -x -F '$(RESET_WINDOW_LATE_13.333)' $(RESET_SWEEP_DIR)/tests/reset_window_13.333.log
+	test `grep -c 'a write during the core reset takes 3 cycles' $(RESET_SWEEP_DIR)/tests/reset_window_13.333.log` -eq 8
 
 reset-window-run:
 	$(call bench_simulation,$(RESET_WINDOW_SOURCES),+test=reset_window +period_ns=$(RESET_WINDOW_PERIOD),$(RESET_WINDOW_LOG),$(RESET_WINDOW_SECONDS)); \

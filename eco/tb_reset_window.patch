@@ -136,7 +136,7 @@
      endcase
 --- a/tb/srp_tb_sweep.svh
 +++ b/tb/srp_tb_sweep.svh
-@@ -0,0 +1,781 @@
+@@ -0,0 +1,830 @@
 +  // reset sweeps across single APB accesses
 +
 +  typedef enum int {ACCESS_REG_WRITE, ACCESS_ANGLE_WRITE, ACCESS_ANGLE_READ, ACCESS_REG_READ, ACCESS_ANGLE_COLLIDE} access_kind_t;
@@ -575,9 +575,10 @@
 +
 +  // An undisturbed access of the case records the edges from its setup edge until TAIL_CYCLES after its completion,
 +  // and must take effect. Each interval between two edges then gets one reset, 40% of the way into it. With `only_after`
-+  // at or above zero, only the interval that begins `skip` edges after APB edge `only_after` gets one.
++  // at or above zero, only the interval that begins `skip` edges after APB edge `only_after` gets one, or with
++  // `whole_cycle` set, every interval from APB edge `only_after` to the next APB edge.
 +  task automatic sweep_case(sweep_case_t c, realtime period, inout sweep_count_t count, output int apb_cycles,
-+                            input int only_after = -1, input int skip = 0);
++                            input int only_after = -1, input int skip = 0, input bit whole_cycle = 0);
 +    logic [15:0] address;
 +    logic [31:0] data;
 +    logic [31:0] read_data;
@@ -625,7 +626,15 @@
 +    if (only_after >= 0) begin
 +      foreach (recorded_time[i]) begin
 +        if (!recorded_core[i] && edge_name(i) == $sformatf("A%0d", only_after)) begin
-+          sweep_trial(c, period, slots[i + skip], places[i + skip], phase, count);
++          if (!whole_cycle) begin
++            sweep_trial(c, period, slots[i + skip], places[i + skip], phase, count);
++            return;
++          end
++          for (int k = i; k < slots.size(); k++) begin
++            sweep_trial(c, period, slots[k], places[k], phase, count);
++            if (!recorded_core[k + 1]) return;
++          end
++          fail($sformatf("no APB edge after A%0d in the access of %s", only_after, case_name(c, period)));
 +          return;
 +        end
 +      end
@@ -874,6 +883,27 @@
 +    end
 +  endtask
 +
++  // the APB edge after the setup edge A0 at which an undisturbed access of the case completes
++  task automatic completion_edge(sweep_case_t c, realtime period, output int completion);
++    logic [15:0] address;
++    logic [31:0] data;
++    logic [31:0] read_data;
++    realtime     start;
++    realtime     phase;
++    bit          error;
++
++    address = target_of(c.access);
++    prepare_read(c.access);
++    data = writes(c.access) ? ~known[address] & mask_of(address) : 32'h0;
++    repeat (SETTLE_CYCLES) @(posedge clk_apb);
++    start = apb_edge_ahead(3);
++    run_access(c, period, start, -1, data, 0, phase, error, read_data);
++    completion = $rtoi(($realtime - 1ns - start) / (2 * apb_half) + 0.5);
++    checks++;
++    if (error) fail({"undisturbed access answered with pslverr: ", case_name(c, period)});
++    if (writes(c.access)) follow_sweep(address, data);
++  endtask
++
 +  // The windows of release 1.2 in which an angle write answered without pslverr is lost to a core reset, at a fixed
 +  // phase: the reset falls after the APB edge A3, which samples the acknowledge, and before the core edge at which
 +  // the macro registers the write, or for a write that a lookup of its bin holds back, one core edge later. The APB
@@ -885,9 +915,12 @@
 +    longint       zero[COUNTERS];
 +    sweep_case_t  c;
 +    sweep_count_t count;
++    sweep_count_t late;
++    access_kind_t late_accesses[2];
 +    srp_plan      plan;
 +    sample_time_t b;
 +    int           apb_cycles;
++    int           completion;
 +    int           noise;
 +    int           baseline[3];
 +
@@ -910,6 +943,22 @@
 +    sweep_case(c, period, count, apb_cycles, 3, 1);
 +    end_collisions(noise, baseline);
 +    intent(count.trials == 2, "one core reset in each window");
++
++    // A core reset in the APB cycle after the completion edge, while the acknowledge of the access is still high, and
++    // a write during the reset, which must be refused at once. The core cycle in which the acknowledge falls is
++    // stretched by a phase step. At 13.333 ns that keeps the acknowledge high at the completion edge, and release 1.2
++    // then refuses the write only after the handshake has returned, one cycle late.
++    late = '{default: 0};
++    late_accesses = '{ACCESS_REG_WRITE, ACCESS_ANGLE_WRITE};
++    foreach (late_accesses[k]) begin
++      c.access = late_accesses[k];
++      c.drift = DRIFT_NONE;
++      completion_edge(c, period, completion);
++      c.drift = DRIFT_CORE;
++      c.drift_cycle = completion - 1;
++      sweep_case(c, period, late, apb_cycles, completion, 0, 1);
++    end
++    intent(late.trials >= 8, "core resets in every interval of the APB cycle after the completion");
 +
 +    b = now() + 400;
 +    plan = new(model.settings);

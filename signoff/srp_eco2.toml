@@ -19,19 +19,25 @@ gds = "build/srp_eco2/layout/final.gds"
 [frozen]
 start = "$release"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The import removes the release 1.2 gates that computed the next state of read_wait[0] and acknowledge and the
-# enable of the read-data clock gate (eco_import.rpt lists them), and adds no flop.
-except = ["_28024_", "_30663_", "_49770_", "_49771_", "_49772_"]
-reason = "the functional ECO acknowledges an angle-table write after the macros have registered it and keeps the read data of a write: the gates that computed the acknowledge, the read wait and the read-data enable are replaced"
+# The import removes the release 1.2 gates that computed the next state of read_wait[0], acknowledge and the 32
+# apb_prdata flops and the enables of both read-data clock gates (eco_import.rpt lists them), and adds no flop.
+except = [
+  "_25604_", "_25615_", "_27535_", "_27536_", "_27537_", "_27538_", "_27539_", "_27540_", "_27541_", "_27542_",
+  "_27543_", "_27544_", "_27545_", "_27546_", "_27547_", "_27548_", "_27549_", "_27550_", "_27551_", "_27552_",
+  "_27553_", "_27554_", "_27555_", "_27556_", "_27557_", "_27558_", "_27559_", "_27560_", "_27561_", "_27562_",
+  "_27563_", "_27564_", "_27565_", "_27566_", "_28024_", "_30663_", "_49770_", "_49771_", "_49772_", "_50074_",
+  "_50075_", "rebuffer17526", "rebuffer5237"
+]
+reason = "the functional ECO acknowledges an angle-table write after the macros have registered it, keeps the read data of a write, and refuses an access during a core reset at once: the gates that computed the acknowledge, the read wait, the refusal and the read data are replaced"
 
-# targets of the ECO, against the estimate of 10 cells from the cone report (doc/eco.rst)
+# targets of the ECO, against the estimate of 50 cells from the cone report (doc/eco.rst)
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 20
+max = 100
 
 [[goal]]
 figure = "cells_resized"
