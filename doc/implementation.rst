@@ -796,7 +796,9 @@ Hold
 ~~~~
 
 Hold is repaired at each stage on both corners in one session, with the slow corner's derate (Hold margins).
-The grade has its own netlist and placement, so its margins come from its own layout with ``make srp90-hold-margins``: on run 18 they were 0.025 ns at the tree stage, 0.05 ns at global route and 0.015 ns in the ECO, which the grade uses from run 20 on, and run 22 measured 0.030, 0.055 and 0.015 ns.
+The grade has its own netlist and placement, so its margins come from its own layout with ``make srp90-hold-margins``: on run 18 they were 0.025 ns at the tree stage, 0.05 ns at global route and 0.015 ns in the ECO, which the grade used in runs 20 to 22, and run 22 measured 0.030, 0.055 and 0.015 ns, which the grade uses from run 23 on.
+On run 24, built from release 1.4's RTL with these margins, the rule gives 0.055, 0.065 and 0.015 ns, while sign-off's hold is +0.059 ns at ff.
+The mean ``clk_core`` arrival of that layout is 5.85 ns at ss against run 22's 4.23 ns, and at the tree stage most of the error of the worst 1% of endpoints comes from their clocks, so the margins were left as they are until the tree is mended, and raising them stays open.
 
 Clock slew
 ~~~~~~~~~~
@@ -804,6 +806,18 @@ Clock slew
 Every clock net of the grade stays at or below 0.315 ns at ss, a tenth below the specification's limit, which keeps room for the chip's own extraction of the block.
 The tree stage splits a trunk net whose slew in the placement estimate is above (0.315 - 0.02) / 1.39 = 0.21 ns, by the same rule as Clock tree gives for the release's 0.24 ns, and the ECO sizes up any clock buffer within 0.055 ns of the 0.35 ns limit on the extracted wires.
 ``make srp90-check-clock-slew`` measures every pin of the clock network at ss on the hand-off extraction.
+
+Trunk cells
+~~~~~~~~~~~
+
+The tree stage moves the trunk's cells out of the keep-outs once (Clock tree), but every later legalization makes room for new and resized cells from the sites where the cells stand, and it can push a trunk cell back beside a strap.
+The grade therefore moves the trunk cells out of the keep-outs again after each legalization from the tree stage to the antenna stage (``trunk_keepouts_held``), with the moved cells held in place while the others make room.
+The release flow keeps its single pass, so that its layouts stay as they are.
+
+In run 22 the legalization after the tree stage's timing repair put the ``clkbuf_16`` that drives ``clknet_10_7__f_clk_core_root13573`` back at y 900.32 um, 13.6 um below the site that the moves had given it and inside the channel between the report queue and the right core edge.
+Two of its leaf buffers stand below the channel, so its trunk ran down the channel on met4, and where the signal wires of the report logic placed in the channel took the met4 tracks west of the strap pair it crossed the pair to the free side.
+Between the via stacks of a pair no met3 track leaves room for a wide wire, so every crossing is a met1 and met2 jog, and the trunk repair only moved the jog between y 733 and y 749 from round to round.
+Eight more trunk cells of that layout had been pushed back into keep-outs by the same legalization.
 
 Changes
 ~~~~~~~
@@ -835,12 +849,15 @@ Changes
    * - Tree slew guard of 0.21 ns and ECO clock slew margin of 0.055 ns
      - three clock nets of run 17 were above 0.315 ns at ss, the worst at 0.335 ns
      - ``make srp90-check-clock-slew``
-   * - Hold margins of 0.025, 0.05 and 0.015 ns at the tree, global-route and ECO stages
-     - the errors of each stage's estimate on the grade's own layout of run 18, since the netlist and placement are new
+   * - Hold margins of 0.030, 0.055 and 0.015 ns at the tree, global-route and ECO stages
+     - the errors of each stage's estimate on the grade's own layout of run 22 (0.025, 0.05 and 0.015 ns on run 18), since the netlist and placement are new
      - ``make srp90-hold-margins``
    * - The tree stage's restitch follows buffers and inverters from a synchronizer's first stage
      - the first design repair put the second stage of ``u_adc_if.u_core_reset_sync`` behind a pair of inverters, and chain 8 ended on the first stage, which sign-off's crossing check fails (run 21)
      - sign-off's crossing check, ``cts_scan_chains.rpt``
+   * - Trunk cells moved out of the keep-outs after every legalization from the tree stage on
+     - the legalization after the tree stage's timing repair put nine trunk cells of run 22 back into the keep-outs, one of them beside the strap pair at the right core edge, whose trunk then crossed the pair on met1 and met2
+     - ``make srp90-trunk-report``
    * - ADC pins unchanged
      - the router counts metal that touches the notch, or lies within its spacing of the notch, as a fault against an obstruction, so no pin on the notch edge ends its count at zero
      - ``make srp90-notch-pin-trial`` (tools/README.rst)

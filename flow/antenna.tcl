@@ -50,6 +50,7 @@ if {[llength $entries]} {
   }
   set_placement_padding -masters $tie_master -left 1 -right 1
   detailed_placement
+  hold_trunk_keepouts
   check_placement -verbose
   set_placement_padding -masters $tie_master -left 0 -right 0
   global_route -end_incremental

@@ -647,6 +647,244 @@ proc repair_trunk_routes {route_options} {
   puts "trunk repair: [llength $faults] trunk nets leave the rule"
 }
 
+# supply straps on the strap layer, outside the srams
+proc supply_straps {} {
+  set layer [[[ord::get_db] getTech] findLayer $::strap_layer]
+  set srams [lmap inst [sram_instances] {$inst getBBox}]
+  set straps {}
+  foreach net_name [list $::power_net $::ground_net] {
+    foreach wire [[[ord::get_db_block] findNet $net_name] getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} {
+          continue
+        }
+        set inside 0
+        foreach sram $srams {
+          if {[$box xMin] >= [$sram xMin] && [$box xMax] <= [$sram xMax] && [$box yMin] >= [$sram yMin] && [$box yMax] <= [$sram yMax]} {
+            set inside 1
+          }
+        }
+        if {!$inside} {
+          lappend straps [list $net_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $straps
+}
+
+# areas that cells on trunk nets keep out of
+# The trunk cannot cross two straps of both supplies that stand closer than its width and spacing on both sides, since
+# their via stacks leave no met3 track at the trunk's spacing. Where such a pair runs beside an sram on one side only,
+# the strip on the sram's side is kept out too, because the sram's pin wires fill its met4 and the trunk would detour.
+# A core edge within the same reach closes the strip on its own side as well, because a cell there can only be
+# reached across the pair.
+proc trunk_keepouts {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set clearance [dbu $::trunk_strap_clearance]
+  set pair_gap [dbu [expr {[dict get $::trunk_ndr_width met3] + 2 * [dict get $::trunk_ndr_spacing met3]}]]
+  set reach [dbu $::macro_channel]
+  set srams [lmap inst [sram_instances] {$inst getBBox}]
+  set straps [supply_straps]
+  set keepouts {}
+  foreach strap $straps {
+    lassign $strap net_name x0 y0 x1 y1
+    lappend keepouts [list [expr {$x0 - $clearance}] [expr {$y0 - $clearance}] [expr {$x1 + $clearance}] [expr {$y1 + $clearance}]]
+  }
+  foreach left $straps {
+    lassign $left left_net lx0 ly0 lx1 ly1
+    foreach right $straps {
+      lassign $right right_net rx0 ry0 rx1 ry1
+      set y0 [expr {max($ly0, $ry0)}]
+      set y1 [expr {min($ly1, $ry1)}]
+      if {$left_net eq $right_net || $rx0 < $lx1 || $rx0 - $lx1 >= $pair_gap || $y1 <= $y0} {
+        continue
+      }
+      set x0 [expr {$lx0 - $clearance}]
+      set x1 [expr {$rx1 + $clearance}]
+      set sram_left ""
+      set sram_right ""
+      foreach sram $srams {
+        if {[$sram yMax] <= $y0 || [$sram yMin] >= $y1} {
+          continue
+        }
+        if {[$sram xMin] >= $x1 && [$sram xMin] - $x1 <= $reach} {
+          set sram_right [$sram xMin]
+        }
+        if {[$sram xMax] <= $x0 && $x0 - [$sram xMax] <= $reach} {
+          set sram_left [$sram xMax]
+        }
+      }
+      set edge_left [expr {$sram_left eq "" && $x0 - [$core xMin] <= $reach}]
+      set edge_right [expr {$sram_right eq "" && [$core xMax] - $x1 <= $reach}]
+      if {$sram_right ne "" && $sram_left eq ""} {
+        set x1 $sram_right
+      }
+      if {$sram_left ne "" && $sram_right eq ""} {
+        set x0 $sram_left
+      }
+      if {$edge_left} {
+        set x0 [$core xMin]
+      }
+      if {$edge_right} {
+        set x1 [$core xMax]
+      }
+      lappend keepouts [list $x0 [expr {$y0 - $clearance}] $x1 [expr {$y1 + $clearance}]]
+    }
+  }
+  return $keepouts
+}
+
+# moves each cell that touches a keep-out to the nearest free sites outside every keep-out, in its own row or in a row
+# above or below, clear of fixed cells and at least the padding away from the other cells, and returns the cells moved
+proc move_out_of_keepouts {cells keepouts} {
+  set block [ord::get_db_block]
+  set site [[lindex [$block getRows] 0] getSpacing]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set margin [expr {$::trunk_cell_padding * $site}]
+  set taken [dict create]
+  foreach inst $cells {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax] $margin $inst]
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED} && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict lappend taken [$box yMin] [list [$box xMin] [$box xMax] 0 $inst]
+    }
+  }
+  set rows [dict create]
+  set orients [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+    dict set orients [$box yMin] [$row getOrient]
+  }
+  set moved {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set y [$box yMin]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set touched 0
+    foreach keepout $keepouts {
+      lassign $keepout x0 y0 x1 y1
+      if {$y1 > $y && $y0 < [$box yMax] && $x1 > [$box xMin] && $x0 < [$box xMax]} {
+        set touched 1
+      }
+    }
+    if {!$touched} {
+      continue
+    }
+    set found ""
+    set best 0
+    foreach row_y [lsort -integer -command [list nearer $y] [dict keys $rows]] {
+      set distance [expr {abs($row_y - $y)}]
+      if {$distance > $::trunk_cell_row_search * $row_height || ($found ne "" && $distance >= $best)} {
+        break
+      }
+      set spans {}
+      foreach keepout $keepouts {
+        lassign $keepout x0 y0 x1 y1
+        if {$y1 > $row_y && $y0 < $row_y + $row_height} {
+          lappend spans [list $x0 $x1]
+        }
+      }
+      for {set step [expr {$row_y == $y ? 1 : 0}]} {$step <= $::trunk_cell_search} {incr step} {
+        if {$found ne "" && $distance + $step * $site >= $best} {
+          break
+        }
+        set free_x ""
+        foreach direction {-1 1} {
+          set x [expr {[$box xMin] + $direction * $step * $site}]
+          set free 0
+          foreach row [dict get $rows $row_y] {
+            lassign $row row_x0 row_x1
+            if {$x >= $row_x0 && $x + $width <= $row_x1} {
+              set free 1
+            }
+          }
+          foreach span $spans {
+            lassign $span x0 x1
+            if {$x + $width > $x0 && $x < $x1} {
+              set free 0
+            }
+          }
+          foreach other [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}] {
+            lassign $other x0 x1 gap other_inst
+            if {$other_inst ne $inst && $x < $x1 + $gap && $x + $width > $x0 - $gap} {
+              set free 0
+            }
+          }
+          if {$free} {
+            set free_x $x
+            break
+          }
+        }
+        if {$free_x ne ""} {
+          set found [list $free_x $row_y]
+          set best [expr {$distance + $step * $site}]
+          break
+        }
+      }
+    }
+    if {$found eq ""} {
+      puts "no free sites for [$inst getName] clear of the straps"
+      continue
+    }
+    lassign $found x row_y
+    $inst setOrient [dict get $orients $row_y]
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x_origin y_origin
+    $inst setLocation [expr {$x_origin + $x - [$box xMin]}] [expr {$y_origin + $row_y - [$box yMin]}]
+    dict lappend taken $row_y [list $x [expr {$x + $width}] $margin $inst]
+    lappend moved $inst
+  }
+  return $moved
+}
+
+proc nearer {y a b} {
+  return [expr {abs($a - $y) - abs($b - $y)}]
+}
+
+proc placed_trunk_cells {} {
+  set cells {}
+  foreach net [trunk_net_names] {
+    foreach iterm [[[ord::get_db_block] findNet $net] getITerms] {
+      if {[[$iterm getInst] getPlacementStatus] eq "PLACED"} {
+        lappend cells [$iterm getInst]
+      }
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+# the moved cells hold their new sites while the others make room, since the legalizer would otherwise bring some back
+proc clear_trunk_keepouts {cells keepouts} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set moved [move_out_of_keepouts $cells $keepouts]
+    puts "trunk cells, pass $pass: [llength $moved] of [llength $cells] moved off the straps"
+    if {[llength $moved] == 0} {
+      break
+    }
+    foreach inst $moved {
+      $inst setPlacementStatus FIRM
+    }
+    detailed_placement
+    foreach inst $moved {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# trunk cells that a later legalization puts back into the keep-outs
+# Each legalization after the tree stage's moves makes room for new and resized cells from the cells' current sites, and
+# it can push a trunk cell back beside a strap, so with trunk_keepouts_held the stages run the same moves after it.
+proc hold_trunk_keepouts {} {
+  if {$::trunk_keepouts_held} {
+    clear_trunk_keepouts [placed_trunk_cells] [trunk_keepouts]
+  }
+}
+
 proc electrical_violations {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 }

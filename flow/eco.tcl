@@ -185,6 +185,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   repair_timing -hold -hold_margin $eco_hold_margin
   set_placement_padding -masters $tie_master -left 1 -right 1
   detailed_placement
+  hold_trunk_keepouts
   check_placement -verbose
   set_placement_padding -masters $tie_master -left 0 -right 0
   global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt

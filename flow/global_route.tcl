@@ -23,6 +23,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $global_route_hold_margin
 detailed_placement
+hold_trunk_keepouts
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_incremental.rpt
 
 # antennas

@@ -124,6 +124,8 @@ set trunk_cell_row_search 100
 # a leaf buffer further than this from one of its sinks is sized up; the tree builder's own leaves reach about 150 um,
 # and a clkbuf_4 moved 250 um from its three registers gave them 153 ps of slew at the typical corner
 set leaf_reach 180.0
+# with 1, every legalization from the tree stage on is followed by the same moves out of the keep-outs
+set trunk_keepouts_held 0
 
 # timing repair
 set setup_margin 0.0

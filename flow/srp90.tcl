@@ -15,12 +15,18 @@ set clock_estimate_slew 0.21
 set clock_repeat_below_root 1
 set eco_clock_slew_margin 0.055
 
+# trunk cells
+# in run 22 the timing repair's legalization at the end of the tree stage put a clkbuf_16 back beside the strap pair at
+# the right core edge, 13.6 um from where the moves had set it, and its trunk crossed the pair on met1 and met2, which
+# no round of the trunk repair could move
+set trunk_keepouts_held 1
+
 # timing repair
 # an aim of 0.2 ns beyond zero in the placement and global-route repairs, where the release flow aims at zero, took
 # sign-off's worst setup from +0.017 ns (run 16) to +0.31 ns (trial E2)
 set setup_margin 0.2
-# hold margins from the errors of each stage's estimate on the grade's own layout of run 18, at 99.9% of the
+# hold margins from the errors of each stage's estimate on the grade's own layout of run 22, at 99.9% of the
 # endpoints for the tree and global-route stages and the largest in the ECO (doc/implementation.rst, Hold margins)
-set hold_margin 0.025
-set global_route_hold_margin 0.05
+set hold_margin 0.030
+set global_route_hold_margin 0.055
 set eco_hold_margin 0.015
