@@ -161,22 +161,23 @@ Targets
 The estimate of the change, 223 cells, was taken from the cone report of ``eco/cones.py`` before the layout stages first ran: 52 flops and 171 gates of the patched netlist.
 It leaves out the buffers and hold cells that the repair adds.
 
-Release 1.4 ECO: acknowledge of angle-table writes
-==================================================
+Release 1.4 ECO: reset windows of the register interface
+========================================================
 
-Release 1.4 closes a reset window of the register interface.
+Release 1.4 closes two reset windows of the register interface, which the reset sweep found (runs/reset_windows.rst).
 In release 1.2 the core acknowledged an angle-table write at the end of its execute cycle, while the write reached the registered inputs of the angle-table macros only at the next edge, or one edge later when a lookup of the same bin delayed it.
-A core reset between the acknowledge and that edge cleared the pending write, while the APB side, which had already sampled the acknowledge, completed the access without ``apb_pslverr``.
-A completed write was then lost, against :doc:`specification` (Resets and restarts).
-The window exists at both core periods, since the three clocks are asynchronous (runs/reset_windows.rst).
-Release 1.4 is a second functional ECO, made on the routed release 1.2 database, and release 1.2's RTL, patches and layout stay as they are.
+A core reset between the acknowledge and that edge cleared the pending write, while the APB side, which had already sampled the acknowledge, completed the access without ``apb_pslverr``, so a completed write was lost.
+The APB side also refused an access during a core reset only once the handshake of the access before had returned, so an access that met a core reset in that cycle ended with ``apb_pslverr`` one ``clk_apb`` cycle late.
+Both windows exist at 75 MHz, the first at 90 MHz as well, since the three clocks are asynchronous.
+Release 1.4 is a second functional ECO, made on the routed release 1.2 database, and release 1.2's RTL, patches, stages and layout stay as they are.
 
 Logic change
 ------------
 
-The patch ``eco/rtl_reset_window.patch`` touches ``srp_regs`` alone.
+The patch ``eco/rtl_reset_window.patch`` touches ``srp_regs`` and ``srp_apb``.
 An angle-table write now waits out the read delay, so the acknowledge rises three edges after the end of the execute cycle, when the macros have registered the write in either case.
-The read data of a write are not reloaded from the angle table, so a write returns the same read data (0) as in release 1.2.
+The read data of a write are not reloaded from the angle table, so an angle-table write returns read data 0 as in release 1.2.
+An access during a core reset is refused as soon as no request is pending, whether or not the acknowledge of the last access has fallen.
 No register, port or memory is added.
 
 .. list-table::
@@ -194,17 +195,21 @@ No register, port or memory is added.
    * - enable of ``u_regs.u_rdata_gate``
      - execute cycle, or end of the read wait
      - execute cycle, or end of the read wait of a read
+   * - ``u_apb.apb_pready``, ``u_apb.apb_pslverr``, ``u_apb.apb_prdata`` and the enable of ``u_apb.u_prdata_gate``
+     - refusal while neither a request nor the return of the last handshake is pending
+     - refusal while no request is pending
 
 An angle-table write takes one ``clk_apb`` cycle more than in release 1.2 (:doc:`interface`, Access time).
-The testbench patch ``eco/tb_reset_window.patch`` adds the reset sweep and the runs that fail on release 1.2's RTL, and makes every run independent of the core period (:doc:`verification`).
+The testbench patch ``eco/tb_reset_window.patch`` adds the reset sweep and the window run, which fails on release 1.2's RTL, and makes every run independent of the core period (:doc:`verification`).
 
 Implementation
 --------------
 
 The ECO runs the stages of release 1.2's ECO in ``build/srp_eco2`` through a second make (``make eco2``, ``make eco2-TARGET``).
 Its start is release 1.2's final layout (``build/srp_eco/layout/final.odb``), and the cones are compared with release 1.2's synthesized netlist.
-The cone report names three changed end points and 10 cells of the patched netlist, which is the estimate of the change.
-The import removes the 5 release 1.2 gates that computed them and adds no flop, so the scan chains and the clock tree are unchanged.
+Its new cells and nets are named ``eco2_``, since the import of the first ECO named its own ``eco_`` and the synthesized netlists number their gates alike, and the import stops on a cell name that the start layout already holds.
+The cone report names 38 changed end points and 50 cells of the patched netlist, which is the estimate of the change.
+The import removes 43 release 1.2 gates and adds no flop, so the scan chains and the clock tree are unchanged.
 The repair keeps every release 1.2 cell fixed and only sizes new cells and adds buffers.
 
 Frozen layout
@@ -212,6 +217,6 @@ Frozen layout
 
 The sign-off configuration ``signoff/srp_eco2.toml`` (``srp-eco2``) includes the locked limits unchanged.
 Its ``[frozen]`` table starts from release 1.2's final layout and keeps ports, pins, pin order, outline, placement and clock tree.
-Its exceptions are the 5 removed gates, which ``make eco2-check-eco-except`` compares with the cells that the import of the same build removed.
-Its goals are ``cells_moved`` at most 0 and ``cells_added`` at most 20, twice the estimate, with ``cells_resized``, ``cells_removed`` and ``nets_rerouted`` recorded.
+Its exceptions are the 43 removed gates, which ``make eco2-check-eco-except`` compares with the cells that the import of the same build removed, and ``make eco2-test-check-eco-except`` must see that check fail on a list without ``_28024_``.
+Its goals are ``cells_moved`` at most 0 and ``cells_added`` at most 100, twice the estimate, with ``cells_resized``, ``cells_removed`` and ``nets_rerouted`` recorded.
 Every target of release 1.2 holds on the new layout as well, and the same project checks run on it.

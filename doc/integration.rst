@@ -735,3 +735,35 @@ The scheduler ports have 0.34 ns where release 1.1 had 1.66 ns, since the neighb
 The shift models give the same port arcs as the functional ones, but ``test_mode`` has no arcs there, since shift holds it at 1, and their minimum period of ``clk_core`` comes from test-mode paths that exist in shift alone, which says nothing of the functional limit.
 The chip reads a shift model only for the tester's 20 MHz.
 The power is the sign-off workload's at 90 MHz, an estimate since the SRAMs have typical views only.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.2's layout with a second functional ECO (:doc:`eco`, Release 1.4 ECO), and the 90 MHz grade built again from the same RTL.
+Neither changes a port, pin, outline, clock, mode or budget at the chip's side.
+What changes is the register interface's behaviour around resets and the time of an angle-table write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 and 1.3
+     - Release 1.4, both grades
+   * - angle-table write that APB completes without ``apb_pslverr``, then a core reset
+     - can be lost
+     - kept
+   * - access in the ``clk_apb`` cycle after a completion, during a core reset
+     - can end with ``apb_pslverr`` after three cycles
+     - ends with ``apb_pslverr`` at once
+   * - angle-table write, ``clk_apb`` cycles from the setup phase
+     - 7 at 75 MHz, 6 or 7 at 90 MHz
+     - 8 at 75 MHz, 7 at 90 MHz
+   * - every access, longest
+     - 9 ``clk_apb`` cycles
+     - 9 ``clk_apb`` cycles
+
+Software that writes the whole angle table takes about 1,024 x 9 ``clk_apb`` cycles, 369 us, at 75 MHz.
+After a core reset that cut an angle-table write (the access ended with ``apb_pslverr``), software writes that bin again, because the bin holds the old or the new value and, at a reset at the macros' very edge, one byte of each (:doc:`interface`, Accesses cut by a reset).
+
+The hand-off views of release 1.4 come from the ECO layout into ``build/srp_eco2/handoff`` and from the grade's layout into ``build/srp90/handoff``, by the rules of Hand-off views.
+The ECO keeps release 1.2's scan chains, clock tree, pins and abstract, so the tables above hold for it, and runs/reset_windows.rst gives the figures that sign-off measured on both layouts.

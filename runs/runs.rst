@@ -239,8 +239,28 @@ Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 (deck), 39 (router, at the notch edge)
      - 0.580
      - :doc:`speed_grade_90`
+   * - 23
+     - ffde469 and the grade's hold margins of run 22
+     - grade on release 1.4's RTL, final layout, trunk report passed; no sign-off run
+     - +0.383 (ss, the flow's final report)
+     - 0
+     - +0.054 (ff, the flow's final report)
+     - 8 tracks on 8 edges
+     - 39 (router, at the notch edge)
+     - not measured
+     - :doc:`speed_grade_90`
+   * - 24
+     - ffde469, the margins and trunk cells held out of the keep-outs
+     - grade on release 1.4's RTL, final layout; sign-off's slack and clocks passed, electrical failed on one SRAM address pin's slew, trunk report failed on 58 nets, clock slew check stopped
+     - +0.059 (ss, ``sched_window[22]``)
+     - 0
+     - +0.265 (ss), +0.059 (ff)
+     - 1 track on 1 edge
+     - 39 (router, at the notch edge)
+     - not measured
+     - :doc:`speed_grade_90`
 
-The router's own count in runs 12 to 22 ends at 39 shorts after its last pass, 24 on met2 and 15 on met3, all between the ADC input pins at the notch edge and the notch's obstruction, which the sign-off deck does not find.
+The router's own count in runs 12 to 24 ends at 39 shorts after its last pass, 24 on met2 and 15 on met3, all between the ADC input pins at the notch edge and the notch's obstruction, which the sign-off deck does not find.
 
 The layout flow's wire estimates are fitted to the sign-off extraction and held against it in :doc:`wire_estimates`.
 

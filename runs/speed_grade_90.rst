@@ -321,3 +321,186 @@ The grade's hold margins, measured again on this layout, are 0.030 ns at the tre
    * - Router faults after the last pass
      - 39, at the notch edge
      - 39, at the notch edge
+
+Trunk cells back in the keep-outs
+---------------------------------
+
+Run 22's trunk fault was rebuilt in trial R22a, a clean build of commit 9f0777a in a folder of its own with the grade's settings of that commit, which ended with run 22's report line and repair log:
+
+.. code-block:: text
+
+   FAIL clk_core: 3 faults: clknet_10_7__f_clk_core_root13573: 0.65 um on met2, 0.14 um wide, at (3179.7 732.6); ... 1.06 um on met1
+   trunk repair round 1: clknet_10_7__f_clk_core_root13573 met2 0.14 x 0.65 um at (3179.68 732.63)
+   trunk repair round 6: clknet_10_7__f_clk_core_root13573 met2 0.14 x 0.65 um at (3179.68 748.95)
+   trunk repair round 12: 2 neighbouring nets routed again with 1 repeated failures
+
+The net runs from ``clkbuf_10_7__f_clk_core_root13573``, a ``clkbuf_16``, to six leaf buffers, two of which (``clkbuf_leaf_311`` and ``clkbuf_leaf_312``) stand at y 487 to 492 um in the gap between the two report queue SRAMs.
+The driver stood at (3165.26, 900.32) um, inside the channel between ``u_report.u_queue_lo`` and the right core edge, where the strap pair at x 3177.34 and 3180.10 um runs from y 494.8 to 903.3 um.
+Its route went down that channel on met4 at x 3175.15 um, west of the pair, as far as y 733 um, where the signal wires of the report logic placed in the channel fill the met4 tracks west of the pair, then crossed the pair to x 3183.43 um and went on down the free side.
+A wide met3 wire cannot pass between the via stacks of a pair, so the crossing is a met1 and met2 jog, and a blockage on the jog only moves the crossing to the next gap between via stacks (y 733 and 749 um in turn).
+The trunk repair can therefore never mend it, and only the driver's site can.
+
+The tree builder had put the driver at y 796.96 um, and the moves out of the keep-outs took it to y 913.92 um, clear of the pair's end.
+A copy of the tree stage with a count of trunk cells in the keep-outs after each legalization showed that the later legalizations of that stage brought the cells back:
+
+.. list-table:: Trunk cells in the keep-outs during the tree stage of trial R22a
+   :header-rows: 1
+
+   * - After
+     - Cells
+   * - the moves out of the keep-outs
+     - 0
+   * - the leaf buffers sized up and the buffers set against their gates
+     - 2
+   * - the legalization of those buffers
+     - 5
+   * - the timing repair and its legalization
+     - 9, among them the driver, at y 900.32 um
+
+In run 23 (below) 14 trunk cells were in the keep-outs at the end of the tree stage and 15 after global routing.
+The legalizer makes room for new and resized cells from the sites where the cells stand, and nothing moved the trunk cells out again.
+In run 20 the same legalization happened to leave this driver outside the channel, so the fault came and went with small changes of the netlist, here the restitched chain 8.
+
+From this change the grade moves the trunk cells out of the keep-outs again after every legalization from the tree stage to the antenna stage, with the moved cells held in place while the others make room (``trunk_keepouts_held``, 1 in ``flow/srp90.tcl``).
+The procedures that find the keep-outs and move the cells moved from ``flow/cts.tcl`` to ``flow/common.tcl`` unchanged, and the release's setting of 0 keeps its single pass: release 1.1 rebuilt with this change in a folder of its own gave ``PASS the rebuilt release 1.1 DEF equals run 13's`` (``make release-def``).
+
+Trial R22b is R22a with the setting alone.
+The tree stage moved the 9 cells out again after its timing repair (``trunk cells, pass 1: 9 of 1640 moved off the straps``), and global routing and the ECO found none to move.
+The first detailed route left 6 trunk nets off the rule against 13, the repair cleared them in two rounds, and the ECO needed one round where R22a ran all four.
+Sign-off's timing of R22b gave run 22's figures.
+
+.. list-table:: Run 22's netlist without and with the change
+   :header-rows: 1
+
+   * - Figure
+     - Run 22, R22a
+     - R22b
+   * - Trunk nets off the rule after the first detailed route, after its repair
+     - 13, 1
+     - 6, 0
+   * - ECO rounds, trunk nets off the rule after the last
+     - 4, 1
+     - 1, 0
+   * - Trunk report
+     - FAIL, 2.0 um of ``clknet_10_7__f_clk_core_root13573`` on met1 and met2
+     - PASS, 600 ``clk_core`` trunk nets, 85,955 um on met3 and 59,841 um on met4
+   * - Sign-off setup at ss / hold at ff, ``func`` (ns)
+     - +0.336 / +0.069
+     - +0.336 / +0.070
+   * - Mean ``clk_core`` arrival at ss, skew, port register skew (ns)
+     - 4.23, 0.457, 0.182
+     - 4.24, 0.481, 0.184
+   * - Worst clock net slew at ss (``make srp90-check-clock-slew``)
+     - 0.2965 ns
+     - 0.2981 ns
+   * - Router faults after the last pass
+     - 39, at the notch edge
+     - 39, at the notch edge
+
+R22a's figures other than the trunk are run 22's, since it repeated run 22's layout and its report line.
+
+Runs 23 and 24
+--------------
+
+The grade is now built from release 1.4's RTL, and its hold margins are run 22's 0.030 ns at the tree stage and 0.055 ns at global route, with 0.015 ns in the ECO.
+Run 23 is a clean build of commit ffde469 with those margins and without the change above, on the angle-table patch as it stood when it started (the gate of ``u_regs.u_rdata_gate`` enabled by ``execute | read_wait[2]``).
+Run 24 is a clean build with the change, on the patch as it stands now (``execute | (read_wait[2] & ~write_q)``), which was edited while run 23 ran.
+
+Run 23 passed the trunk report, but 14 of its trunk cells ended the tree stage in the keep-outs, two of them at the ends of the report queue's channels, where their nets happened not to cross the pair.
+Its first detailed route left 35 trunk nets off the rule, and the repair left 2 among the matcher's entry gates, which the first ECO round cleared.
+Its sign-off was not run.
+
+Run 24 ended every stage with no trunk cell in a keep-out, but its tree came out deeper, and its trunk repair diverged among the matcher's entry gates:
+
+.. code-block:: text
+
+   [INFO CTS-0102]  Path depth 14 - 18
+   [INFO CTS-0901]  Latency 5341.2 - 5574.9 ps, skew 233.7 ps, largest slew at a register 179.8 ps, wire 321871 um
+   trunk repair round 1: 35 trunk nets leave the rule: ...
+   trunk repair round 12: 67 trunk nets leave the rule: ...
+   trunk repair: 75 trunk nets leave the rule
+   FAIL clk_core: 249 faults: clknet_8_6_0_clk_core_root13719: 1.08 um on met4, 0.30 um wide, at (2034.4 933.0); ...
+   FAIL clk_adc: 1 faults: clk_adc_root13720: 2.18 um on met2, 0.14 um wide, at (1335.5 847.5)
+   FAIL clk_core spacing: 79 faults: clknet_0__00515_: met3 0.310 um from clknet_0__00532_ at (2036.31 929.90), 3 places; ...
+
+The 249 width faults lie on 48 ``clk_core`` nets, 314 um of wire, and with the spacing faults 57 nets fail, almost all between x 1800 and 2300 um and y 800 and 1000 um, where the trunks of the matcher's gated clocks cross the single straps at x 1939.7, 2029.7, 2119.7 and 2209.7 um.
+This is the fault of the matcher's strap crossings (:doc:`clock_trunk`), not of a strap pair, and the same stages without the change, run on run 24's placement, diverged in the same way (36 nets after the first route, 64 after the repair).
+The tree builder's ``clk_core`` tree has 14 to 18 levels and 5.34 to 5.57 ns of latency in run 24, against 10 to 13 levels and 3.84 to 4.04 ns in run 22 and 12 to 16 levels and 4.21 to 4.45 ns in run 23, with chains of single-load buffers that delay the near registers to the far ones.
+Why one term of the patch deepens the tree this much was not traced.
+
+The worst endpoints of sign-off's setup report at ss and hold report at ff in ``func``, and the failing items:
+
+.. code-block:: text
+
+   0.0589 sched_window[22] -> u_window.port_window[22]$_DFF_P_
+   0.0590 u_apb_reset.stage2$_DFF_PN0_ -> u_apb.apb_pready$_DFF_PP0_
+   fail slew/func/ss_100C_1v60: 1 pins over; worst u_pulse_list.u_bank0_lo.u_macro/addr1[2] 0.7756 ns (at most 0.75)
+   Error: check_clock_slew.tcl, 83 clock slew: clock net clknet_9_10_0_clk_core_root13719 reaches ANTENNA_19/DIODE (sky130_fd_sc_hd__diode_2), which is neither a tree cell nor a register clock pin
+
+Sign-off's timing of run 24 passed slack and clocks with +0.059 ns of setup at ss and +0.059 ns of hold at ff, and failed electrical on the slew of one SRAM address pin.
+The worst setup is at the scheduler inputs, whose budget counts from the mean clock arrival, now 5.85 ns at ss, with the port registers up to 0.322 ns from it.
+The clock slew check stopped on an antenna diode that a repair round of the detailed route put on a trunk net, so it measured nothing, and a check that cannot run fails.
+
+``make srp90-hold-margins`` on run 24, with sign-off's ff extraction of its layout:
+
+.. code-block:: text
+
+   Endpoints below 0.3 ns of sign-off hold slack at ff
+     func: 13844 of 23826, worst +0.059 ns
+   stage        mode     count     p50     p90     p99   p99.9     max     min
+   cts          all      13844  +0.001  +0.006  +0.018  +0.050  +0.064  -0.104
+   global_route all      13844  +0.012  +0.022  +0.035  +0.061  +0.075  -0.127
+   eco          all      13844  +0.003  +0.006  +0.008  +0.011  +0.013  -0.128
+     cts           0.055 ns (99.9%)
+     global_route  0.065 ns (99.9%)
+     eco           0.015 ns (maximum)
+
+The margins of 0.030 and 0.055 ns do not cover the errors of the tree and global-route stages on this layout, while 0.015 ns covers the ECO's.
+
+.. list-table:: The grade's runs on release 1.4's RTL
+   :header-rows: 1
+
+   * - Figure
+     - Run 22 (release 1.2's RTL)
+     - Run 23
+     - Run 24
+   * - Trunk cells held out of the keep-outs
+     - no
+     - no
+     - yes
+   * - ``clk_core`` tree levels, trunk nets
+     - 10 to 13, 600
+     - 12 to 16, 1,064
+     - 14 to 18, 842
+   * - Global route, ss, before / after repair (ns)
+     - not kept
+     - -1.143 / +0.333
+     - -0.985 / +0.020
+   * - Trunk nets off the rule after the first detailed route, after its repair, after the ECO
+     - 13, 1, 1
+     - 35, 2, 0
+     - 35, 67, 75
+   * - Trunk report
+     - FAIL, 1 net
+     - PASS, 1,063 ``clk_core`` trunk nets
+     - FAIL, 57 ``clk_core`` nets and 1 ``clk_adc`` net
+   * - Setup at ss / hold at ff (ns)
+     - +0.336 / +0.069 (sign-off)
+     - +0.383 / +0.054 (the flow's final report)
+     - +0.059 / +0.059 (sign-off)
+   * - Mean ``clk_core`` arrival at ss, port register skew (ns)
+     - 4.23, 0.182
+     - not measured
+     - 5.85, 0.322
+   * - Clock net slew at ss
+     - 0.2965 ns
+     - not measured
+     - not measured (the check stopped)
+   * - Router faults after the last pass
+     - 39
+     - 39
+     - 39
+
+Not checked: run 23 had no sign-off run, so its setup and hold are the flow's own figures, and neither run had the whole sign-off, the GDS or the hand-off views.
+The change was judged on run 22's netlist alone, where the cause was seen, since run 24's failures lie elsewhere.
+The trunk report of run 24, its SRAM pin slew, the hold margins and the depth of the tree stay open.
