@@ -12,6 +12,10 @@ set repair_design_options {-pre_placement}
 # above (0.315 - 0.02) / 1.39, on the first level below the root as well, where a clkbuf_16 drove 1 mm of trunk to
 # 0.345 ns in run 18, and the ECO sizes up a buffer whose extracted slew lies within 0.055 ns of the limit
 set clock_estimate_slew 0.21
+# on release 1.4's netlist the tree builder filled sink clusters with up to 21 registers and built 14 to 17 levels,
+# 5.0 to 5.2 ns of latency, whose hold cells at the scheduler inputs left +0.07 ns of setup; clusters of at most 14,
+# the largest fanout of run 22's tree, gave 4.2 to 4.4 ns in the same placement and +0.40 ns at sign-off (run 27)
+set clock_tree_options {-sink_clustering_size 14}
 set clock_repeat_below_root 1
 set eco_clock_slew_margin 0.055
 

@@ -40,9 +40,22 @@ if {[dict size $register_pins] == 0} {
   error "clock slew: no register clock pins"
 }
 
+# outputs of a cell that drive a net; the antenna repair hangs diodes and cells with an open output on a net
+proc driven_outputs {cell} {
+  set outputs {}
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    set iterm [sta::sta_to_db_pin $output]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend outputs $output
+    }
+  }
+  return $outputs
+}
+
 set traced [dict create]
 set tree_cells [dict create buffer 0 inverter 0 gate 0]
 set sinks 0
+set antenna_loads 0
 set queue {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -66,6 +79,11 @@ while {[llength $queue]} {
       incr sinks
       continue
     }
+    set outputs [driven_outputs $cell]
+    if {![llength $outputs]} {
+      incr antenna_loads
+      continue
+    }
     if {[get_property $cell is_buffer]} {
       dict incr tree_cells buffer
     } elseif {[get_property $cell is_inverter]} {
@@ -76,7 +94,7 @@ while {[llength $queue]} {
       error "clock slew: clock net [get_full_name $net] reaches [get_full_name $pin] ([get_property $cell ref_name]),\
         which is neither a tree cell nor a register clock pin"
     }
-    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    foreach output $outputs {
       lappend queue [get_nets -of_objects $output]
     }
   }
@@ -188,7 +206,8 @@ puts $report "limit $limit ns on every pin of a clock net, rise and fall"
 puts $report ""
 puts $report [format "clock nets %d: %d clock ports, %d buffers, %d inverters, %d clock gates" [dict size $traced] $ports \
   [dict get $tree_cells buffer] [dict get $tree_cells inverter] [dict get $tree_cells gate]]
-puts $report [format "pins %d with the clock ports, of which %d register clock pins" $pin_count $sinks]
+puts $report [format "pins %d with the clock ports, of which %d register clock pins and %d antenna loads" $pin_count $sinks \
+  $antenna_loads]
 puts $report [format "nets above the limit %d" [llength $failing]]
 puts $report ""
 puts $report [format "%-44s %-64s %-64s %s" net driver "worst pin" "slew (ns)"]
