@@ -797,8 +797,8 @@ Hold
 
 Hold is repaired at each stage on both corners in one session, with the slow corner's derate (Hold margins).
 The grade has its own netlist and placement, so its margins come from its own layout with ``make srp90-hold-margins``: on run 18 they were 0.025 ns at the tree stage, 0.05 ns at global route and 0.015 ns in the ECO, which the grade used in runs 20 to 22, and run 22 measured 0.030, 0.055 and 0.015 ns, which the grade uses from run 23 on.
-On run 24, built from release 1.4's RTL with these margins, the rule gives 0.055, 0.065 and 0.015 ns, while sign-off's hold is +0.059 ns at ff.
-The mean ``clk_core`` arrival of that layout is 5.85 ns at ss against run 22's 4.23 ns, and at the tree stage most of the error of the worst 1% of endpoints comes from their clocks, so the margins were left as they are until the tree is mended, and raising them stays open.
+On run 25, built from release 1.4's RTL with these margins, the rule gives 0.060, 0.075 and 0.010 ns (0.055, 0.065 and 0.015 ns on run 24), while sign-off's hold is +0.087 ns at ff.
+The mean ``clk_core`` arrival of that layout is 5.51 ns at ss against run 22's 4.23 ns, and at the tree stage most of the error of the worst 1% of endpoints comes from their clocks, so the margins were left as they are until the tree is mended, and raising them stays open.
 
 Clock slew
 ~~~~~~~~~~

@@ -259,8 +259,18 @@ Figures that rest on the SRAMs' typical-only views are estimates.
      - 39 (router, at the notch edge)
      - not measured
      - :doc:`speed_grade_90`
+   * - 25
+     - 56e184b (flow) on the RTL patches of 1c5fa73
+     - grade on release 1.4's RTL, final layout; sign-off's slack, clocks and electrical checks passed, trunk report failed on one spacing fault at a matcher gate, clock slew check stopped
+     - +0.074 (ss, ``sched_window[46]``)
+     - 0
+     - +0.268 (ss), +0.087 (ff)
+     - 1 track on 1 edge
+     - 39 (router, at the notch edge)
+     - not measured
+     - :doc:`speed_grade_90`
 
-The router's own count in runs 12 to 24 ends at 39 shorts after its last pass, 24 on met2 and 15 on met3, all between the ADC input pins at the notch edge and the notch's obstruction, which the sign-off deck does not find.
+The router's own count in runs 12 to 25 ends at 39 shorts after its last pass, 24 on met2 and 15 on met3, all between the ADC input pins at the notch edge and the notch's obstruction, which the sign-off deck does not find.
 
 The layout flow's wire estimates are fitted to the sign-off extraction and held against it in :doc:`wire_estimates`.
 

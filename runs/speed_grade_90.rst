@@ -399,12 +399,15 @@ Sign-off's timing of R22b gave run 22's figures.
 
 R22a's figures other than the trunk are run 22's, since it repeated run 22's layout and its report line.
 
-Runs 23 and 24
---------------
+Runs 23 to 25
+-------------
 
 The grade is now built from release 1.4's RTL, and its hold margins are run 22's 0.030 ns at the tree stage and 0.055 ns at global route, with 0.015 ns in the ECO.
-Run 23 is a clean build of commit ffde469 with those margins and without the change above, on the angle-table patch as it stood when it started (the gate of ``u_regs.u_rdata_gate`` enabled by ``execute | read_wait[2]``).
-Run 24 is a clean build with the change, on the patch as it stands now (``execute | (read_wait[2] & ~write_q)``), which was edited while run 23 ran.
+The RTL patch changed twice while these runs were made, so each run has RTL of its own:
+
+* Run 23 is a clean build of commit ffde469 with those margins and without the change above, with the gate of ``u_regs.u_rdata_gate`` enabled by ``execute | read_wait[2]``.
+* Run 24 is a clean build with the change, with that gate enabled by ``execute | (read_wait[2] & ~write_q)``.
+* Run 25 is a clean build of the flow of commit 56e184b on the RTL patches of commit 1c5fa73, which also refuse an APB access during a core reset while the last handshake returns (``srp_apb``).
 
 Run 23 passed the trunk report, but 14 of its trunk cells ended the tree stage in the keep-outs, two of them at the ends of the report queue's channels, where their nets happened not to cross the pair.
 Its first detailed route left 35 trunk nets off the rule, and the repair left 2 among the matcher's entry gates, which the first ECO round cleared.
@@ -457,6 +460,31 @@ The clock slew check stopped on an antenna diode that a repair round of the deta
 
 The margins of 0.030 and 0.055 ns do not cover the errors of the tree and global-route stages on this layout, while 0.015 ns covers the ECO's.
 
+Run 25 has the latest RTL patches.
+Its tree has 14 to 17 levels and 4.96 to 5.23 ns of latency, and the change moved 10 trunk cells out of the keep-outs after the tree stage's timing repair and 2 in the first ECO round.
+Its first detailed route left 20 trunk nets off the rule and the repair 4, and the ECO's repairs ended with one net in each of its four rounds.
+The trunk report kept every trunk wire of the three clocks on met3 and met4 at the rule's width, but found one spacing fault at a matcher entry gate:
+
+.. code-block:: text
+
+   PASS clk_core: 826 trunk nets with srp_clock_trunk, 93579 um on met3 66070 um on met4, 1380 um of pin access
+   FAIL clk_core spacing: 2 faults: _00502_: met3 0.550 um from clknet_leaf_22_clk_core_root13513 at (1956.49 675.58); clknet_leaf_22_clk_core_root13513: met3 0.550 um from _00502_ at (1956.49 675.58)
+   trunk repair round 12: clknet_leaf_22_clk_core_root13513 met3 1.29 x 0.60 um at (1954.93 675.28)
+
+The two nets are the clock input and the gated output of ``u_acmatch.g_entry[46].u_entry_gate.u_gate``, whose wide met3 wires come down 0.55 um apart over the gate.
+Every ECO round routed them again with the nets around them and drew the same piece at the same place, so this fault is one of the gate's pin access and not of a strap.
+
+Sign-off's slack, clocks and electrical checks passed, with +0.074 ns of setup at ss on ``sched_window[46]`` and +0.087 ns of hold at ff on ``u_apb.apb_pready``, a mean ``clk_core`` arrival of 5.51 ns, 0.490 ns of skew and 0.211 ns of port register skew.
+The clock slew check stopped again, this time on ``antload67``, an ``inv_2`` whose output is left open, which the global-route stage's antenna repair hung on the trunk net ``clknet_9_0_0_clk_core_root13513`` at (12.88, 1101.60) um:
+
+.. code-block:: text
+
+   [INFO ANT-9403] In place of many diodes: 40 repeaters, 17 gates with an open output.
+   Error: check_clock_slew.tcl, 83 STA-2200
+
+The check follows each tree cell to the net of its output, which this cell does not have.
+``make srp90-hold-margins`` on run 25 gives 0.060 ns for the tree stage, 0.075 ns for global route and 0.010 ns for the ECO, whose largest error is 0.032 ns at ``scan_out[4]``, so the margins of 0.030 and 0.055 ns do not cover its errors either.
+
 .. list-table:: The grade's runs on release 1.4's RTL
    :header-rows: 1
 
@@ -464,43 +492,63 @@ The margins of 0.030 and 0.055 ns do not cover the errors of the tree and global
      - Run 22 (release 1.2's RTL)
      - Run 23
      - Run 24
+     - Run 25
    * - Trunk cells held out of the keep-outs
      - no
      - no
+     - yes
      - yes
    * - ``clk_core`` tree levels, trunk nets
      - 10 to 13, 600
      - 12 to 16, 1,064
      - 14 to 18, 842
+     - 14 to 17, 826
    * - Global route, ss, before / after repair (ns)
      - not kept
      - -1.143 / +0.333
      - -0.985 / +0.020
+     - -0.604 / +0.035
    * - Trunk nets off the rule after the first detailed route, after its repair, after the ECO
      - 13, 1, 1
      - 35, 2, 0
      - 35, 67, 75
+     - 20, 4, 1
    * - Trunk report
-     - FAIL, 1 net
+     - FAIL, 1 net on met1 and met2
      - PASS, 1,063 ``clk_core`` trunk nets
      - FAIL, 57 ``clk_core`` nets and 1 ``clk_adc`` net
+     - FAIL, one spacing fault at a matcher gate, every trunk wire on the rule
    * - Setup at ss / hold at ff (ns)
      - +0.336 / +0.069 (sign-off)
      - +0.383 / +0.054 (the flow's final report)
      - +0.059 / +0.059 (sign-off)
+     - +0.074 / +0.087 (sign-off)
    * - Mean ``clk_core`` arrival at ss, port register skew (ns)
      - 4.23, 0.182
      - not measured
      - 5.85, 0.322
+     - 5.51, 0.211
+   * - Sign-off electrical check
+     - pass
+     - not run
+     - fail, one SRAM address pin at 0.776 ns
+     - pass
    * - Clock net slew at ss
      - 0.2965 ns
      - not measured
-     - not measured (the check stopped)
+     - not measured (the check stopped on a diode)
+     - not measured (the check stopped on a load with an open output)
+   * - Hold margins by the rule: tree, global route, ECO (ns)
+     - 0.030, 0.055, 0.015
+     - not measured
+     - 0.055, 0.065, 0.015
+     - 0.060, 0.075, 0.010
    * - Router faults after the last pass
      - 39
      - 39
      - 39
+     - 39
 
-Not checked: run 23 had no sign-off run, so its setup and hold are the flow's own figures, and neither run had the whole sign-off, the GDS or the hand-off views.
-The change was judged on run 22's netlist alone, where the cause was seen, since run 24's failures lie elsewhere.
-The trunk report of run 24, its SRAM pin slew, the hold margins and the depth of the tree stay open.
+Not checked: run 23 had no sign-off run, so its setup and hold are the flow's own figures, and none of the three runs had the whole sign-off, the GDS or the hand-off views.
+The change was judged on run 22's netlist, where the cause was seen, and runs 24 and 25 show no trunk wire across a strap pair.
+Open: the spacing fault at the matcher gate of run 25, the repair's divergence of run 24, the antenna cells on trunk nets that stop the clock slew check, the hold margins, and the depth of the tree on release 1.4's RTL.
