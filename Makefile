@@ -638,8 +638,8 @@ test-check-eco-except: eco
 RELEASE_DEF_MD5 := 5d8d5d26bd2b34ae9c354a94ffc48858
 RELEASE_1_2_DEF_MD5 := 9b01251106152b97c946a3f397c92c32
 
-check_def_sum = if [ "`md5sum < $(1) | cut -d' ' -f1`" = "$(2)" ]; then echo "PASS the rebuilt $(3) DEF equals $(4)'s"; \
-	else echo "FAIL the rebuilt $(3) DEF differs from $(4)'s"; exit 1; fi
+check_def_sum = ( if [ "`md5sum < $(1) | cut -d' ' -f1`" = "$(2)" ]; then echo "PASS the rebuilt $(3) DEF equals $(4)'s"; \
+	else echo "FAIL the rebuilt $(3) DEF differs from $(4)'s"; exit 1; fi )
 
 release-def: $(FINAL).def
 	$(call check_def_sum,$(FINAL).def,$(RELEASE_DEF_MD5),release 1.1,run 13)

@@ -361,12 +361,12 @@ Findings R60 to R67 came from a reading of the plan of the 90 MHz speed grade (:
      - The bench's reset sweeps set ``rst_core_n`` 1 ns before each core edge of a write, and at 13.333 ns against the 40 ns ``clk_apb`` the two clocks keep one phase (three core periods to one APB period), so no APB edge ever fell between the acknowledge and the macros' edge. The sweep at 75 MHz therefore passed release 1.2's RTL, which loses the write at 11.111 ns.
      - serious
      - A reset sweep moves the phase of ``clk_core`` against ``clk_apb`` and puts the reset in every interval between edges of the two clocks across the access, at both periods, and a bench run puts it in the window that release 1.2 leaves open.
-     - SWEEP_COVER
+     - ``make reset-sweep`` at both periods, and ``+test=reset_window``, which fails on release 1.2's RTL at both periods (``make test-reset-window``)
    * - R69
      - With the angle-table write sent through the read wait, the read data of the write were loaded from the angle table at the end of the wait, so a write returned the last angle read, or unknown data after power-up, where release 1.2 returned 0.
      - minor
      - The read-data register takes the end of the read wait only for a read, and :doc:`interface` (APB) states read data 0 for a write.
-     - CHECK_PRDATA
+     - the testbench's check of the read data of every angle-table write, which failed on the first draft of the patch with 1,103 lines
    * - R70
      - The first draft of the table of cut accesses keyed the core-reset rows on where the reset fell, so the row "before ``apb_pready``, ends with ``apb_pslverr``" also covered the interval in which a normal completion is possible, and the specification said that every access cut by a core reset ends with ``apb_pslverr``.
      - minor
@@ -381,7 +381,7 @@ Findings R60 to R67 came from a reading of the plan of the 90 MHz speed grade (:
      - An access cut by ``rst_apb_n`` can still execute at the third ``clk_core`` edge after the fall, not the second, when the synchronizer's first flop misses the first edge. A master that did not see a short APB reset keeps its transfer, and the slave takes it again after the release, so a cut write can take effect twice.
      - minor
      - :doc:`interface` gives the third edge and the repeated access.
-     - CHECK_SHORT_APB
+     - ``+test=reset_apb``, whose short APB resets at each core edge of a write, with the transfer kept, must end in one completion with the new value
    * - R73
      - The patch's comment counted the acknowledge of an angle-table write as three cycles after the execute cycle, where it rises at the fourth edge after the execute cycle began, against the first for a register.
      - minor
@@ -391,7 +391,7 @@ Findings R60 to R67 came from a reading of the plan of the 90 MHz speed grade (:
      - The access time was not stated, and an angle-table write takes one ``clk_apb`` cycle more than in release 1.2: 8 cycles from the setup phase at 13.333 ns and 7 at 11.111 ns.
      - minor
      - :doc:`interface` (Access time) gives the cycles at both periods and a bound of 9.
-     - CHECK_ACCESS_TIME
+     - ``+test=apb``, which fails any access of more than 9 ``clk_apb`` cycles and prints the longest
    * - R75
      - The new sentence of the specification said that no reset can undo a completed access, but a core reset returns every register to its reset value.
      - minor

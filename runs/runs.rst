@@ -269,8 +269,28 @@ Figures that rest on the SRAMs' typical-only views are estimates.
      - 39 (router, at the notch edge)
      - not measured
      - :doc:`speed_grade_90`
+   * - 26
+     - 56e184b with sink clusters of at most 10
+     - grade on release 1.4's RTL, final layout, trunk report failed on one leaf net on met2; no sign-off run
+     - not measured
+     - not measured
+     - not measured
+     - 1 track on 1 edge
+     - 39 (router, at the notch edge)
+     - not measured
+     - :doc:`speed_grade_90`
+   * - 27
+     - 56e184b with sink clusters of at most 14
+     - grade on release 1.4's RTL, final layout, trunk report and clock slew check passed, sign-off's slack, electrical and clocks passed
+     - +0.400 (ss)
+     - 0
+     - +0.298 (ss), +0.088 (ff)
+     - 1 track on 1 edge
+     - 39 (router, at the notch edge)
+     - not measured
+     - :doc:`speed_grade_90`
 
-The router's own count in runs 12 to 25 ends at 39 shorts after its last pass, 24 on met2 and 15 on met3, all between the ADC input pins at the notch edge and the notch's obstruction, which the sign-off deck does not find.
+The router's own count in runs 12 to 27 ends at 39 shorts after its last pass, 24 on met2 and 15 on met3, all between the ADC input pins at the notch edge and the notch's obstruction, which the sign-off deck does not find.
 
 The layout flow's wire estimates are fitted to the sign-off extraction and held against it in :doc:`wire_estimates`.
 

@@ -552,3 +552,82 @@ The check follows each tree cell to the net of its output, which this cell does 
 Not checked: run 23 had no sign-off run, so its setup and hold are the flow's own figures, and none of the three runs had the whole sign-off, the GDS or the hand-off views.
 The change was judged on run 22's netlist, where the cause was seen, and runs 24 and 25 show no trunk wire across a strap pair.
 Open: the spacing fault at the matcher gate of run 25, the repair's divergence of run 24, the antenna cells on trunk nets that stop the clock slew check, the hold margins, and the depth of the tree on release 1.4's RTL.
+
+Tree of release 1.4's netlist, runs 26 and 27
+---------------------------------------------
+
+Run 25's tree builder ended with 17 levels, a path depth of 14 to 17 and 5.0 to 5.2 ns of latency at its own estimate, against 13 levels and 3.8 to 4.0 ns for run 22, on the same flow and nearly the same netlist:
+
+.. code-block:: text
+
+   run 22   Fanout distribution for the current clock = 1:29, 2:29, 3:21, ... 13:46, 14:3
+            Path depth 10 - 13
+            Latency 3844.6 - 4038.1 ps, skew 193.5 ps
+   run 25   Fanout distribution for the current clock = 1:37, 2:23, 3:35, ... 19:7, 20:3, 21:1
+            Path depth 14 - 17
+            Latency 4962.9 - 5228.5 ps, skew 265.6 ps
+
+The builder had filled the lowest clusters with up to 21 registers where run 22's had at most 14, and 342 more buffers above them made four more levels.
+The later latency costs the scheduler inputs their setup through the hold cells that it asks for (+0.074 ns in run 25), and it raises the hold estimate errors.
+The tree builder alone was run again on run 25's placement with a bound on the cluster size (``-sink_clustering_size``), each in a session of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Levels
+     - Latency (ps)
+     - Skew (ps)
+   * - none (run 25)
+     - 17
+     - 4,963 to 5,229
+     - 266
+   * - 14
+     - 16
+     - 4,169 to 4,368
+     - 200
+   * - 12
+     - 17
+     - 4,245 to 4,512
+     - 267
+   * - 10
+     - 16
+     - 3,890 to 4,114
+     - 224
+   * - 8
+     - 16
+     - 4,245 to 4,499
+     - 255
+
+Two bounds went through the whole flow, with run 25's commit (56e184b) and settings otherwise (runs 26 and 27, bound 10 and 14):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 26, bound 10
+     - Run 27, bound 14
+   * - Trunk report
+     - FAIL, ``clknet_leaf_39_clk_core_root13513`` 2.18 um on met2 at (2276.2, 1641.8)
+     - PASS, 1,123 ``clk_core`` trunk nets, 96.7 mm on met3 and 74.7 mm on met4
+   * - Sign-off setup at ss, ``func`` and ``shift`` (ns)
+     - not run
+     - +0.400, +3.78
+   * - Sign-off hold at ff and ss (ns)
+     - not run
+     - +0.088, +0.298
+   * - Mean ``clk_core`` arrival at ss, skew, port register skew (ns)
+     - not run
+     - 4.72, 0.669, 0.262
+   * - Sign-off electrical and clocks
+     - not run
+     - pass, pass; 110.5 ps at the clock pins at tt
+   * - Clock net slew at ss
+     - not run
+     - 0.3093 ns, at most 0.315
+   * - Global-route overflow, router faults
+     - 1 track, 39
+     - 1 track, 39
+
+The grade takes the bound of 14 (``clock_tree_options`` in ``flow/srp90.tcl``), the largest fanout of run 22's tree.
+The cluster bound only orders the tree builder's own choice of clusters, so any bound leaves a netlist-dependent tree, and the release run (run 28) judges it again.
