@@ -971,10 +971,17 @@ signoff-bench-config:
 signoff-bench-eco2:
 	$(ECO2_MAKE) signoff-bench-eco
 
-# what every landing must pass
-ci: signoff-bench signoff-bench-eco2 place check-floorplan test-check-floorplan check-grade test-check-grade scan-sim test-scan-sim \
-	reset-sim test-reset-sim check-bypass test-check-bypass check-reset-domains test-check-reset-domains \
-	prove-pick-bypass test-prove-pick-bypass equiv early srp90-ci
+# what every landing must pass, in two halves side by side, each in order
+ci: $(GRADE_DIR)/summary.txt
+	$(MAKE) -k -j2 ci-release ci-grade
+
+ci-release:
+	$(MAKE) -j1 signoff-bench place check-floorplan test-check-floorplan check-grade test-check-grade scan-sim test-scan-sim \
+		reset-sim test-reset-sim check-bypass test-check-bypass check-reset-domains test-check-reset-domains \
+		prove-pick-bypass test-prove-pick-bypass equiv early
+
+ci-grade:
+	$(MAKE) -j1 signoff-bench-eco2 srp90-ci
 
 # the grade through global placement, with its pins, floorplan and early checks
 srp90-ci: $(SRP90_BUILD)/design.json $(GRADE_DIR)/summary.txt
@@ -983,7 +990,7 @@ srp90-ci: $(SRP90_BUILD)/design.json $(GRADE_DIR)/summary.txt
 clean-layout:
 	rm -rf $(LAYOUT_DIR) $(REPORTS_DIR) $(LOG_DIR) $(SUMS_DIR) $(HANDOFF_DIR)
 
-.PHONY: signoff-release-1-2 signoff-srp90 srp90-ci signoff-bench-config signoff-bench-eco2
+.PHONY: signoff-release-1-2 signoff-srp90 srp90-ci signoff-bench-config signoff-bench-eco2 ci-release ci-grade
 .PHONY: grade synth floorplan pdn scan_swap global_place scan_stitch repair_design place ir power-sources \
 	check-floorplan test-check-floorplan check-grade test-check-grade check-bypass test-check-bypass \
 	check-reset-domains test-check-reset-domains picture early grid-check \
