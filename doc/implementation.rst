@@ -798,7 +798,9 @@ Hold
 Hold is repaired at each stage on both corners in one session, with the slow corner's derate (Hold margins).
 The grade has its own netlist and placement, so its margins come from its own layout with ``make srp90-hold-margins``: on run 18 they were 0.025 ns at the tree stage, 0.05 ns at global route and 0.015 ns in the ECO, which the grade used in runs 20 to 22, and run 22 measured 0.030, 0.055 and 0.015 ns, which the grade uses from run 23 on.
 On run 25, built from release 1.4's RTL with these margins, the rule gives 0.060, 0.075 and 0.010 ns (0.055, 0.065 and 0.015 ns on run 24), while sign-off's hold is +0.087 ns at ff.
-The mean ``clk_core`` arrival of that layout is 5.51 ns at ss against run 22's 4.23 ns, and at the tree stage most of the error of the worst 1% of endpoints comes from their clocks, so the margins were left as they are until the tree is mended, and raising them stays open.
+The mean ``clk_core`` arrival of that layout is 5.51 ns at ss against run 22's 4.23 ns, and at the tree stage most of the error of the worst 1% of endpoints comes from their clocks.
+With the tree's sink clusters bounded (Clock slew below), the release layout of run 28 arrives at 4.72 ns, and the rule gives 0.045, 0.060 and 0.020 ns there, while sign-off's hold is +0.088 ns at ff.
+The margins stay at run 22's values, and raising them to run 28's stays open, since each new layout has errors of its own.
 
 Clock slew
 ~~~~~~~~~~
@@ -806,6 +808,11 @@ Clock slew
 Every clock net of the grade stays at or below 0.315 ns at ss, a tenth below the specification's limit, which keeps room for the chip's own extraction of the block.
 The tree stage splits a trunk net whose slew in the placement estimate is above (0.315 - 0.02) / 1.39 = 0.21 ns, by the same rule as Clock tree gives for the release's 0.24 ns, and the ECO sizes up any clock buffer within 0.055 ns of the 0.35 ns limit on the extracted wires.
 ``make srp90-check-clock-slew`` measures every pin of the clock network at ss on the hand-off extraction.
+It counts a diode, or a cell whose output the antenna repair left open, on a clock net as a load, and stops on any other cell that is neither a tree cell nor a register.
+
+The tree builder chooses its own clusters of registers, and on release 1.4's netlist it filled them with up to 21 registers and built four levels more than on release 1.2's, 5.0 to 5.2 ns of latency against 3.8 to 4.0 ns (runs/speed_grade_90.rst, runs 25 to 27).
+The later clock asks for more hold cells at the scheduler inputs, which left +0.074 ns of setup there.
+The grade therefore bounds the clusters at 14 registers, the largest fanout of run 22's tree, which gave 4.2 to 4.4 ns and +0.40 ns of setup.
 
 Trunk cells
 ~~~~~~~~~~~
@@ -855,6 +862,9 @@ Changes
    * - The tree stage's restitch follows buffers and inverters from a synchronizer's first stage
      - the first design repair put the second stage of ``u_adc_if.u_core_reset_sync`` behind a pair of inverters, and chain 8 ended on the first stage, which sign-off's crossing check fails (run 21)
      - sign-off's crossing check, ``cts_scan_chains.rpt``
+   * - Sink clusters of the tree of at most 14 registers
+     - on release 1.4's netlist the tree builder built 14 to 17 levels and 5.0 to 5.2 ns of latency, and the scheduler inputs kept +0.074 ns of setup (run 25)
+     - sign-off's slack and clocks checks, runs 27 and 28
    * - Trunk cells moved out of the keep-outs after every legalization from the tree stage on
      - the legalization after the tree stage's timing repair put nine trunk cells of run 22 back into the keep-outs, one of them beside the strap pair at the right core edge, whose trunk then crossed the pair on met1 and met2
      - ``make srp90-trunk-report``

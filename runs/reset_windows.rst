@@ -184,3 +184,79 @@ Not checked
 * The sweep does not move the reset's release, and it sweeps no ``rst_adc_n``, since no APB access crosses the ADC domain.
 * The short APB reset cannot tell one execution of a write from two, which the interface allows. Three mutants of ``srp_apb`` and ``srp_regs`` in the APB reset handshake survived the APB-reset run.
 * The late-refusal trials of the window run cannot fail at 11.111 ns, where the window does not open.
+
+Release run (run 28)
+--------------------
+
+Run 28 is ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` from a clean checkout of commit d20b220, with an empty build folder and the lock beside it.
+It rebuilt release 1.1 and release 1.2, whose final DEFs equal runs 13 and 14's (``make release-def``, ``make release-1-2-def``), ran the second ECO on release 1.2's layout, built the grade from the RTL of all four patches, and signed off both configurations of release 1.4 side by side.
+The ECO and the grade's layouts equal those of the trials before it (the ECO trial on the final patches and run 27), DEF for DEF.
+
+.. code-block:: text
+
+   SIGNOFF OPEN srp-eco2 (not signed off): 26 passed; open: macros, grid, ir, lvs; not applicable: rebuilt, levels, faults, record
+   SIGNOFF OPEN srp90 (not signed off): 25 passed; open: macros, grid, ir, lvs; not applicable: frozen, rebuilt, levels, faults, record
+   frozen placement 0 changes; note placement: frozen.except allows 43 changes
+   goals cells_moved 0 (at most 0); cells_added 56 (at most 100); cells_resized 0, cells_removed 43, nets_rerouted 163
+
+The ECO's import added 50 cells and removed 43 gates of release 1.2, its routing stage added 2 antenna diodes, and its repair added 4 buffers and sized 3 of its own new cells, 56 added in all by sign-off's count, in which a release 1.2 cell sized would count as resized and none was.
+No release 1.2 cell moved, so none needs a reason, and no flop was added, so the scan chains and the clock tree are release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run 14)
+     - 75 MHz ECO (run 28)
+     - Grade srp90 (run 28)
+   * - Verdict
+     - SIGNOFF OPEN, 26 passed
+     - SIGNOFF OPEN, 26 passed
+     - SIGNOFF OPEN, 25 passed
+   * - Setup at ss, ``func`` / ``shift`` (ns)
+     - +1.114 / +4.08
+     - +1.114 / +4.07
+     - +0.400 / +3.78
+   * - Hold at ff / ss (ns)
+     - +0.062 / +0.270
+     - +0.062 / +0.271
+     - +0.088 / +0.298
+   * - ``clk_core`` mean arrival at ss, skew, port register skew (ns)
+     - 4.38, 0.437, 0.098
+     - 4.38, 0.439, 0.099
+     - 4.72, 0.669, 0.262
+   * - Clock pins at tt (ps)
+     - 134
+     - 134.1
+     - 110.5
+   * - Trunk report
+     - clean, 751 ``clk_core`` nets
+     - clean, 751 ``clk_core`` nets
+     - clean, 1,123 ``clk_core`` nets
+   * - DRC markers, router faults at the notch
+     - 0, 39
+     - 0, 39
+     - 0, 39
+   * - Cells by the size check, in the synthesized netlist, placed
+     - 35,553, 35,847, 50,696
+     - 35,613, 35,887, 50,709
+     - 36,051, 36,311, 51,434
+   * - Standard-cell area (um²)
+     - 570,366
+     - 570,453
+     - 585,847
+   * - Workload power, of it in the SRAMs (mW, estimate)
+     - 84.73, 68.1
+     - 84.73, 68.07
+     - 94.29, 73.66
+   * - Coverage: lines, branches; mutants: all, control
+     - 98.1%, 95.2%; 96.7%, 100%
+     - 98.1%, 95.2%; 96.7%, 95%
+     - 98.1%, 95.2%; 96.7%, 100%
+   * - Front-end rate (samples per 1,000 cycles)
+     - 333.34
+     - 333.34
+     - 333.39
+
+The grade's hold margins measured again on its layout of run 28 are 0.045 ns at the tree stage, 0.060 ns at global route and 0.020 ns in the ECO, above the 0.030, 0.055 and 0.015 ns that its flow used (run 22's), while sign-off's hold is +0.088 ns at ff.
+On the ECO layout the ECO stage's error is 0.025 ns, the margin that its repair uses.

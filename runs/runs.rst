@@ -289,9 +289,19 @@ Figures that rest on the SRAMs' typical-only views are estimates.
      - 39 (router, at the notch edge)
      - not measured
      - :doc:`speed_grade_90`
+   * - 28
+     - d20b220
+     - release 1.4: the 75 MHz ECO and the grade, whole sign-off of both in SIGNOFF OPEN with only the 'tool:' rows
+     - +1.114 (ECO), +0.400 (grade)
+     - 0
+     - +0.062 (ECO, ff), +0.088 (grade, ff)
+     - 1 track on 1 edge (grade)
+     - 0 (deck), 39 (router, at the notch edge)
+     - 0.570 (ECO), 0.586 (grade)
+     - :doc:`reset_windows`
 
-The router's own count in runs 12 to 27 ends at 39 shorts after its last pass, 24 on met2 and 15 on met3, all between the ADC input pins at the notch edge and the notch's obstruction, which the sign-off deck does not find.
+The router's own count in runs 12 to 28 ends at 39 shorts after its last pass, 24 on met2 and 15 on met3, all between the ADC input pins at the notch edge and the notch's obstruction, which the sign-off deck does not find.
 
 The layout flow's wire estimates are fitted to the sign-off extraction and held against it in :doc:`wire_estimates`.
 
-``runs/signoff.csv`` holds the main figures of run 13, the release 1.1 run (rows ``srp``), of run 14, the release 1.2 run (rows ``srp-eco``), which run 22 wrote again with the same values, and of run 22, the release 1.3 run of the 90 MHz grade (rows ``srp90``), as sign-off wrote them with ``make signoff SIGNOFF_ARGS=--record``, and later whole runs are compared with them. It held run 11's before.
+``runs/signoff.csv`` holds the main figures of run 13, the release 1.1 run (rows ``srp``), of run 14, the release 1.2 run (rows ``srp-eco``), which run 22 wrote again with the same values, and of run 28, the release 1.4 run (rows ``srp-eco2`` of the 75 MHz ECO and ``srp90`` of the grade, which held run 22's before), as sign-off wrote them with ``make signoff SIGNOFF_ARGS=--record``, and later whole runs are compared with them. It held run 11's before.

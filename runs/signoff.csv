@@ -31,18 +31,35 @@ srp-eco,setup_slack_ns,1.11415
 srp-eco,synth_cells,35847
 srp-eco,timed_endpoints,47774
 srp-eco,wire_length_um,2.85044e+06
+srp-eco2,bench_dropped_samples,0
+srp-eco2,bench_frontend_samples_per_kcycle,333.34
+srp-eco2,bench_sample_rate_ksps,20000
+srp-eco2,cell_area_um2,570453
+srp-eco2,core_area_um2,6.76324e+06
+srp-eco2,die_area_um2,6.82146e+06
+srp-eco2,excepted_endpoints,8058
+srp-eco2,exceptions,9
+srp-eco2,hold_slack_ns,0.062167
+srp-eco2,max_delays_ns,13.333
+srp-eco2,period_ns,13.333
+srp-eco2,power_mw,84.7304
+srp-eco2,setup_slack_ns,1.11415
+srp-eco2,synth_cells,35887
+srp-eco2,timed_endpoints,47774
+srp-eco2,wire_length_um,2.85521e+06
 srp90,bench_dropped_samples,0
+srp90,bench_frontend_samples_per_kcycle,333.39
 srp90,bench_sample_rate_ksps,20000
-srp90,cell_area_um2,580270
+srp90,cell_area_um2,585847
 srp90,core_area_um2,6.76324e+06
 srp90,die_area_um2,6.82146e+06
-srp90,excepted_endpoints,8052
+srp90,excepted_endpoints,8064
 srp90,exceptions,9
-srp90,hold_slack_ns,0.069296
+srp90,hold_slack_ns,0.08777
 srp90,max_delays_ns,24.444
 srp90,period_ns,11.111
-srp90,power_mw,92.065
-srp90,setup_slack_ns,0.336096
-srp90,synth_cells,36196
-srp90,timed_endpoints,47772
-srp90,wire_length_um,2.79325e+06
+srp90,power_mw,94.2901
+srp90,setup_slack_ns,0.399967
+srp90,synth_cells,36311
+srp90,timed_endpoints,47776
+srp90,wire_length_um,2.85511e+06

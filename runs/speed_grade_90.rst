@@ -631,3 +631,6 @@ Two bounds went through the whole flow, with run 25's commit (56e184b) and setti
 
 The grade takes the bound of 14 (``clock_tree_options`` in ``flow/srp90.tcl``), the largest fanout of run 22's tree.
 The cluster bound only orders the tree builder's own choice of clusters, so any bound leaves a netlist-dependent tree, and the release run (run 28) judges it again.
+
+The release run of release 1.4, run 28 (runs/reset_windows.rst), built the grade's layout again from a clean checkout, equal to run 27's DEF for DEF.
+Its whole sign-off ended in SIGNOFF OPEN with 25 checks passed and only the four 'tool:' rows open, the bench, gate-level runs, coverage, mutants and goals at 11.111 ns among the passed, and its trunk report, pin check and clock slew check passed (0.3093 ns at most).
