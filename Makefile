@@ -536,8 +536,10 @@ ECO_REPORTS_DIR := $(ECO_BUILD)/reports
 ECO_LOG_DIR := $(ECO_BUILD)/logs
 RELEASE_1_2_PATCHES := eco/rtl_dropped_count.patch eco/tb_dropped_count.patch
 RELEASE_1_4_PATCHES := $(RELEASE_1_2_PATCHES) eco/rtl_reset_window.patch eco/tb_reset_window.patch
+RELEASE_1_5_PATCHES := $(RELEASE_1_4_PATCHES) eco/rtl_frontend_reset.patch eco/tb_frontend_reset.patch
 RELEASE_1_2_TESTS := drop_stopped
 RELEASE_1_4_TESTS := $(RELEASE_1_2_TESTS) reset_window
+RELEASE_1_5_TESTS := $(RELEASE_1_4_TESTS)
 ECO_PATCHES := $(RELEASE_1_2_PATCHES)
 ECO_TESTS := $(RELEASE_1_2_TESTS)
 ECO_START := $(FINAL).odb
@@ -545,6 +547,7 @@ ECO_RELEASE_NETLIST := $(SYNTH_NETLIST)
 ECO_CONFIG := signoff/srp_eco.toml
 # new cells and nets are named by their ECO, since release 1.4's import adds to release 1.2's
 ECO_CELL_PREFIX := eco_
+ECO_CONES_OPTIONS :=
 ECO_SOURCES := $(addprefix $(ECO_SRC)/,$(DESIGN_SOURCES))
 ECO_BENCH_SOURCES := $(addprefix $(ECO_SRC)/,$(BENCH_SOURCES))
 ECO_CHANGES := $(ECO_BUILD)/changes.txt
@@ -574,7 +577,7 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 $(ECO_CHANGES): $(call sums,eco/cones.py $(ECO_RELEASE_NETLIST) $(ECO_SYNTH_NETLIST))
 	@mkdir -p $(ECO_REPORTS_DIR)
 	python3 eco/cones.py --release $(ECO_RELEASE_NETLIST) --patched $(ECO_SYNTH_NETLIST) \
-		$(addprefix --liberty ,$(firstword $(LIBERTY_FILES)) $(SRAM_VIEWS)) --prefix $(ECO_CELL_PREFIX) --changes $@ \
+		$(addprefix --liberty ,$(firstword $(LIBERTY_FILES)) $(SRAM_VIEWS)) --prefix $(ECO_CELL_PREFIX) $(ECO_CONES_OPTIONS) --changes $@ \
 		--report $(ECO_REPORTS_DIR)/eco_cones.rpt
 
 # layout stages of the ECO, each on the database of the one before
@@ -637,6 +640,7 @@ test-check-eco-except: eco
 # setup and hold slack the rebuild of this sum gave again to the last digit (runs/reset_windows.rst)
 RELEASE_DEF_MD5 := 5d8d5d26bd2b34ae9c354a94ffc48858
 RELEASE_1_2_DEF_MD5 := 9b01251106152b97c946a3f397c92c32
+RELEASE_1_4_DEF_MD5 := 1ad739f00693129273834a26e9940e56
 
 check_def_sum = ( if [ "`md5sum < $(1) | cut -d' ' -f1`" = "$(2)" ]; then echo "PASS the rebuilt $(3) DEF equals $(4)'s"; \
 	else echo "FAIL the rebuilt $(3) DEF differs from $(4)'s"; exit 1; fi )
@@ -647,12 +651,17 @@ release-def: $(FINAL).def
 release-1-2-def: eco-final
 	$(call check_def_sum,$(ECO_LAYOUT_DIR)/final.def,$(RELEASE_1_2_DEF_MD5),release 1.2,run 14)
 
-# either check must fail on a layout that is not its release's
+release-1-4-def: eco2-eco-final
+	$(call check_def_sum,$(ECO2_BUILD)/layout/final.def,$(RELEASE_1_4_DEF_MD5),release 1.4,run 28)
+
+# each check must fail on a layout that is not its release's
 test-release-def: eco-final
 	if $(call check_def_sum,$(ECO_LAYOUT_DIR)/final.def,$(RELEASE_DEF_MD5),release 1.1,run 13); then \
 		echo "the release 1.1 check passed release 1.2's layout"; exit 1; fi
 	if $(call check_def_sum,$(FINAL).def,$(RELEASE_1_2_DEF_MD5),release 1.2,run 14); then \
 		echo "the release 1.2 check passed release 1.1's layout"; exit 1; fi
+	if $(call check_def_sum,$(ECO_LAYOUT_DIR)/final.def,$(RELEASE_1_4_DEF_MD5),release 1.4,run 28); then \
+		echo "the release 1.4 check passed release 1.2's layout"; exit 1; fi
 
 # the dropped-sample count at its bound: the bench run of 65,535 and 65,541 drops, too long for the sign-off bench,
 # and the unit run of the ADC interface, each of which must fail on the release RTL
@@ -688,7 +697,7 @@ signoff-bench-eco: $(ECO_BUILD)/design.json
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(ECO_BUILD)/signoff_bench
 
 .PHONY: eco eco-synth eco-final eco-signoff eco-picture eco-figures release-def release-1-2-def test-release-def \
-	signoff-bench-eco signoff-release signoff-release-1-4 \
+	signoff-bench-eco signoff-release signoff-release-1-4 signoff-release-1-5 release-1-4-def \
 	eco-drop-bound test-eco-drop-bound drop-bound-run eco-adc-if-sim test-eco-adc-if-sim check-eco-except test-check-eco-except
 
 # release 1.4: the second functional ECO, which closes the reset windows of the register interface, on the routed
@@ -722,13 +731,43 @@ $(ECO2_SRC)/patched.txt: FORCE
 	$(ECO2_MAKE) $@
 endif
 
+# release 1.5: the third functional ECO, which clears the front end's history and noise floors on a core reset, on
+# the routed release 1.4 database (doc/eco.rst, Release 1.5 ECO)
+ECO3_BUILD := build/srp_eco3
+ECO3_EXCEPT_MESSAGE := eco3_gate_u_frontend_g_channel_0__level_0__D is listed but neither removed nor added
+
+ECO3_MAKE = $(MAKE) ECO_BUILD=$(ECO3_BUILD) ECO_SYNTH_DIR=$(ECO3_BUILD)/synth \
+	ECO_PATCHES="$(RELEASE_1_5_PATCHES)" ECO_TESTS="$(RELEASE_1_5_TESTS)" ECO_START=$(ECO2_BUILD)/layout/final.odb \
+	ECO_CELL_PREFIX=eco3_ ECO_CONES_OPTIONS=--decompose ECO_RELEASE_NETLIST=$(ECO2_BUILD)/synth/srp.v ECO_CONFIG=signoff/srp_eco3.toml \
+	ECO_PICTURE=doc/images/srp_eco3_routed.png ECO_EXCEPT_CASE=tests/cases/eco3_except_listed.sed \
+	ECO_EXCEPT_MESSAGE="$(ECO3_EXCEPT_MESSAGE)"
+
+# the layout, and any rule on the release 1.5 folder, after release 1.4's final layout: make eco3-eco-signoff
+eco3: eco2-eco-final
+	$(ECO3_MAKE) eco
+
+eco3-%: eco2-eco-final
+	$(ECO3_MAKE) $*
+
+.PHONY: eco3
+
+# release 1.5's patched copy, for the runs below
+ECO3_SRC := $(ECO3_BUILD)/src
+ECO3_SOURCES := $(addprefix $(ECO3_SRC)/,$(DESIGN_SOURCES))
+ECO3_BENCH_SOURCES := $(addprefix $(ECO3_SRC)/,$(BENCH_SOURCES))
+
+ifneq ($(ECO_BUILD),$(ECO3_BUILD))
+$(ECO3_SRC)/patched.txt: FORCE
+	$(ECO3_MAKE) $@
+endif
+
 # reset windows of the register interface in release 1.4 (doc/eco.rst, Release 1.4 ECO)
 # The sweep puts a core or APB reset into every interval between clock edges of one APB access, for each kind of
 # access, core phase class and drift of either clock, and runs for minutes at each period, so it stays outside the
 # sign-off bench. The window run holds a core reset in the windows that release 1.2 left open, at a fixed phase. It
 # is a sign-off bench run of release 1.4 (the definition of RELEASE_1_4_TESTS takes it in the Makefile) and must
-# fail on release 1.2's RTL at both periods.
-RESET_SWEEP_DIR := $(ECO2_BUILD)/reset_sweep
+# fail on release 1.2's RTL at both periods. Both run on the copy of the latest release, 1.5.
+RESET_SWEEP_DIR := $(ECO3_BUILD)/reset_sweep
 RESET_SWEEP_PERIODS := 13.333 11.111
 RESET_SWEEP_SECONDS := 3600
 RESET_WINDOW_SECONDS := 60
@@ -739,32 +778,32 @@ RESET_WINDOW_WRITE_11.111 := BENCH FAIL core reset, angle_write, period 11.112 n
 RESET_WINDOW_COLLIDE_11.111 := BENCH FAIL core reset, angle_collide, period 11.112 ns, phase 3.333 ns, apb drift of 2.222 ns in APB cycle 1, reset 130.010 ns after the setup edge A0, 4.445 ns after C12 and 6.667 ns before C13: 1280 holds 0000bfc7 after a write of 00004038 that completed before the reset
 RESET_WINDOW_LATE_13.333 := BENCH FAIL core reset, reg_write, period 13.334 ns, phase 6.667 ns, core drift of 13.333 ns in APB cycle 6, reset 282.672 ns after the setup edge A0, 2.672 ns after A7 and 4.007 ns before C21: a write during the core reset takes 3 cycles
 
-# the sweep of release 1.4 at both periods, which fails on any failing trial: make reset-sweep, or make reset-sweep-11.111
+# the sweep at both periods, which fails on any failing trial: make reset-sweep, or make reset-sweep-11.111
 reset-sweep: $(addprefix reset-sweep-,$(RESET_SWEEP_PERIODS))
 
-reset-sweep-%: $(ECO2_SRC)/patched.txt
+reset-sweep-%: $(ECO3_SRC)/patched.txt
 	@mkdir -p $(RESET_SWEEP_DIR)
-	$(MAKE) BENCH_SOURCES="$(ECO2_BENCH_SOURCES)" BENCH_INCLUDE=$(ECO2_SRC)/tb reset-sweep-run \
-		RESET_SWEEP_SOURCES="$(ECO2_SOURCES)" RESET_SWEEP_PERIOD=$* RESET_SWEEP_LOG=$(RESET_SWEEP_DIR)/reset_sweep_$*.log
+	$(MAKE) BENCH_SOURCES="$(ECO3_BENCH_SOURCES)" BENCH_INCLUDE=$(ECO3_SRC)/tb reset-sweep-run \
+		RESET_SWEEP_SOURCES="$(ECO3_SOURCES)" RESET_SWEEP_PERIOD=$* RESET_SWEEP_LOG=$(RESET_SWEEP_DIR)/reset_sweep_$*.log
 
 reset-sweep-run:
 	$(call bench_simulation,$(RESET_SWEEP_SOURCES),+test=reset_sweep +period_ns=$(RESET_SWEEP_PERIOD),$(RESET_SWEEP_LOG),$(RESET_SWEEP_SECONDS)); \
 		status=$$?; grep -E '^(SWEEP|BENCH)' $(RESET_SWEEP_LOG); grep '^FAIL' $(RESET_SWEEP_LOG) | head -20; \
 		test $$status -eq 0 && ! grep -q -E '^(BENCH )?FAIL' $(RESET_SWEEP_LOG) && test "`grep '^BENCH' $(RESET_SWEEP_LOG) | tail -1`" = "BENCH PASS"
 
-# the window run of release 1.4 at both periods, and on release 1.2's RTL, where it must fail with its lines
-reset-window: $(ECO2_SRC)/patched.txt
+# the window run at both periods, and on release 1.2's RTL, where it must fail with its lines
+reset-window: $(ECO3_SRC)/patched.txt
 	@mkdir -p $(RESET_SWEEP_DIR)
 	for period in $(RESET_SWEEP_PERIODS); do \
-		$(MAKE) BENCH_SOURCES="$(ECO2_BENCH_SOURCES)" BENCH_INCLUDE=$(ECO2_SRC)/tb reset-window-run \
-			RESET_WINDOW_SOURCES="$(ECO2_SOURCES)" RESET_WINDOW_PERIOD=$$period \
+		$(MAKE) BENCH_SOURCES="$(ECO3_BENCH_SOURCES)" BENCH_INCLUDE=$(ECO3_SRC)/tb reset-window-run \
+			RESET_WINDOW_SOURCES="$(ECO3_SOURCES)" RESET_WINDOW_PERIOD=$$period \
 			RESET_WINDOW_LOG=$(RESET_SWEEP_DIR)/reset_window_$$period.log || exit 1; \
 	done
 
-test-reset-window: $(ECO2_SRC)/patched.txt $(ECO_SRC)/patched.txt
+test-reset-window: $(ECO3_SRC)/patched.txt $(ECO_SRC)/patched.txt
 	@mkdir -p $(RESET_SWEEP_DIR)/tests
 	for period in $(RESET_SWEEP_PERIODS); do \
-		if $(MAKE) BENCH_SOURCES="$(ECO2_BENCH_SOURCES)" BENCH_INCLUDE=$(ECO2_SRC)/tb reset-window-run \
+		if $(MAKE) BENCH_SOURCES="$(ECO3_BENCH_SOURCES)" BENCH_INCLUDE=$(ECO3_SRC)/tb reset-window-run \
 			RESET_WINDOW_SOURCES="$(ECO_SOURCES)" RESET_WINDOW_PERIOD=$$period \
 			RESET_WINDOW_LOG=$(RESET_SWEEP_DIR)/tests/reset_window_$$period.log; then \
 			echo "the window run passed release 1.2's RTL at $$period ns"; exit 1; fi; \
@@ -783,6 +822,47 @@ reset-window-run:
 
 .PHONY: reset-sweep reset-sweep-run reset-window test-reset-window reset-window-run
 
+# a core reset alone with signal at the ADC port in release 1.5 (doc/eco.rst, Release 1.5 ECO)
+# The run presents a reply right after a core reset that fell in mid-signal, after pedestals that moved the noise
+# floors, and between the channel slots of one sample. The sign-off bench holds twelve runs at most, so this one runs
+# here at both periods, and must fail on release 1.4's RTL with its lines.
+RESET_FRONTEND_SECONDS := 300
+
+RESET_FRONTEND_HISTORY := BENCH FAIL history trial 0: no report, expected Mode A F1 0 amplitude 1375 angle 15857 flags 0100 code 1471 SPI
+RESET_FRONTEND_FLOORS := BENCH FAIL floors trial 0: report Mode A F1 8 amplitude 706 angle 18136 flags 0101 code 5724, expected Mode A F1 8 amplitude 849 angle 20203 flags 0101 code 5724
+RESET_FRONTEND_SLOTS_13.333 := BENCH FAIL slots core cycle 8: report Mode A F1 8 amplitude 3129 angle -3488 flags 0100 code 0000, expected Mode A F1 8 amplitude 3129 angle -3435 flags 0100 code 0000
+RESET_FRONTEND_SLOTS_11.111 := BENCH FAIL slots core cycle 9: report Mode A F1 9 amplitude 3129 angle -3488 flags 0100 code 0000, expected Mode A F1 9 amplitude 3129 angle -3435 flags 0100 code 0000
+
+reset-frontend: $(ECO3_SRC)/patched.txt
+	@mkdir -p $(RESET_SWEEP_DIR)
+	for period in $(RESET_SWEEP_PERIODS); do \
+		$(MAKE) BENCH_SOURCES="$(ECO3_BENCH_SOURCES)" BENCH_INCLUDE=$(ECO3_SRC)/tb reset-frontend-run \
+			RESET_FRONTEND_SOURCES="$(ECO3_SOURCES)" RESET_FRONTEND_PERIOD=$$period \
+			RESET_FRONTEND_LOG=$(RESET_SWEEP_DIR)/reset_frontend_$$period.log || exit 1; \
+	done
+
+test-reset-frontend: $(ECO3_SRC)/patched.txt $(ECO2_SRC)/patched.txt
+	@mkdir -p $(RESET_SWEEP_DIR)/tests
+	for period in $(RESET_SWEEP_PERIODS); do \
+		if $(MAKE) BENCH_SOURCES="$(ECO3_BENCH_SOURCES)" BENCH_INCLUDE=$(ECO3_SRC)/tb reset-frontend-run \
+			RESET_FRONTEND_SOURCES="$(ECO2_SOURCES)" RESET_FRONTEND_PERIOD=$$period \
+			RESET_FRONTEND_LOG=$(RESET_SWEEP_DIR)/tests/reset_frontend_$$period.log; then \
+			echo "the front-end reset run passed release 1.4's RTL at $$period ns"; exit 1; fi; \
+	done
+	grep -q -x -F '$(RESET_FRONTEND_HISTORY)' $(RESET_SWEEP_DIR)/tests/reset_frontend_13.333.log
+	grep -q -x -F '$(RESET_FRONTEND_FLOORS)' $(RESET_SWEEP_DIR)/tests/reset_frontend_13.333.log
+	grep -q -x -F '$(RESET_FRONTEND_SLOTS_13.333)' $(RESET_SWEEP_DIR)/tests/reset_frontend_13.333.log
+	grep -q -x -F '$(RESET_FRONTEND_HISTORY)' $(RESET_SWEEP_DIR)/tests/reset_frontend_11.111.log
+	grep -q -x -F '$(RESET_FRONTEND_FLOORS)' $(RESET_SWEEP_DIR)/tests/reset_frontend_11.111.log
+	grep -q -x -F '$(RESET_FRONTEND_SLOTS_11.111)' $(RESET_SWEEP_DIR)/tests/reset_frontend_11.111.log
+
+reset-frontend-run:
+	$(call bench_simulation,$(RESET_FRONTEND_SOURCES),+test=reset_frontend +period_ns=$(RESET_FRONTEND_PERIOD),$(RESET_FRONTEND_LOG),$(RESET_FRONTEND_SECONDS)); \
+		status=$$?; grep -E '^BENCH' $(RESET_FRONTEND_LOG) | tail -5; \
+		test $$status -eq 0 && ! grep -q '^BENCH FAIL' $(RESET_FRONTEND_LOG) && test "`grep '^BENCH' $(RESET_FRONTEND_LOG) | tail -1`" = "BENCH PASS"
+
+.PHONY: reset-frontend test-reset-frontend reset-frontend-run
+
 # release 1.3: the 90 MHz speed grade of release 1.2, built from the patched copy in the release's outline and pins
 # The release's rules run on the grade's folder through a second make, with the grade's constraints and the layout
 # settings of flow/srp90.tcl over the release's.
@@ -794,15 +874,15 @@ SRP90_SOURCES := $(addprefix $(SRP90_SRC)/,$(DESIGN_SOURCES))
 SRP90_BENCH_SOURCES := $(addprefix $(SRP90_SRC)/,$(BENCH_SOURCES))
 
 # by date, so that the release 1.2 rules, which sum the same files, can run beside it
-$(SRP90_SRC)/patched.txt: $(RELEASE_1_4_PATCHES) $(DESIGN_SOURCES) $(wildcard tb/* model/*)
+$(SRP90_SRC)/patched.txt: $(RELEASE_1_5_PATCHES) $(DESIGN_SOURCES) $(wildcard tb/* model/*)
 	rm -rf $(SRP90_SRC)
 	mkdir -p $(SRP90_SRC)
 	cp -r rtl tb model $(SRP90_SRC)/
-	for patch in $(RELEASE_1_4_PATCHES); do patch -p1 -d $(SRP90_SRC) < $$patch || exit 1; done
+	for patch in $(RELEASE_1_5_PATCHES); do patch -p1 -d $(SRP90_SRC) < $$patch || exit 1; done
 	cd $(SRP90_SRC) && md5sum rtl/* tb/* model/* > patched.txt
 
 $(SRP90_BUILD)/design.json: eco/design_json.py design.json $(SRP90_SRC)/patched.txt
-	python3 eco/design_json.py --release design.json --copy $(SRP90_SRC) $(addprefix --test ,$(RELEASE_1_4_TESTS)) \
+	python3 eco/design_json.py --release design.json --copy $(SRP90_SRC) $(addprefix --test ,$(RELEASE_1_5_TESTS)) \
 		--core-period $(SRP90_PERIOD) --flow-sdc constraints/srp90_func.sdc --out $@
 
 SRP90_MAKE = $(MAKE) BUILD=$(SRP90_BUILD) SYNTH_DIR=$(SRP90_BUILD)/synth UNITS_DIR=$(SRP90_BUILD)/units \
@@ -919,10 +999,16 @@ signoff-release:
 # order, since some checks read what sign-off wrote, and the ECO's side first holds the rebuilt releases 1.1 and 1.2
 # to their release runs.
 signoff: $(GRADE_DIR)/summary.txt
-	$(MAKE) -k -j2 signoff-release-1-4 signoff-srp90
+	$(MAKE) -k -j2 signoff-release-1-5 signoff-srp90
+
+signoff-release-1-5:
+	$(MAKE) -j1 -k release-def release-1-2-def release-1-4-def test-release-def eco3-eco-signoff eco3-eco-figures \
+		eco3-check-eco-except eco3-test-check-eco-except eco3-eco-drop-bound eco3-test-eco-drop-bound eco3-eco-adc-if-sim \
+		eco3-test-eco-adc-if-sim eco3-eco-picture reset-frontend test-reset-frontend reset-window test-reset-window \
+		reset-sweep check-floorplan test-scan-order
 
 signoff-release-1-4:
-	$(MAKE) -j1 -k release-def release-1-2-def test-release-def eco2-eco-signoff eco2-eco-figures eco2-check-eco-except \
+	$(MAKE) -j1 -k release-def release-1-2-def release-1-4-def test-release-def eco2-eco-signoff eco2-eco-figures eco2-check-eco-except \
 		eco2-test-check-eco-except eco2-eco-drop-bound eco2-test-eco-drop-bound eco2-eco-adc-if-sim eco2-test-eco-adc-if-sim \
 		eco2-eco-picture reset-window test-reset-window reset-sweep check-floorplan test-scan-order
 
@@ -971,6 +1057,10 @@ signoff-bench-config:
 signoff-bench-eco2:
 	$(ECO2_MAKE) signoff-bench-eco
 
+# the bench of release 1.5's copy at 13.333 ns, with no layout
+signoff-bench-eco3:
+	$(ECO3_MAKE) signoff-bench-eco
+
 # what every landing must pass, in two halves side by side, each in order
 ci: $(GRADE_DIR)/summary.txt
 	$(MAKE) -k -j2 ci-release ci-grade
@@ -981,7 +1071,7 @@ ci-release:
 		prove-pick-bypass test-prove-pick-bypass equiv early
 
 ci-grade:
-	$(MAKE) -j1 signoff-bench-eco2 srp90-ci
+	$(MAKE) -j1 signoff-bench-eco3 srp90-ci
 
 # the grade through global placement, with its pins, floorplan and early checks
 srp90-ci: $(SRP90_BUILD)/design.json $(GRADE_DIR)/summary.txt
@@ -990,7 +1080,7 @@ srp90-ci: $(SRP90_BUILD)/design.json $(GRADE_DIR)/summary.txt
 clean-layout:
 	rm -rf $(LAYOUT_DIR) $(REPORTS_DIR) $(LOG_DIR) $(SUMS_DIR) $(HANDOFF_DIR)
 
-.PHONY: signoff-release-1-2 signoff-srp90 srp90-ci signoff-bench-config signoff-bench-eco2 ci-release ci-grade
+.PHONY: signoff-release-1-2 signoff-srp90 srp90-ci signoff-bench-config signoff-bench-eco2 signoff-bench-eco3 ci-release ci-grade
 .PHONY: grade synth floorplan pdn scan_swap global_place scan_stitch repair_design place ir power-sources \
 	check-floorplan test-check-floorplan check-grade test-check-grade check-bypass test-check-bypass \
 	check-reset-domains test-check-reset-domains picture early grid-check \

@@ -5,7 +5,9 @@
 # and data, and the reset levels between the domains with their acknowledges.
 # Each is bounded to one period of the fastest clock so that its data settles
 # before the synchronized qualifier, and its hold check is removed because the
-# clocks have no phase.
+# clocks have no phase. Scan capture is timed by these constraints too, so the
+# tester pulses one clock in each capture cycle (integration notes, Test and
+# scan).
 foreach capture {clk_core clk_adc clk_apb} {
     set launch [get_clocks [lsearch -all -inline -not {clk_core clk_adc clk_apb} $capture]]
     set_max_delay -ignore_clock_latency $srp_core_period -from $launch -to [get_clocks $capture]

@@ -37,9 +37,9 @@ with open(args.changes) as changes:
         if words and words[0] == "register":
             added.add(words[1])
 
-# an ECO may add no flop, but it always changes something and says what it removed
-if not removed_section or not change_lines or not (removed or added):
-    sys.exit(f"FAIL frozen exceptions: no removed cells or new flops read from {args.import_report} and {args.changes}")
+# an ECO may remove no cell and add no flop, but it always changes something and reports what it removed
+if not removed_section or not change_lines:
+    sys.exit(f"FAIL frozen exceptions: no change list or removed cells read from {args.import_report} and {args.changes}")
 
 expected = removed | added
 problems = [f"{name} is not listed" for name in sorted(expected - listed)]

@@ -286,6 +286,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--prefix", default="eco_", help="prefix of the new cells and nets, one for each ECO")
+    parser.add_argument("--decompose", action="store_true",
+                        help="rebuild a changed end point from its release net and one known net by a two-input gate where that holds")
     args = parser.parse_args()
 
     liberty = read_liberty(args.liberty)
@@ -360,9 +362,44 @@ def main():
                 for input_pin, (direction, input_net) in sorted(inst["pins"].items()):
                     if direction == "input":
                         lines.append(f"connect {cell} {input_pin} {source(input_net, context)}")
+            else:
+                # a second output of a cell already taken, such as the carry of an adder
+                lines.append(f"net {new_net}")
+                lines.append(f"connect {cell} {pin} net:{new_net}")
             return net_source[net]
         net_source[net] = result
         return result
+
+    # A changed end point whose new value is its release value gated by one known net (such as a reset that now also
+    # clears it) keeps the release's cone behind one new gate.
+    gated = {}
+    if args.decompose:
+        def packed(value):
+            return sum(word << (64 * index) for index, word in enumerate(value))
+
+        everything = (1 << (64 * WORDS)) - 1
+        candidates = {}
+        for key, net in sorted(release_points.items()):
+            candidates.setdefault(net, []).append(key)
+        candidate_values = [(packed(release_sim.value(net)), net, keys) for net, keys in sorted(candidates.items())]
+        gates = (("and", "sky130_fd_sc_hd__and2_1", "A", "B", False), ("and_not", "sky130_fd_sc_hd__and2b_1", "B", "A_N", True),
+                 ("or", "sky130_fd_sc_hd__or2_1", "A", "B", False), ("or_not", "sky130_fd_sc_hd__or2b_1", "A", "B_N", True))
+        for key, net, is_new in changed:
+            if is_new or key not in release_points:
+                continue
+            old_value = packed(release_sim.value(release_points[key]))
+            new_value = packed(patched_sim.value(net))
+            # of the nets that serve, the one with the fewest start points, and of its pins the nearest by name
+            found = []
+            for value, net_name, keys in candidate_values:
+                for kind, master, old_pin, other_pin, inverted in gates:
+                    other = value ^ everything if inverted else value
+                    result = old_value & other if kind.startswith("and") else old_value | other
+                    if result == new_value:
+                        found.append((len(release_sim.support(net_name)), kind, master, old_pin, other_pin, keys))
+            if found:
+                _, kind, master, old_pin, other_pin, keys = min(found, key=lambda item: (item[0], item[1]))
+                gated[key] = (kind, master, old_pin, other_pin, nearest(keys, key))
 
     sys.setrecursionlimit(100000)
     for name in added:
@@ -383,7 +420,21 @@ def main():
     for key, net, is_new in changed:
         owner, pin = key.rsplit("/", 1)
         target = patched.registers.get(owner, owner)
-        if owner == "port":
+        if key in gated:
+            kind, master, old_pin, other_pin, other_key = gated[key]
+            other_owner, other_pin_name = other_key.rsplit("/", 1)
+            cell = args.prefix + "gate_" + re.sub(r"[^A-Za-z0-9_]", "_", key)
+            gated_net = args.prefix + "gated_" + re.sub(r"[^A-Za-z0-9_]", "_", key)
+            new_cells[cell] = master
+            lines.append(f"cell {cell} {master}")
+            lines.append(f"net {gated_net}")
+            lines.append(f"connect {cell} X net:{gated_net}")
+            lines.append(f"connect {cell} {old_pin} pin:{release.registers.get(owner, owner)}/{pin}")
+            other_source = f"port:{other_pin_name}" if other_owner == "port" else \
+                f"pin:{release.registers.get(other_owner, other_owner)}/{other_pin_name}"
+            lines.append(f"connect {cell} {other_pin} {other_source}")
+            lines.append(f"reconnect {target} {pin} net:{gated_net}")
+        elif owner == "port":
             lines.append(f"output {pin} {source(net, key)}")
         else:
             lines.append(f"{'connect' if is_new else 'reconnect'} {target} {pin} {source(net, key)}")
@@ -404,7 +455,13 @@ def main():
         report.write(f"end points changed {sum(1 for _, _, new in changed if not new)}, of new registers {sum(1 for _, _, new in changed if new)}\n")
         for key, net, is_new in changed:
             report.write(f"  {'new' if is_new else 'changed'} {key}\n")
-        report.write(f"logic cells from the patched netlist {len(new_cells)}\n")
+        if args.decompose:
+            report.write(f"end points kept behind one gate {len(gated)}\n")
+            for key, (kind, master, _, _, other_key) in sorted(gated.items()):
+                report.write(f"  {key} = release {kind.replace('_', ' ')} {other_key}\n")
+        report.write(f"logic cells from the patched netlist {len(new_cells) - len(gated)}\n")
+        if args.decompose:
+            report.write(f"gates ahead of kept end points {len(gated)}\n")
         for master, count in sorted(masters.items()):
             report.write(f"  {count:4d} {master}\n")
         report.write(f"cell estimate {len(new_cells) + len(added)}\n")

@@ -177,6 +177,7 @@ proc live_net {net} {
 }
 
 proc remove_net {net} {
+  dict set ::destroyed_nets $net 1
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] getName] eq $::diode_cell} {
       dict set ::removed [[$iterm getInst] getName] $::diode_cell
@@ -187,12 +188,14 @@ proc remove_net {net} {
 }
 
 set removed [dict create]
+set destroyed_nets [dict create]
 set lost_pin_nets {}
 set frontier [lmap name $left_nets { $block findNet $name }]
 while {[llength $frontier]} {
   set next {}
   foreach net [lsort -unique $frontier] {
-    if {$net eq "NULL" || [live_net $net]} {
+    # a removed cell with two outputs, such as an adder, takes the net of its other output with it
+    if {$net eq "NULL" || [dict exists $destroyed_nets $net] || [live_net $net]} {
       continue
     }
     set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
