@@ -220,3 +220,54 @@ Its ``[frozen]`` table starts from release 1.2's final layout and keeps ports, p
 Its exceptions are the 43 removed gates, which ``make eco2-check-eco-except`` compares with the cells that the import of the same build removed, and ``make eco2-test-check-eco-except`` must see that check fail on a list without ``_28024_``.
 Its goals are ``cells_moved`` at most 0 and ``cells_added`` at most 100, twice the estimate, with ``cells_resized``, ``cells_removed`` and ``nets_rerouted`` recorded.
 Every target of release 1.2 holds on the new layout as well, and the same project checks run on it.
+
+Release 1.5 ECO: front-end state at a core reset
+================================================
+
+Release 1.5 clears the front end's smoothing history and noise floors on a core reset.
+In release 1.4 these registers were cleared only by the restart of the signal path, which follows the ADC reset, so after a core reset alone the first smoothed samples used samples taken before the reset and the amplitudes, angles and side-lobe flags were offset by the old floors.
+Release 1.5 is a third functional ECO, made on the routed release 1.4 database, and the RTL, patches, stages and layouts of releases 1.2 and 1.4 stay as they are.
+
+Logic change
+------------
+
+The patch ``eco/rtl_frontend_reset.patch`` touches ``srp_frontend`` alone.
+The history and the floor of each channel are cleared while the signal path restarts or the core is in reset, and their clock gates open during the reset, as the sample counter's gate already does.
+No register, port or memory is added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - End points
+     - Release 1.4
+     - Release 1.5
+   * - ``last1``, ``last2`` and ``level`` of ``u_frontend.g_channel[0..2]``, 120 register inputs
+     - next value, or 0 during a restart
+     - the same, and 0 during a core reset
+   * - enables of ``u_history_gate`` and ``u_floor_gate`` of each channel
+     - the channel's slot or update, or a restart
+     - the same, or a core reset
+
+The testbench patch ``eco/tb_frontend_reset.patch`` adds ``+test=reset_frontend``, which fails on release 1.4's RTL (:doc:`verification`, Front-end reset).
+
+Implementation
+--------------
+
+The ECO runs the stages of release 1.2's ECO in ``build/srp_eco3`` through a second make (``make eco3``, ``make eco3-TARGET``), with release 1.4's final layout (``build/srp_eco2/layout/final.odb``) as its start and release 1.4's synthesized netlist as the one that the cones are compared with.
+Its new cells and nets are named ``eco3_``.
+
+Each changed end point's new function is its release function combined with the core reset, so the cone step keeps the release cone and puts one gate in front of the end point (``--decompose`` of ``eco/cones.py``).
+For every changed end point it looks for a release end-point net that gives the new values from the old ones through an AND or an OR gate, either polarity, on the same random start values, and takes the net with the fewest start points.
+For all 126 end points this is the core reset as the frontend's own flops receive it at their reset pins: 120 ``and2`` cells before the register inputs and 6 ``or2b`` cells before the gate enables.
+Rebuilt from the patched netlist's gates instead, the floor update came back as a ripple of ``fa_2`` cells, 233 cells in all, whose paths the repair, which may only size new cells and add buffers, left at -1.58 ns at ss (runs/frontend_reset.rst).
+The import removes no cell and adds no flop, so the scan chains and the clock tree are unchanged, and the repair keeps every release 1.4 cell fixed.
+The equivalence check compares the ECO layout's netlist with the resynthesized patched RTL.
+
+Frozen layout
+-------------
+
+The sign-off configuration ``signoff/srp_eco3.toml`` (``srp-eco3``) includes the locked limits unchanged.
+Its ``[frozen]`` table starts from release 1.4's final layout and keeps ports, pins, pin order, outline, placement and clock tree, with no exception, since no release 1.4 cell is removed.
+``make eco3-check-eco-except`` compares the empty list with the import, and ``make eco3-test-check-eco-except`` must see that check fail on a list that names one of the added gates.
+Its goals are ``cells_moved`` at most 0 and ``cells_added`` at most 252, twice the estimate, with ``cells_resized``, ``cells_removed`` and ``nets_rerouted`` recorded.
+Every target of release 1.4 holds on the new layout as well, and the same project checks run on it.

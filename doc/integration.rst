@@ -90,6 +90,9 @@ Clocks
 
 The three clocks are mutually asynchronous, and the block's crossings between them need nothing of the chip.
 ``clk_adc`` is the ADC's sample clock, so the chip must deliver it to the ADC and to the block from one source.
+It may stop and resume outside a reset, provided that it stops and starts without a glitch.
+Time then stands still: no sample is lost, windows do not expire, and the smoothing history joins the samples before and after the stop.
+A core reset completes its handshake with the ADC side only while ``clk_adc`` runs.
 
 .. list-table:: Clock pins and roots, run 12
    :header-rows: 1
@@ -231,7 +234,7 @@ Test and scan
    * - ``clk_core``, ``clk_adc``, ``clk_apb``
      - at the periods above, mutually asynchronous
      - every clock at 20 MHz from the tester
-     - from the tester, each at most at its functional frequency
+     - from the tester, each at most at its functional frequency, one clock pulsing in each capture cycle
    * - ``rst_core_n``, ``rst_adc_n``, ``rst_apb_n``
      - as in Resets
      - driven by the tester, the synchronizers being bypassed
@@ -248,6 +251,10 @@ Test and scan
      - unused, inputs tied to either level
      - chains below
      - unused
+
+Scan capture is timed by the functional constraints, which remove every hold check between ``clk_core``, ``clk_adc`` and ``clk_apb`` because functionally they have no phase.
+In release 1.5's layout 93 ``clk_core`` flops capture directly from ``clk_adc`` or ``clk_apb`` flops: the front end's sample register, the first stages of the FIFO pointer, drop-count, request and reset synchronizers, and the held APB address, data and direction.
+At the fast corner ``clk_core`` arrives about 1.1 ns after the other two clocks (Clocks), so a capture cycle that pulses ``clk_core`` together with ``clk_adc`` or ``clk_apb`` fails hold on good dies, and the tester pulses one clock in each capture cycle.
 
 .. list-table:: Scan chains, run 12
    :header-rows: 1
@@ -758,12 +765,21 @@ What changes is the register interface's behaviour around resets and the time of
    * - angle-table write, ``clk_apb`` cycles from the setup phase
      - 7 at 75 MHz, 6 or 7 at 90 MHz
      - 8 at 75 MHz, 7 at 90 MHz
-   * - every access, longest
-     - 9 ``clk_apb`` cycles
-     - 9 ``clk_apb`` cycles
 
-Software that writes the whole angle table takes about 1,024 x 9 ``clk_apb`` cycles, 369 us, at 75 MHz.
+In release 1.4 every access completes within 10 ``clk_apb`` cycles of its setup phase at 75 MHz and 8 at 90 MHz (:doc:`interface`, Access time).
+Software that writes the whole angle table takes up to 1,024 x 10 ``clk_apb`` cycles, 410 us, at 75 MHz.
 After a core reset that cut an angle-table write (the access ended with ``apb_pslverr``), software writes that bin again, because the bin holds the old or the new value and, at a reset at the macros' very edge, one byte of each (:doc:`interface`, Accesses cut by a reset).
 
 The hand-off views of release 1.4 come from the ECO layout into ``build/srp_eco2/handoff`` and from the grade's layout into ``build/srp90/handoff``, by the rules of Hand-off views.
 The ECO keeps release 1.2's scan chains, clock tree, pins and abstract, so the tables above hold for it, and runs/reset_windows.rst gives the figures that sign-off measured on both layouts.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's layout with a third functional ECO (:doc:`eco`, Release 1.5 ECO), and the 90 MHz grade built again from the same RTL.
+Neither changes a port, pin, outline, clock, mode or budget at the chip's side.
+What changes is the front end after a core reset alone: its smoothing history and noise floors are cleared, so the first samples after the release are smoothed against zeros and measured against floors at 0, as after an ADC reset.
+In release 1.4 a core reset with signal at the ADC port could give a pulse at time 0 from samples taken before the reset, lose a reply that began at once, and offset amplitudes, angles and side-lobe flags by the old floors until they settled.
+
+The hand-off views of release 1.5 come from the ECO layout into ``build/srp_eco3/handoff`` and from the grade's layout into ``build/srp90/handoff``.
+The ECO keeps release 1.4's scan chains, clock tree, pins and abstract, and runs/frontend_reset.rst gives the figures that sign-off measured on both layouts.

@@ -173,7 +173,7 @@ An access that completes without ``apb_pslverr`` has taken effect, and no later 
 An address that is not in the map completes with ``apb_pslverr`` high, no effect and read data 0.
 A write to the angle table completes with read data 0, and a write to a register with the register's value before the write.
 A write to a read-only register has no effect and no error.
-While the core is in reset every access completes at once with ``apb_pslverr`` high and no effect.
+While the APB side sees the core in reset, every access completes with ``apb_pslverr`` high and no effect in 3 ``clk_apb`` cycles from its setup phase.
 
 Registers
 ---------
@@ -565,7 +565,7 @@ With ``test_mode`` at 1 the reset inputs clear their flops directly, so every re
 Access time
 ~~~~~~~~~~~
 
-The table gives the ``clk_apb`` cycles from the setup phase to the cycle in which ``apb_pready`` is high, with no reset and no access pending before.
+The table gives the ``clk_apb`` cycles from the setup phase to the cycle in which ``apb_pready`` is high, counting both the setup phase and the cycle with ``apb_pready`` high, with no reset and no access pending before.
 Each synchronizer can add one cycle where its first flop samples a changing level.
 
 .. list-table::
@@ -581,6 +581,5 @@ Each synchronizer can add one cycle where its first flop samples a changing leve
      - 8
      - 7
 
-An angle-table write takes one ``clk_apb`` cycle more than in release 1.2, where it was acknowledged as a register write.
-After each access the handshake returns to idle in about one more ``clk_apb`` cycle before the next access is taken.
-Every access completes within 9 ``clk_apb`` cycles of its setup phase at both core periods.
+After each access the handshake returns to idle in one or two more ``clk_apb`` cycles before the next access is taken, so every access completes within 10 ``clk_apb`` cycles of its setup phase at 13.333 ns and 8 at 11.111 ns.
+The longest comes at 13.333 ns, where an access whose setup phase follows the last access's ``apb_pready`` at once waits one cycle more at the phases in which the acknowledge falls at a ``clk_apb`` edge.

@@ -35,7 +35,6 @@ Drops that the core has not yet counted are pending.
 Up to 65,535 pending drops are counted exactly, which covers a stop of ``clk_core`` of up to 3.27 ms at 20 MSPS, since the FIFO takes eight samples before it drops.
 Once ``clk_core`` runs again, ``CNT_DROPPED`` has counted N pending drops within N + 4 ``clk_core`` cycles.
 With 65,536 or more pending drops, ``CNT_DROPPED`` falls short of the true count by a multiple of 65,536.
-Release 1.1 carried this count in 3 bits, so there 8 or more pending drops lost a multiple of 8.
 
 The first sample captured after ``rst_adc_n`` rises is the one presented at the third rising edge of ``clk_adc`` after that rise.
 The same holds after ``rst_core_n`` rises, counted in ``clk_adc`` edges, because the ADC side writes nothing while it sees the core in reset.
@@ -44,12 +43,14 @@ After a shorter pulse the edge of the first sample is not fixed, but no sample c
 The one exception is a core reset that follows the release of an earlier one within 250 ns, after which the first sample can be one captured up to one ``clk_adc`` cycle before it.
 
 The front end takes at most one sample every three ``clk_core`` cycles, so at 75 MHz it can take 25 million samples a second and keeps up with the ADC at 20 MSPS with no drop.
+While the FIFO holds no older sample, the sample counter counts a sample at the third ``clk_core`` edge after the ``clk_adc`` edge that presents it, or at the fourth where the pointer's synchronizer resolves late.
+The sample counter, and with it ``T0``, therefore lags the samples presented by at most one sample, and at 75 MHz by two for at most 3.3 ns after a late resolution.
 
 Front end
 ---------
 
 The front end works on one sample at a time, for its three channels ``c`` (Σ, Δ, Ω) alike.
-Its state is cleared when the signal path restarts (see `Resets and restarts`_), and a cleared history counts as zeros.
+Its state is cleared by a core reset and when the signal path restarts (see `Resets and restarts`_), and a cleared history counts as zeros.
 
 Smoothing.
 With ``x[n]`` the channel's sample at time ``n``:
@@ -59,7 +60,7 @@ With ``x[n]`` the channel's sample at time ``n``:
    s[n] = (x[n] + 2*x[n-1] + x[n-2] + 2) >> 2
 
 Amplitude above the floor.
-Each channel keeps a 16-bit noise floor ``f`` in units of 1/16 of an ADC step, cleared to 0 on a restart:
+Each channel keeps a 16-bit noise floor ``f`` in units of 1/16 of an ADC step, cleared to 0 with that state:
 
 .. code-block:: text
 
@@ -156,7 +157,7 @@ For each descriptor ``d`` the matcher carries out these steps in order.
    If the window already holds ``MATCH_DEPTH`` entries, the oldest is pushed out and counted (``CNT_PUSHED``).
 
 A pending bracket B is also decoded when the pulse list is empty and every pulse still to come is known to arrive after ``F2 + 406 + TOL_T``.
-The outcome is the same as step 1, because nothing that decoding reads changes until the next descriptor.
+The window table is read at the decode, so a window counts for a reply only once it has been accepted.
 
 Decoding.
 For each position ``n`` in 1 to 13 and 17, with ``t = F1 + 29 n``:
@@ -172,6 +173,7 @@ While ``CTRL.AC_EN`` is 0 the matcher discards every descriptor and holds its wi
 
 The matcher waits while the report queue cannot take its report, and the pulse list absorbs the wait.
 With the report port held low from an empty block, the matcher hands over 131 Mode A/C reports before it waits: 129 fill the report queue and the output buffer, one waits in the formatter's input register and one in the matcher's output register.
+While it waits, the matcher holds one descriptor taken from the pulse list, or two when the wait begins while it works through a backlog, so 1,025 or 1,026 are kept before one is dropped.
 
 Stall restart.
 A wait must end well before 2^23 samples, because older entries, brackets and listening windows would then appear younger than new descriptors and would match again 2^24 samples later.
@@ -274,14 +276,15 @@ Window intake
 Listening windows arrive on the scheduler port, each accepted into an 8-entry table.
 A window of mode 3 is accepted without entering the table and is counted (``CNT_WIN_REJECTED``).
 
-A window opens at ``T0 + start`` and closes at ``open + length``, where ``length`` is ``WIN_LEN_AC`` for modes 0 and 1 and ``WIN_LEN_S`` for mode 2.
-``T0`` is the sample counter (the time that the next sample will get) in the first cycle in which the window is presented with ``sched_valid`` high after the core left reset, so a window held by a full table does not open late.
+A window opens at ``T0 + start`` and closes at ``open + length``, where ``length`` is ``WIN_LEN_AC`` for modes 0 and 1 and ``WIN_LEN_S`` for mode 2, taken from the register as it stands in the cycle after the window is accepted.
+``T0`` is the sample counter (the time that the next sample will get) in the first cycle in which the window is presented with ``sched_valid`` high after the core left reset, so a window held by a full table does not open late, although it counts for a reply only once it has been accepted.
 A window that is presented in any cycle of a restart of the signal path (see `Resets and restarts`_) is an exception.
 It takes ``T0`` in the cycle in which it is accepted, which is the first cycle after the restart, because the samples counted before the restart no longer belong to the stream.
 A window is open at time ``t`` when ``t - open >= 0`` and ``close - t > 0``.
 Several windows can be open at once.
 
 Each entry is kept after its window closes until no reply can still be judged against it: at least 4,096 samples, until the matcher has passed every descriptor up to 1,024 samples after the close, and until the decoder has finished every message whose preamble lay in it.
+It is freed within 10 ``clk_core`` cycles of the last of these.
 ``sched_ready`` is low while the table is full and in every cycle of a restart.
 Windows that the matcher can no longer serve are also discarded at its stall restart (see `Mode A/C matcher`_).
 
@@ -319,11 +322,11 @@ The stages of this handshake are given in :doc:`interface` (Resets).
 Its clears and acknowledges are synchronous, so both clocks of a crossing must run during and after a reset until the acknowledge has fallen.
 
 Core reset (``rst_core_n``) alone.
-Every register of the core domain returns to its reset value: registers, counters, the sample counter, the window table, the pulse list, the matcher, the decoder and the report queue.
+Every register of the core domain returns to its reset value: registers, counters, the sample counter, the front end's history and noise floors, the window table, the pulse list, the matcher, the decoder and the report queue.
 The angle table keeps its contents.
 The ADC side stops writing while it sees the core reset, and the FIFO pointers and the dropped-sample count are cleared on both sides before the core reads the FIFO again.
 Drops still pending when the core reset starts are lost with ``CNT_DROPPED``, and nothing is dropped while the ADC side sees the core reset, so after it ``CNT_DROPPED`` counts from 0 exactly.
-APB accesses complete at once with ``apb_pslverr`` and no effect while the APB side sees the core in reset.
+APB accesses complete with ``apb_pslverr`` and no effect, without waiting for the core, while the APB side sees the core in reset (:doc:`interface`, APB).
 Because that level reaches the APB side through a two-flop synchronizer, an access that starts within three ``clk_apb`` cycles after the core leaves reset may still end with ``apb_pslverr``.
 After a pulse too short for the APB side to see before the release, this lasts until the APB side has seen it.
 An access cut by a core reset ends with ``apb_pslverr``, unless the APB side saw the core's acknowledge first, and an angle-table write that ended with ``apb_pslverr`` may already have taken effect.
@@ -340,6 +343,7 @@ This restart lasts from the first core cycle in which the core sees the reset un
 A window accepted before the restart is cleared with the table and is not counted.
 When samples resume the signal path starts afresh, because the sample stream is no longer continuous.
 Registers, counters, the sample counter and the report queue keep their values, and reports already queued are sent.
+A Mode A/C report that has reached the matcher's output register is sent, and the report that the matcher waits to hand over is lost without a count.
 
 APB reset (``rst_apb_n``) alone.
 The APB slave and its side of the request and acknowledge return to idle, and the core side clears its part of the handshake while it sees the APB reset.
@@ -351,5 +355,6 @@ The first cycle after a reset.
 The logic behind a port accepts nothing until its synchronizer releases it, two rising edges of its clock after the reset input rises.
 A window presented in the first cycle after ``rst_core_n`` rises waits with ``sched_ready`` low, which rises from its flop at the third ``clk_core`` edge, and is then accepted, with ``T0`` taken once the core is out of reset.
 A window presented in the first cycle after ``rst_adc_n`` rises waits until the restart has ended and is then accepted, with ``T0`` taken in the cycle of its acceptance.
-An APB access started in the first cycle after ``rst_apb_n`` rises waits with ``apb_pready`` low until the core side has acknowledged the APB reset and the acknowledge has fallen, and then completes normally.
+An APB access started in the first cycle after ``rst_apb_n`` rises waits with ``apb_pready`` low until the core side has acknowledged the APB reset and the acknowledge has fallen, and then completes normally, within 14 ``clk_apb`` cycles of its setup phase at 13.333 ns and 12 at 11.111 ns.
+An APB access started after ``rst_core_n`` rises does not wait: it ends with ``apb_pslverr`` in 3 ``clk_apb`` cycles while the APB side still sees the core in reset, and otherwise completes in its usual time (:doc:`interface`, Access time).
 The first sample after ``rst_adc_n`` rises is stated in `Sample intake`_.

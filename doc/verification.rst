@@ -815,7 +815,7 @@ The model follows a cut write only after the read-back, while the core acts on i
 Reset sweep
 -----------
 
-``make reset-sweep`` runs ``+test=reset_sweep`` on release 1.4's copy at 13.333 ns and at 11.111 ns, for a core reset and for an APB reset across a register write, a register read, an angle-table write, an angle-table read and an angle-table write that a lookup of the same bin holds back.
+``make reset-sweep`` runs ``+test=reset_sweep`` on release 1.5's copy at 13.333 ns and at 11.111 ns, for a core reset and for an APB reset across a register write, a register read, an angle-table write, an angle-table read and an angle-table write that a lookup of the same bin holds back.
 The RTL has no delays, so its behaviour follows from the order of the ``clk_core`` and ``clk_apb`` rising edges and the reset.
 With the core period over 40 ns equal to a/b in lowest terms, the core edges lie on a grid of 40/b ns against the APB edges, and the order of edges across an access changes only where the core phase crosses a multiple of that grid.
 The sweep sets one phase in the middle of each such class (one at 13.333 ns, five of 2.222 ns at 11.111 ns) and, in each APB cycle of the access, stretches one high phase of either clock by one class, which gives the drift of two clocks that are not exactly commensurate.
@@ -825,4 +825,19 @@ Each trial checks the outcome that :doc:`interface` (Accesses cut by a reset) al
 The lookup of a colliding write is found from the ports, by the reported angles of pulses placed at 57 offsets around the write.
 
 ``make reset-window`` runs ``+test=reset_window`` at both periods, and ``make test-reset-window`` runs it on release 1.2's RTL, where it must fail with its four lines (runs/reset_windows.rst).
+
+Front-end reset
+---------------
+
+``+test=reset_frontend`` (``eco/tb_frontend_reset.patch``) drops ``rst_core_n`` alone while signal is present at the ADC port, 1 ns or more from every clock edge, and checks the reports after the release against the reference model and against the fields that the specification gives:
+
+* history, 4 trials: 60 samples of Σ 3,000 to 4,000, Δ up to 1,000 and Ω up to 500, the reset after 30 of them for 250 ns to 1.5 us with the inputs at 0 from its fall, a Mode A window presented during it, and a Mode A reply with C2 and SPI whose F1 is the first sample after the release, which must give one report with F1 at time 0 and the code sent;
+* floors, 3 trials: ``EDGE_THRESH`` at 4,000 and 2,500 samples of pedestals (Σ up to 500, Δ and Ω 500 to 3,000), the inputs at 0 from four samples before the reset, and Mode A replies right after the release, whose amplitudes, angles and side-lobe flags must be those of floors at 0;
+* channel slots, one trial for each ``clk_core`` cycle over three ADC periods (12 at 13.333 ns, 14 at 11.111 ns): ``EDGE_THRESH`` at 1, a flat pulse of Σ 1,184 and Δ 799 ending just before the reset, then a flat F1 of Σ 3,129 and Δ 644, whose angle must be that of bin 105.
+
+The bench cannot see from the ports which core cycle takes which channel, so the slot trials step the reset through every core cycle, and on release 1.4's RTL two of them, those whose reset falls in the Δ cycle, show the fault.
+For the reply at time 0 the bench drops the model's note of a window-edge hazard, since ``T0`` is exactly 0 after a core reset.
+The sign-off bench holds twelve runs at most, so this run stays outside it, and coverage and mutants do not include it.
+``make reset-frontend`` runs it on release 1.5's copy at 13.333 ns and at 11.111 ns, about 6 s each, and ``make test-reset-frontend`` runs it on release 1.4's RTL, where it must fail with one line of each case at each period (runs/frontend_reset.rst).
+On that RTL the bench's scoreboard also prints its own lines for the reports that no longer match, which name no case.
 
