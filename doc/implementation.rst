@@ -800,7 +800,7 @@ The grade has its own netlist and placement, so its margins come from its own la
 On run 25, built from release 1.4's RTL with these margins, the rule gives 0.060, 0.075 and 0.010 ns (0.055, 0.065 and 0.015 ns on run 24), while sign-off's hold is +0.087 ns at ff.
 The mean ``clk_core`` arrival of that layout is 5.51 ns at ss against run 22's 4.23 ns, and at the tree stage most of the error of the worst 1% of endpoints comes from their clocks.
 With the tree's sink clusters bounded (Clock slew below), the release layout of run 28 arrives at 4.72 ns, and the rule gives 0.045, 0.060 and 0.020 ns there, while sign-off's hold is +0.088 ns at ff.
-The margins stay at run 22's values, and raising them to run 28's stays open, since each new layout has errors of its own.
+The grade uses run 28's values from release 1.5 on. On run 33, built from release 1.5's RTL with them, the rule gives 0.045, 0.070 and 0.025 ns, while sign-off's hold is +0.075 ns at ff, so the global-route and ECO margins again lie 10 and 5 ps below the errors of the new layout.
 
 Clock slew
 ~~~~~~~~~~
@@ -856,8 +856,8 @@ Changes
    * - Tree slew guard of 0.21 ns and ECO clock slew margin of 0.055 ns
      - three clock nets of run 17 were above 0.315 ns at ss, the worst at 0.335 ns
      - ``make srp90-check-clock-slew``
-   * - Hold margins of 0.030, 0.055 and 0.015 ns at the tree, global-route and ECO stages
-     - the errors of each stage's estimate on the grade's own layout of run 22 (0.025, 0.05 and 0.015 ns on run 18), since the netlist and placement are new
+   * - Hold margins of 0.045, 0.060 and 0.020 ns at the tree, global-route and ECO stages
+     - the errors of each stage's estimate on the grade's own layout of run 28 (0.030, 0.055 and 0.015 ns on run 22), since the netlist and placement are new
      - ``make srp90-hold-margins``
    * - The tree stage's restitch follows buffers and inverters from a synchronizer's first stage
      - the first design repair put the second stage of ``u_adc_if.u_core_reset_sync`` behind a pair of inverters, and chain 8 ended on the first stage, which sign-off's crossing check fails (run 21)

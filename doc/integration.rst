@@ -783,3 +783,4 @@ In release 1.4 a core reset with signal at the ADC port could give a pulse at ti
 
 The hand-off views of release 1.5 come from the ECO layout into ``build/srp_eco3/handoff`` and from the grade's layout into ``build/srp90/handoff``.
 The ECO keeps release 1.4's scan chains, clock tree, pins and abstract, and runs/frontend_reset.rst gives the figures that sign-off measured on both layouts.
+The grade's layout of release 1.5 keeps the pins and outline, but its trunk report fails around the matcher's entry gates and two of its clock nets read above the project's bound of 0.315 ns at ss (0.3687 ns at most), within the specification's 0.35 ns by sign-off.

@@ -299,9 +299,59 @@ Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 (deck), 39 (router, at the notch edge)
      - 0.570 (ECO), 0.586 (grade)
      - :doc:`reset_windows`
+   * - 29
+     - 9777b0b's scripts before their mends, release 1.5's patches
+     - first import of the release 1.5 ECO from the patched netlist's gates, 233 cells, repair of the ECO layout
+     - -1.579 (ss, the ECO repair's report, ``u_frontend.g_channel[1].level[14]``)
+     - -15.9
+     - +0.042 (ff)
+     - not measured
+     - not measured
+     - not measured
+     - :doc:`frontend_reset`
+   * - 30
+     - 9777b0b
+     - release 1.5 ECO with its end points kept behind one gate, 132 cells, whole sign-off without the record
+     - +1.115 (ss)
+     - 0
+     - +0.062 (ff)
+     - as release 1.4
+     - 0 (deck)
+     - 0.571
+     - :doc:`frontend_reset`
+   * - 31
+     - 9777b0b with run 22's hold margins
+     - grade on release 1.5's RTL, stopped in its ECO stage: 49 trunk nets off the rule after the first pass, 83 after the third ECO round
+     - not measured
+     - not measured
+     - not measured
+     - 1 track on 1 edge
+     - 39 (router, at the notch edge)
+     - not measured
+     - :doc:`frontend_reset`
+   * - 32
+     - 077fbce
+     - grade with run 28's hold margins, stopped in its ECO stage: 58 trunk nets off the rule after the first pass, 52 after the repair
+     - not measured
+     - not measured
+     - not measured
+     - 1 track on 1 edge
+     - 39 (router, at the notch edge)
+     - not measured
+     - :doc:`frontend_reset`
+   * - 33
+     - 46ee3a0
+     - release 1.5: the 75 MHz ECO and the grade, whole sign-off of both in SIGNOFF OPEN with only the 'tool:' rows; the grade's trunk report and clock slew check fail
+     - +1.115 (ECO), +0.263 (grade)
+     - 0
+     - +0.062 (ECO, ff), +0.075 (grade, ff)
+     - 1 track on 1 edge (grade)
+     - 0 (deck), 39 (router, at the notch edge)
+     - 0.571 (ECO), 0.590 (grade)
+     - :doc:`frontend_reset`
 
-The router's own count in runs 12 to 28 ends at 39 shorts after its last pass, 24 on met2 and 15 on met3, all between the ADC input pins at the notch edge and the notch's obstruction, which the sign-off deck does not find.
+The router's own count in runs 12 to 33 ends at 39 shorts after its last pass, 24 on met2 and 15 on met3, all between the ADC input pins at the notch edge and the notch's obstruction, which the sign-off deck does not find.
 
 The layout flow's wire estimates are fitted to the sign-off extraction and held against it in :doc:`wire_estimates`.
 
-``runs/signoff.csv`` holds the main figures of run 13, the release 1.1 run (rows ``srp``), of run 14, the release 1.2 run (rows ``srp-eco``), which run 22 wrote again with the same values, and of run 28, the release 1.4 run (rows ``srp-eco2`` of the 75 MHz ECO and ``srp90`` of the grade, which held run 22's before), as sign-off wrote them with ``make signoff SIGNOFF_ARGS=--record``, and later whole runs are compared with them. It held run 11's before.
+``runs/signoff.csv`` holds the main figures of run 13, the release 1.1 run (rows ``srp``), of run 14, the release 1.2 run (rows ``srp-eco``), which run 22 wrote again with the same values, of run 28, the release 1.4 run (rows ``srp-eco2`` of the 75 MHz ECO), and of run 33, the release 1.5 run (rows ``srp-eco3`` of the 75 MHz ECO and ``srp90`` of the grade, which held run 28's before), as sign-off wrote them with ``make signoff SIGNOFF_ARGS=--record``, and later whole runs are compared with them. It held run 11's before.
