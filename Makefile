@@ -874,15 +874,15 @@ SRP90_SOURCES := $(addprefix $(SRP90_SRC)/,$(DESIGN_SOURCES))
 SRP90_BENCH_SOURCES := $(addprefix $(SRP90_SRC)/,$(BENCH_SOURCES))
 
 # by date, so that the release 1.2 rules, which sum the same files, can run beside it
-$(SRP90_SRC)/patched.txt: $(RELEASE_1_5_PATCHES) $(DESIGN_SOURCES) $(wildcard tb/* model/*)
+$(SRP90_SRC)/patched.txt: $(RELEASE_1_4_PATCHES) $(DESIGN_SOURCES) $(wildcard tb/* model/*)
 	rm -rf $(SRP90_SRC)
 	mkdir -p $(SRP90_SRC)
 	cp -r rtl tb model $(SRP90_SRC)/
-	for patch in $(RELEASE_1_5_PATCHES); do patch -p1 -d $(SRP90_SRC) < $$patch || exit 1; done
+	for patch in $(RELEASE_1_4_PATCHES); do patch -p1 -d $(SRP90_SRC) < $$patch || exit 1; done
 	cd $(SRP90_SRC) && md5sum rtl/* tb/* model/* > patched.txt
 
 $(SRP90_BUILD)/design.json: eco/design_json.py design.json $(SRP90_SRC)/patched.txt
-	python3 eco/design_json.py --release design.json --copy $(SRP90_SRC) $(addprefix --test ,$(RELEASE_1_5_TESTS)) \
+	python3 eco/design_json.py --release design.json --copy $(SRP90_SRC) $(addprefix --test ,$(RELEASE_1_4_TESTS)) \
 		--core-period $(SRP90_PERIOD) --flow-sdc constraints/srp90_func.sdc --out $@
 
 SRP90_MAKE = $(MAKE) BUILD=$(SRP90_BUILD) SYNTH_DIR=$(SRP90_BUILD)/synth UNITS_DIR=$(SRP90_BUILD)/units \

@@ -29,8 +29,8 @@ set trunk_keepouts_held 1
 # an aim of 0.2 ns beyond zero in the placement and global-route repairs, where the release flow aims at zero, took
 # sign-off's worst setup from +0.017 ns (run 16) to +0.31 ns (trial E2)
 set setup_margin 0.2
-# hold margins from the errors of each stage's estimate on the grade's own layout of run 28, at 99.9% of the
+# hold margins from the errors of each stage's estimate on the grade's own layout of run 22, at 99.9% of the
 # endpoints for the tree and global-route stages and the largest in the ECO (doc/implementation.rst, Hold margins)
-set hold_margin 0.045
-set global_route_hold_margin 0.060
-set eco_hold_margin 0.020
+set hold_margin 0.030
+set global_route_hold_margin 0.055
+set eco_hold_margin 0.015
