@@ -54,7 +54,10 @@ proc leaf_nets {source} {
         set inst [$iterm getInst]
         set master_name [[$inst getMaster] getName]
         if {[clock_tree_cell $inst] && ![string match *lclkp* $master_name]} {
-          lappend next [driven_net $inst]
+          # the tree builder's dummy loads drive no net
+          if {[driven_net $inst] ne "NULL"} {
+            lappend next [driven_net $inst]
+          }
         } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match *df* $master_name]} {
           incr sinks
         }
