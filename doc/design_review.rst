@@ -388,7 +388,7 @@ Findings R60 to R67 came from a reading of the plan of the 90 MHz speed grade (:
      - The comment gives no count, and :doc:`interface` counts from the end of the execute cycle.
      - none needed
    * - R74
-     - The access time was not stated, and an angle-table write takes one ``clk_apb`` cycle more than in release 1.2: 8 cycles from the setup phase at 13.333 ns and 7 at 11.111 ns.
+     - The access time was not stated, and an angle-table write takes one ``clk_apb`` cycle more than in release 1.2: 7 or 8 cycles from the setup phase at 13.333 ns and 7 at 11.111 ns.
      - minor
      - :doc:`interface` (Access time) gives the cycles at both periods and the bounds of 10 at 13.333 ns and 8 at 11.111 ns.
      - ``+test=apb``, which fails any access of more than 9 ``clk_apb`` cycles and prints the longest. Its accesses have an idle cycle before them, so the access of 10 cycles, which follows the last ``apb_pready`` at once at a phase where the acknowledge falls at a ``clk_apb`` edge, is not run.

@@ -198,7 +198,7 @@ Resets
    * - ``rst_core_n``
      - ``clk_core``
      - two-flop synchronizer in ``clk_core``, and a second one on the ADC side, so writes resume at the third ``clk_adc`` edge after the rise
-     - clears the core registers, counters, tables and queues, keeps the angle table, ends APB accesses at once with ``apb_pslverr``
+     - clears the core registers, counters, tables and queues, keeps the angle table, APB accesses end with ``apb_pslverr`` in 3 ``clk_apb`` cycles
    * - ``rst_adc_n``
      - ``clk_adc``
      - two-flop synchronizer in ``clk_adc``
@@ -763,8 +763,8 @@ What changes is the register interface's behaviour around resets and the time of
      - can end with ``apb_pslverr`` after three cycles
      - ends with ``apb_pslverr`` at once
    * - angle-table write, ``clk_apb`` cycles from the setup phase
-     - 7 at 75 MHz, 6 or 7 at 90 MHz
-     - 8 at 75 MHz, 7 at 90 MHz
+     - 6 or 7 at 75 MHz and at 90 MHz
+     - 7 or 8 at 75 MHz, 7 at 90 MHz
 
 In release 1.4 every access completes within 10 ``clk_apb`` cycles of its setup phase at 75 MHz and 8 at 90 MHz (:doc:`interface`, Access time).
 Software that writes the whole angle table takes up to 1,024 x 10 ``clk_apb`` cycles, 410 us, at 75 MHz.

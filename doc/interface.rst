@@ -490,7 +490,7 @@ Resets
      - Effect
      - First cycles after release
    * - ``rst_core_n``
-     - every core register, counter, table and queue is cleared, the ADC side stops writing and clears the FIFO pointers, the angle table keeps its contents, APB accesses end at once with ``apb_pslverr``, ``sched_ready`` and ``rpt_valid`` are low
+     - every core register, counter, table and queue is cleared, the ADC side stops writing and clears the FIFO pointers, the angle table keeps its contents, APB accesses end with ``apb_pslverr`` in 3 ``clk_apb`` cycles, ``sched_ready`` and ``rpt_valid`` are low
      - ``sched_ready`` rises at the third ``clk_core`` edge after release, from a flop, a window presented earlier waits and is then accepted, the first sample is the one at the third ``clk_adc`` edge after release, an APB access may still end with ``apb_pslverr`` until the APB side has seen the release
    * - ``rst_adc_n``
      - the ADC side stops writing and keeps its pointers, the core discards the samples left in the FIFO and holds the signal path and the window table cleared, ``sched_ready`` is low from the first core cycle of the restart, registers, counters, sample time and queued reports are kept
@@ -575,10 +575,10 @@ Each synchronizer can add one cycle where its first flop samples a changing leve
      - ``clk_core`` 13.333 ns
      - ``clk_core`` 11.111 ns
    * - register read or write
-     - 7
+     - 6 or 7
      - 6 or 7
    * - angle-table read or write
-     - 8
+     - 7 or 8
      - 7
 
 After each access the handshake returns to idle in one or two more ``clk_apb`` cycles before the next access is taken, so every access completes within 10 ``clk_apb`` cycles of its setup phase at 13.333 ns and 8 at 11.111 ns.
