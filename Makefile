@@ -548,6 +548,9 @@ ECO_CONFIG := signoff/srp_eco.toml
 # new cells and nets are named by their ECO, since release 1.4's import adds to release 1.2's
 ECO_CELL_PREFIX := eco_
 ECO_CONES_OPTIONS :=
+# a speed grade's period and constraints in the ECO's design description, and the grade's own checks
+ECO_DESIGN_OPTIONS :=
+ECO_EXTRA_CHECKS :=
 ECO_SOURCES := $(addprefix $(ECO_SRC)/,$(DESIGN_SOURCES))
 ECO_BENCH_SOURCES := $(addprefix $(ECO_SRC)/,$(BENCH_SOURCES))
 ECO_CHANGES := $(ECO_BUILD)/changes.txt
@@ -565,7 +568,7 @@ $(ECO_SRC)/patched.txt: $(call sums,$(ECO_PATCHES) $(DESIGN_SOURCES) $(wildcard 
 $(ECO_SOURCES) $(ECO_BENCH_SOURCES): $(ECO_SRC)/patched.txt ;
 
 $(ECO_BUILD)/design.json: eco/design_json.py design.json $(ECO_SRC)/patched.txt
-	python3 eco/design_json.py --release design.json --copy $(ECO_SRC) $(addprefix --test ,$(ECO_TESTS)) --out $@
+	python3 eco/design_json.py --release design.json --copy $(ECO_SRC) $(addprefix --test ,$(ECO_TESTS)) $(ECO_DESIGN_OPTIONS) --out $@
 
 $(ECO_SYNTH_DIR)/sources.f: $(ECO_SRC)/patched.txt
 	@mkdir -p $(@D)
@@ -612,7 +615,7 @@ eco-final: eco
 	$(ECO_MAKE) final gds handoff
 
 eco-signoff: eco
-	$(ECO_MAKE) -k $(SIGNOFF_CHECKS)
+	$(ECO_MAKE) -k $(SIGNOFF_CHECKS) $(ECO_EXTRA_CHECKS)
 
 eco-picture: eco
 	$(ECO_MAKE) routed-picture
@@ -896,6 +899,61 @@ SRP90_MAKE = $(MAKE) BUILD=$(SRP90_BUILD) SYNTH_DIR=$(SRP90_BUILD)/synth UNITS_D
 srp90-%: $(SRP90_BUILD)/design.json $(GRADE_DIR)/summary.txt
 	$(SRP90_MAKE) $*
 
+# release 1.5 on the grade: the release's change as a functional ECO on the grade's routed release 1.4 database, as
+# on the 75 MHz block (doc/eco.rst, Release 1.5 ECO)
+# The release rules run with the grade's constraints, settings and period, and the ECO rules then run on the grade
+# ECO's folder through a second make. The grade's release 1.4 layout is built first by the grade's own make, so this
+# one never remakes it (-o).
+SRP90_ECO_BUILD := build/srp90_eco3
+SRP90_ECO_SRC := $(SRP90_ECO_BUILD)/src
+SRP90_ECO_CHECKS := check-pins test-check-pins check-clock-slew test-check-clock-slew
+
+SRP90_ECO_MAKE = $(MAKE) BUILD=$(SRP90_BUILD) SYNTH_DIR=$(SRP90_BUILD)/synth UNITS_DIR=$(SRP90_ECO_BUILD)/units \
+	EQUIV_DIR=$(SRP90_ECO_BUILD)/equiv SYNTH_SDC=constraints/srp90_func.sdc MODE_SDC_PREFIX=constraints/srp90 \
+	GRADE_SETTINGS=$(SRP90_SETTINGS) FLOORPLAN_INPUTS=$(PIN_TABLE) MODEL_MODES="func shift" BENCH_PERIOD=$(SRP90_PERIOD) \
+	ECO_BUILD=$(SRP90_ECO_BUILD) ECO_SYNTH_DIR=$(SRP90_ECO_BUILD)/synth ECO_PATCHES="$(RELEASE_1_5_PATCHES)" \
+	ECO_TESTS="$(RELEASE_1_5_TESTS)" ECO_DESIGN_OPTIONS="--core-period $(SRP90_PERIOD) --flow-sdc constraints/srp90_func.sdc" \
+	ECO_START=$(SRP90_BUILD)/layout/final.odb ECO_CELL_PREFIX=eco3_ ECO_CONES_OPTIONS=--decompose \
+	ECO_RELEASE_NETLIST=$(SRP90_BUILD)/synth/srp.v ECO_CONFIG=signoff/srp90_eco3.toml \
+	ECO_PICTURE=doc/images/srp90_eco3_routed.png ECO_EXCEPT_CASE=tests/cases/eco3_except_listed.sed \
+	ECO_EXCEPT_MESSAGE="$(ECO3_EXCEPT_MESSAGE)" ECO_EXTRA_CHECKS="$(SRP90_ECO_CHECKS)" \
+	-o $(SRP90_BUILD)/layout/eco.odb -o $(SRP90_BUILD)/layout/final.odb
+
+# the grade's release 1.4 layout, and the ECO and any rule on the grade ECO's folder after it:
+# make srp90-eco3-eco-signoff
+srp90-layout: $(SRP90_BUILD)/design.json $(GRADE_DIR)/summary.txt
+	$(SRP90_MAKE) final
+
+srp90-eco3: srp90-layout
+	$(SRP90_ECO_MAKE) eco
+
+srp90-eco3-%: srp90-layout
+	$(SRP90_ECO_MAKE) $*
+
+# the sign-off bench of the grade ECO's copy, with no layout
+srp90-eco3-signoff-bench-eco: $(GRADE_DIR)/summary.txt
+	$(SRP90_ECO_MAKE) signoff-bench-eco
+
+# every sign-off bench run of the grade ECO's copy with clk_core at the grade's period
+srp90-eco3-bench-period: $(GRADE_DIR)/summary.txt
+	$(SRP90_ECO_MAKE) $(SRP90_ECO_BUILD)/design.json
+	$(MAKE) BUILD=$(SRP90_ECO_BUILD) DESIGN_SOURCES="$(addprefix $(SRP90_ECO_SRC)/,$(DESIGN_SOURCES))" \
+		BENCH_SOURCES="$(addprefix $(SRP90_ECO_SRC)/,$(BENCH_SOURCES))" BENCH_INCLUDE=$(SRP90_ECO_SRC)/tb \
+		BENCH_PERIOD=$(SRP90_PERIOD) BENCH_DESIGN_JSON=$(SRP90_ECO_BUILD)/design.json bench-period
+
+# the rebuilt grade layout of release 1.4 against run 28's, whose sign-off figures its rebuild gave again
+SRP90_RELEASE_1_4_DEF_MD5 := 1bdcef69f0616f7d7b0f8343c87d6b2a
+
+srp90-release-1-4-def: srp90-layout
+	$(call check_def_sum,$(SRP90_BUILD)/layout/final.def,$(SRP90_RELEASE_1_4_DEF_MD5),grade release 1.4,run 28)
+
+# the check must fail on the grade's ECO layout
+test-srp90-release-1-4-def: srp90-eco3-eco-final
+	if $(call check_def_sum,$(SRP90_ECO_BUILD)/layout/final.def,$(SRP90_RELEASE_1_4_DEF_MD5),grade release 1.4,run 28); then \
+		echo "the grade's release 1.4 check passed the grade's release 1.5 layout"; exit 1; fi
+
+.PHONY: srp90-layout srp90-eco3 srp90-eco3-signoff-bench-eco srp90-eco3-bench-period srp90-release-1-4-def test-srp90-release-1-4-def
+
 # pins of the hand-off abstract and of the placed layout against release 1.2's, which flow/srp_pins.tsv holds
 # A speed grade must fit the slot of release 1.2, so every pin keeps its layer, edge and rectangle.
 PIN_TABLE := flow/srp_pins.tsv
@@ -1016,11 +1074,19 @@ signoff-release-1-2:
 	$(MAKE) -j1 -k release-def eco-signoff eco-figures check-eco-except test-check-eco-except eco-drop-bound test-eco-drop-bound \
 		eco-adc-if-sim test-eco-adc-if-sim eco-picture check-floorplan test-scan-order
 
-# the grade from its own clean build, with the release's checks and its own
+# the grade: its release 1.4 layout rebuilt by the frozen flow and held to run 28's, and release 1.5's ECO on it with
+# the release's checks and the grade's own
+signoff-srp90: $(SRP90_BUILD)/design.json $(GRADE_DIR)/summary.txt
+	$(MAKE) -j1 -k srp90-release-1-4-def srp90-check-floorplan srp90-test-scan-order srp90-eco3-eco-signoff \
+		srp90-eco3-eco-figures srp90-eco3-check-eco-except srp90-eco3-test-check-eco-except srp90-eco3-eco-picture \
+		srp90-eco3-bench-period test-srp90-release-1-4-def
+
+# the grade's release 1.4 layout itself, with the release's checks and the grade's own: not part of the release's
+# sign-off, which delivers the ECO layout above
 SRP90_CHECKS := $(SIGNOFF_CHECKS) check-floorplan test-scan-order check-pins test-check-pins check-clock-slew \
 	test-check-clock-slew routed-picture bench-period
 
-signoff-srp90: $(SRP90_BUILD)/design.json $(GRADE_DIR)/summary.txt
+signoff-srp90-release-1-4: $(SRP90_BUILD)/design.json $(GRADE_DIR)/summary.txt
 	$(SRP90_MAKE) -j1 -k $(SRP90_CHECKS) BYPASS_NETLIST=$(SRP90_BUILD)/layout/final.v \
 		RESET_DOMAINS_NETLIST=$(SRP90_BUILD)/layout/final.v
 
@@ -1071,7 +1137,7 @@ ci-release:
 		prove-pick-bypass test-prove-pick-bypass equiv early
 
 ci-grade:
-	$(MAKE) -j1 signoff-bench-eco3 srp90-ci
+	$(MAKE) -j1 signoff-bench-eco3 srp90-eco3-signoff-bench-eco srp90-ci
 
 # the grade through global placement, with its pins, floorplan and early checks
 srp90-ci: $(SRP90_BUILD)/design.json $(GRADE_DIR)/summary.txt
@@ -1080,7 +1146,7 @@ srp90-ci: $(SRP90_BUILD)/design.json $(GRADE_DIR)/summary.txt
 clean-layout:
 	rm -rf $(LAYOUT_DIR) $(REPORTS_DIR) $(LOG_DIR) $(SUMS_DIR) $(HANDOFF_DIR)
 
-.PHONY: signoff-release-1-2 signoff-srp90 srp90-ci signoff-bench-config signoff-bench-eco2 signoff-bench-eco3 ci-release ci-grade
+.PHONY: signoff-release-1-2 signoff-srp90 signoff-srp90-release-1-4 srp90-ci signoff-bench-config signoff-bench-eco2 signoff-bench-eco3 ci-release ci-grade
 .PHONY: grade synth floorplan pdn scan_swap global_place scan_stitch repair_design place ir power-sources \
 	check-floorplan test-check-floorplan check-grade test-check-grade check-bypass test-check-bypass \
 	check-reset-domains test-check-reset-domains picture early grid-check \
