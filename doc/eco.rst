@@ -226,7 +226,7 @@ Release 1.5 ECO: front-end state at a core reset
 
 Release 1.5 clears the front end's smoothing history and noise floors on a core reset.
 In release 1.4 these registers were cleared only by the restart of the signal path, which follows the ADC reset, so after a core reset alone the first smoothed samples used samples taken before the reset and the amplitudes, angles and side-lobe flags were offset by the old floors.
-Release 1.5 is a third functional ECO, made on the routed release 1.4 database, and the RTL, patches, stages and layouts of releases 1.2 and 1.4 stay as they are.
+Release 1.5 is a third functional ECO of the 75 MHz block, made on its routed release 1.4 database, and the same ECO of the 90 MHz grade on the grade's routed release 1.4 database; the RTL, patches, stages and layouts of releases 1.2 and 1.4 stay as they are.
 
 Logic change
 ------------
@@ -263,6 +263,11 @@ Rebuilt from the patched netlist's gates instead, the floor update came back as 
 The import removes no cell and adds no flop, so the scan chains and the clock tree are unchanged, and the repair keeps every release 1.4 cell fixed.
 The equivalence check compares the ECO layout's netlist with the resynthesized patched RTL.
 
+The grade takes the same ECO in ``build/srp90_eco3`` (``make srp90-eco3``, ``make srp90-eco3-TARGET``), with the grade's constraints, layout settings and period.
+Its start is the grade's release 1.4 final layout (``build/srp90/layout/final.odb``), which the grade's flow, frozen at release 1.4 with its hold margins, rebuilds, and ``make srp90-release-1-4-def`` holds that layout's DEF to release 1.4's.
+The cones are compared with the grade's release 1.4 synthesized netlist, and the cone step finds the same 126 end points and the same 120 ``and2`` and 6 ``or2b`` cells.
+The grade's tree holds dummy loads of the tree builder, inverters whose output drives no net, which the clock step passes over.
+
 Frozen layout
 -------------
 
@@ -270,4 +275,5 @@ The sign-off configuration ``signoff/srp_eco3.toml`` (``srp-eco3``) includes the
 Its ``[frozen]`` table starts from release 1.4's final layout and keeps ports, pins, pin order, outline, placement and clock tree, with no exception, since no release 1.4 cell is removed.
 ``make eco3-check-eco-except`` compares the empty list with the import, and ``make eco3-test-check-eco-except`` must see that check fail on a list that names one of the added gates.
 Its goals are ``cells_moved`` at most 0 and ``cells_added`` at most 252, twice the estimate, with ``cells_resized``, ``cells_removed`` and ``nets_rerouted`` recorded.
-Every target of release 1.4 holds on the new layout as well, and the same project checks run on it.
+The grade's configuration ``signoff/srp90_eco3.toml`` (``srp90-eco3``) includes the grade's locked limits unchanged, and its ``[frozen]`` table and goals are the same against the grade's release 1.4 final layout.
+Every target of release 1.4 holds on the new layouts as well, and the same project checks run on them, with the grade's pin, clock slew and bench-at-period runs.

@@ -726,8 +726,8 @@ The grade is reached by implementation alone, and the 75 MHz releases are built 
      - release 1.2's, from ``flow/srp_pins.tsv``, with the ADC pins placed by the release's rule
      - sized from the netlist, pins by the pin placer
    * - Sign-off
-     - ``signoff/srp90.toml`` with the grade's limits
-     - ``signoff/srp.toml``, ``signoff/srp_eco.toml``
+     - ``signoff/srp90.toml`` with the grade's limits, and ``signoff/srp90_eco3.toml`` for release 1.5's ECO
+     - ``signoff/srp.toml``, and ``signoff/srp_eco.toml`` to ``srp_eco3.toml`` for the ECOs
 
 The pin placer follows the netlist, and on the grade's netlist it put 180 of the 268 signal pins at other places than release 1.2 (run 16).
 The floorplan therefore takes every pin but the ADC's from a table of release 1.2's abstract (``scripts/pin_table.py``), and the die and notch from the same table, and it stops if the grade's cells would need a larger die.
@@ -800,7 +800,8 @@ The grade has its own netlist and placement, so its margins come from its own la
 On run 25, built from release 1.4's RTL with these margins, the rule gives 0.060, 0.075 and 0.010 ns (0.055, 0.065 and 0.015 ns on run 24), while sign-off's hold is +0.087 ns at ff.
 The mean ``clk_core`` arrival of that layout is 5.51 ns at ss against run 22's 4.23 ns, and at the tree stage most of the error of the worst 1% of endpoints comes from their clocks.
 With the tree's sink clusters bounded (Clock slew below), the release layout of run 28 arrives at 4.72 ns, and the rule gives 0.045, 0.060 and 0.020 ns there, while sign-off's hold is +0.088 ns at ff.
-The grade uses run 28's values from release 1.5 on. On run 33, built from release 1.5's RTL with them, the rule gives 0.045, 0.070 and 0.025 ns, while sign-off's hold is +0.075 ns at ff, so the global-route and ECO margins again lie 10 and 5 ps below the errors of the new layout.
+The grade's layout is the one of release 1.4, built with run 22's margins, and release 1.5 changes it by a functional ECO (:doc:`eco`, Release 1.5 ECO), so the flow keeps those margins.
+On the ECO layout the rule gives 0.045, 0.065 and 0.020 ns (run 36), 15, 10 and 5 ps above the margins that built it, while sign-off's hold is +0.088 ns at ff; the functional ECO's own repair uses 0.025 ns.
 
 Clock slew
 ~~~~~~~~~~
@@ -856,8 +857,8 @@ Changes
    * - Tree slew guard of 0.21 ns and ECO clock slew margin of 0.055 ns
      - three clock nets of run 17 were above 0.315 ns at ss, the worst at 0.335 ns
      - ``make srp90-check-clock-slew``
-   * - Hold margins of 0.045, 0.060 and 0.020 ns at the tree, global-route and ECO stages
-     - the errors of each stage's estimate on the grade's own layout of run 28 (0.030, 0.055 and 0.015 ns on run 22), since the netlist and placement are new
+   * - Hold margins of 0.030, 0.055 and 0.015 ns at the tree, global-route and ECO stages
+     - the errors of each stage's estimate on the grade's own layout of run 22 (0.025, 0.05 and 0.015 ns on run 18), since the netlist and placement are new
      - ``make srp90-hold-margins``
    * - The tree stage's restitch follows buffers and inverters from a synchronizer's first stage
      - the first design repair put the second stage of ``u_adc_if.u_core_reset_sync`` behind a pair of inverters, and chain 8 ended on the first stage, which sign-off's crossing check fails (run 21)

@@ -776,11 +776,10 @@ The ECO keeps release 1.2's scan chains, clock tree, pins and abstract, so the t
 Release 1.5
 -----------
 
-Release 1.5 is release 1.4's layout with a third functional ECO (:doc:`eco`, Release 1.5 ECO), and the 90 MHz grade built again from the same RTL.
-Neither changes a port, pin, outline, clock, mode or budget at the chip's side.
+Release 1.5 is release 1.4's layout of each grade with the same functional ECO (:doc:`eco`, Release 1.5 ECO): the third of the 75 MHz block and the first of the 90 MHz grade.
+It changes no port, pin, outline, clock, mode or budget at the chip's side.
 What changes is the front end after a core reset alone: its smoothing history and noise floors are cleared, so the first samples after the release are smoothed against zeros and measured against floors at 0, as after an ADC reset.
 In release 1.4 a core reset with signal at the ADC port could give a pulse at time 0 from samples taken before the reset, lose a reply that began at once, and offset amplitudes, angles and side-lobe flags by the old floors until they settled.
 
-The hand-off views of release 1.5 come from the ECO layout into ``build/srp_eco3/handoff`` and from the grade's layout into ``build/srp90/handoff``.
-The ECO keeps release 1.4's scan chains, clock tree, pins and abstract, and runs/frontend_reset.rst gives the figures that sign-off measured on both layouts.
-The grade's layout of release 1.5 keeps the pins and outline, but its trunk report fails around the matcher's entry gates and two of its clock nets read above the project's bound of 0.315 ns at ss (0.3687 ns at most), within the specification's 0.35 ns by sign-off.
+The hand-off views of release 1.5 come from the 75 MHz ECO layout into ``build/srp_eco3/handoff`` and from the grade's ECO layout into ``build/srp90_eco3/handoff``, by the rules of Hand-off views, each with its clean trunk report ``srp_trunk.rpt``.
+Each ECO keeps its grade's release 1.4 scan chains, clock tree, pins and abstract, and runs/frontend_reset.rst gives the figures that sign-off measured on both layouts.

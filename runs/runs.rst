@@ -349,9 +349,39 @@ Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 (deck), 39 (router, at the notch edge)
      - 0.571 (ECO), 0.590 (grade)
      - :doc:`frontend_reset`
+   * - 34
+     - d360dff
+     - the grade's release 1.4 layout rebuilt by the frozen grade flow, its whole sign-off: run 28's figures, ``record`` failed against run 33's rows
+     - +0.400 (ss)
+     - 0
+     - +0.088 (ff)
+     - 1 track on 1 edge
+     - 0 (deck), 39 (router, at the notch edge)
+     - 0.586
+     - :doc:`frontend_reset`
+   * - 35
+     - 9efac29's rules, run 34's grade folder
+     - release 1.5 ECO of the grade on run 34's layout, 130 cells, whole sign-off without the record and every project check of the grade
+     - +0.400 (ss)
+     - 0
+     - +0.088 (ff)
+     - as release 1.4
+     - 0 (deck)
+     - 0.587
+     - :doc:`frontend_reset`
+   * - 36
+     - 9efac29
+     - release 1.5: the 75 MHz ECO and the grade's ECO, whole sign-off of both in SIGNOFF OPEN with only the 'tool:' rows, every project check passed
+     - +1.115 (ECO), +0.400 (grade ECO)
+     - 0
+     - +0.062 (ECO, ff), +0.088 (grade ECO, ff)
+     - as release 1.4
+     - 0 (deck), 39 (router, at the notch edge, grade)
+     - 0.571 (ECO), 0.587 (grade ECO)
+     - :doc:`frontend_reset`
 
-The router's own count in runs 12 to 33 ends at 39 shorts after its last pass, 24 on met2 and 15 on met3, all between the ADC input pins at the notch edge and the notch's obstruction, which the sign-off deck does not find.
+The router's own count in runs 12 to 36 ends at 39 shorts after its last pass, 24 on met2 and 15 on met3, all between the ADC input pins at the notch edge and the notch's obstruction, which the sign-off deck does not find.
 
 The layout flow's wire estimates are fitted to the sign-off extraction and held against it in :doc:`wire_estimates`.
 
-``runs/signoff.csv`` holds the main figures of run 13, the release 1.1 run (rows ``srp``), of run 14, the release 1.2 run (rows ``srp-eco``), which run 22 wrote again with the same values, of run 28, the release 1.4 run (rows ``srp-eco2`` of the 75 MHz ECO), and of run 33, the release 1.5 run (rows ``srp-eco3`` of the 75 MHz ECO and ``srp90`` of the grade, which held run 28's before), as sign-off wrote them with ``make signoff SIGNOFF_ARGS=--record``, and later whole runs are compared with them. It held run 11's before.
+``runs/signoff.csv`` holds the main figures of run 13, the release 1.1 run (rows ``srp``), of run 14, the release 1.2 run (rows ``srp-eco``), which run 22 wrote again with the same values, of run 28, the release 1.4 run (rows ``srp-eco2`` of the 75 MHz ECO and ``srp90`` of the grade, which run 33 wrote over with the grade built from release 1.5's RTL, and which were put back since run 34 gave them again), and of run 36, the release 1.5 run (rows ``srp-eco3`` of the 75 MHz ECO and ``srp90-eco3`` of the grade's ECO), as sign-off wrote them with ``make signoff SIGNOFF_ARGS=--record``, and later whole runs are compared with them. It held run 11's before.

@@ -66,16 +66,32 @@ srp-eco3,wire_length_um,2.85747e+06
 srp90,bench_dropped_samples,0
 srp90,bench_frontend_samples_per_kcycle,333.39
 srp90,bench_sample_rate_ksps,20000
-srp90,cell_area_um2,590479
+srp90,cell_area_um2,585847
 srp90,core_area_um2,6.76324e+06
 srp90,die_area_um2,6.82146e+06
-srp90,excepted_endpoints,8838
+srp90,excepted_endpoints,8064
 srp90,exceptions,9
-srp90,hold_slack_ns,0.075072
+srp90,hold_slack_ns,0.08777
 srp90,max_delays_ns,24.444
 srp90,period_ns,11.111
-srp90,power_mw,93.1061
-srp90,setup_slack_ns,0.262832
-srp90,synth_cells,36133
-srp90,timed_endpoints,47782
-srp90,wire_length_um,3.02957e+06
+srp90,power_mw,94.2901
+srp90,setup_slack_ns,0.399967
+srp90,synth_cells,36311
+srp90,timed_endpoints,47776
+srp90,wire_length_um,2.85511e+06
+srp90-eco3,bench_dropped_samples,0
+srp90-eco3,bench_frontend_samples_per_kcycle,333.39
+srp90-eco3,bench_sample_rate_ksps,20000
+srp90-eco3,cell_area_um2,586678
+srp90-eco3,core_area_um2,6.76324e+06
+srp90-eco3,die_area_um2,6.82146e+06
+srp90-eco3,excepted_endpoints,8820
+srp90-eco3,exceptions,9
+srp90-eco3,hold_slack_ns,0.08777
+srp90-eco3,max_delays_ns,24.444
+srp90-eco3,period_ns,11.111
+srp90-eco3,power_mw,94.3152
+srp90-eco3,setup_slack_ns,0.399967
+srp90-eco3,synth_cells,36133
+srp90-eco3,timed_endpoints,47776
+srp90-eco3,wire_length_um,2.85736e+06
