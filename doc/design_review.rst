@@ -65,7 +65,7 @@ Findings R60 to R67 came from a reading of the plan of the 90 MHz speed grade (:
    * - R9
      - With request and acknowledge of a toggle handshake both at 1, a core reset cleared the acknowledge, so a later write completed on the APB side with no effect, or the core repeated the last access after its release. An APB reset alone made a phantom access.
      - serious
-     - The handshake is four-phase on levels, both ends are cleared on either reset, and an access during a core reset ends at once with ``apb_pslverr``.
+     - The handshake is four-phase on levels, both ends are cleared on either reset, and an access during a core reset ends with ``apb_pslverr`` in 3 ``clk_apb`` cycles.
      - ``+test=reset_core`` and ``+test=reset_apb``, each reset during an access and an access in the first cycle after it
    * - R10
      - With the report queue full and ``rpt_ready`` low, stalling the Mode S decoder stalled the front end. The sample FIFO overflowed within eight samples and sample time fell behind, so later windows opened late.

@@ -760,8 +760,8 @@ What changes is the register interface's behaviour around resets and the time of
      - can be lost
      - kept
    * - access in the ``clk_apb`` cycle after a completion, during a core reset
-     - can end with ``apb_pslverr`` after three cycles
-     - ends with ``apb_pslverr`` at once
+     - can end with ``apb_pslverr`` in 4 ``clk_apb`` cycles
+     - ends with ``apb_pslverr`` in 3 ``clk_apb`` cycles
    * - angle-table write, ``clk_apb`` cycles from the setup phase
      - 6 or 7 at 75 MHz and at 90 MHz
      - 7 or 8 at 75 MHz, 7 at 90 MHz
